@@ -58,3 +58,8 @@ max = 192
 [[goal]]
 figure = "bench_harq_latency"
 max = 75
+
+# outline at RTL freeze: 197.208 x 469.800 um, four slices, 10 um channels at most and the spine band
+[[goal]]
+figure = "die_area_um2"
+max = 92650

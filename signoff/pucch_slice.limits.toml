@@ -30,3 +30,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.941
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 96.024 x 192.240 um, the 2:1 rectangle at 53 %
+[[goal]]
+figure = "die_area_um2"
+max = 18460
