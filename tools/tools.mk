@@ -43,3 +43,6 @@ TOOL_VERSIONS = for tool in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE); do 
 PNR_BACKEND_ALLOW := $(PNR_ALLOW),STA-1140,STA-1556,DRT-9890
 run_backend = STAGE_SCRIPT=$(1) $(PNR_EXE) -exit -no_splash -threads $(THREADS) \
   --run-record $(2).json --no-guess --allow $(PNR_BACKEND_ALLOW) -log $(2).log tools/stage.tcl
+
+# Synthesis with every unit kept, for the cell count of each unit
+UNIT_SIZES = $(SYNTH_EXE) tools/unit_sizes.tcl
