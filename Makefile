@@ -174,6 +174,23 @@ floorplan-top: $(BUILD)/$(TOP)/2_floorplan.odb
 place-slice: $(BUILD)/$(SLICE)/3_place.odb
 place-top: $(BUILD)/$(TOP)/3_place.odb
 
+# Cell count of each unit
+# Each level is synthesized again with every unit kept, and its cells are
+# grouped into the units, so the counts add up to within a few cells of the
+# level's own synthesis.
+SIZES_DIR = $(BUILD)/sizes
+unit_sizes = echo "sizes: synthesizing $(1) with its units kept"; \
+  $(call synth_env,$(1)) OUT_DIR=$(SIZES_DIR) $(UNIT_SIZES) > $(SIZES_DIR)/$(1).log 2>&1 \
+    || { tail -5 $(SIZES_DIR)/$(1).log; exit 1; }; \
+  flat=$$(awk '$$1 == "cells" { print $$2 }' $(BUILD)/$(1)/reports/synth_summary.txt 2>/dev/null || true); \
+  python3 scripts/unit_sizes.py $(SIZES_DIR)/$(1).cells.txt --top $(1) $${flat:+--flat $$flat}
+
+.PHONY: sizes
+sizes:
+	@mkdir -p $(SIZES_DIR)
+	@$(call unit_sizes,$(SLICE))
+	@$(call unit_sizes,$(TOP))
+
 # Reference model and test cases
 model:
 	python3 model/run_model.py
