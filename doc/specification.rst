@@ -29,14 +29,19 @@ pucch_rx      197.208 x 469.800 um   92,648.3 um2   band 85.3 um high, channels 
 Levels and names
 ----------------
 
-========= =============== ============================ ================== ================================
-Level     Module          Instances                    Cells (planned)    SRAMs
-========= =============== ============================ ================== ================================
-top       ``pucch_rx``    one, holding the spine and   117,000 in all     18 in all
+========= =============== ============================ ============ ============ ================================
+Level     Module          Instances                    Cells        Cells        SRAMs
+                                                       (planned)    (corrected)
+========= =============== ============================ ============ ============ ================================
+top       ``pucch_rx``    one, holding the spine and   117,000      121,700      18 in all
                           the four slices
-spine     ``pucch_spine`` ``u_spine``                  17,000             two ``fakeram_256x64``
-slice     ``pucch_slice`` ``u_slice0`` to ``u_slice3`` 25,000 each        four ``fakeram_256x128`` each
-========= =============== ============================ ================== ================================
+spine     ``pucch_spine`` ``u_spine``                  17,000       40,200       two ``fakeram_256x64``
+slice     ``pucch_slice`` ``u_slice0`` to ``u_slice3`` 25,000 each  20,300 each  four ``fakeram_256x128`` each
+========= =============== ============================ ============ ============ ================================
+
+The corrected figures are synthesis counts at ``LAGS`` = 2, SRAMs included,
+and the section Sizes gives them by unit. Layout adds scan flops, taps, the
+clock trees and repair buffers, so the placed counts are higher (see Sizes).
 
 The slice is hardened once and placed four times. The spine is not hardened and
 is laid out with the top level. The sign-off names are ``pucch_rx`` and
@@ -54,6 +59,65 @@ nearest the planned 25,000 cells a slice (20,318 against 16,815 with one lag,
 run r01). It is not overridden at
 an instance, because a hardened block is instantiated without parameters.
 Stream k feeds ``u_slice<k>``, which holds antennas 16k to 16k+15.
+
+Sizes
+-----
+
+The plan gave each level a cell count before any RTL existed. The table
+below replaces it with the measured count of each unit, from synthesis at SS
+with every unit kept and optimised across its borders (``make sizes``, run
+r07). The unit counts add up to within 0.02% of each level's own synthesis.
+Nested units are indented, and their cells are part of the unit above them.
+
+=========================== ======= ========== ==================================================
+Unit                        Cells   Registers  Why it has this size
+=========================== ======= ========== ==================================================
+``pucch_slice``             20,322  5,376      Four per design
+  ``metric_acc``            8,016   2,038      12 x (1 + ``LAGS``) = 36 full-width accumulators
+                                               fed by two-stage multipliers for the energy and
+                                               both lags
+  ``dft12``                 6,698   1,145      12 complex accumulators with constant
+                                               coefficients and the 12-bin holding register
+  ``slice_ingress``         3,228   1,675      Input registers and the slice part of the 20-slot
+                                               table (phases, offsets and scale), held in flops
+  ``tap_store``             1,283   353        SRAM wrappers, read-ahead register and tap adders
+  ``slice_egress``          621     101        Scale, saturation and output registers
+  ``seq_strip``             308     64         Rotation by multiples of 45 degrees, by additions
+``pucch_spine``             40,228  10,063     One per design
+  ``ml_search``             26,563  4,639      Candidate metrics, traceback and the two units
+                                               below
+    ``ml_search_ring``      17,712  2,821      Four chains of up to four candidates over six
+                                               users, in two groups that take turns in shared
+                                               adders and four-way compare-selects
+    ``ml_search_dtx``       3,410   513        DTX test on each user's share of its window,
+                                               and the decision words
+  ``alloc_table``           6,597   3,171      The 2,560-bit spine part of the 20-slot table in
+                                               flops, its read multiplexers and the entry check
+  ``metric_queue``          2,552   873        Two SRAM wrappers, the first-hop read-ahead and
+                                               its adders
+  ``dec_egress``            1,714   344        Eight-word status queue and output registers
+  ``metric_sum``            1,615   531        Capture registers for four slices and the
+                                               saturating four-slice sum
+  ``tone_fanout``           573     296        Two register stages for each slice
+  ``spine_ingress``         314     182        Input registers and the lockstep check
+=========================== ======= ========== ==================================================
+
+The slice is about 19% under its planned 25,000 cells, and the spine 2.4
+times its planned 17,000. The search alone is larger than the whole planned
+spine. Its ring runs four chains side by side so that a decision leaves 20
+cycles after the last metric word. One chain through one set of adders would
+save about 7,000 to 8,000 cells and raise the search latency to about 32
+cycles, which still meets the HARQ latency of 75 cycles but leaves less
+margin for timing closure. The allocation table is large because the plan
+did not count its 2,560 bits of configuration, which are kept in flops.
+Nothing was added to the slice to reach its plan.
+
+After layout (run r06) a slice has 23,777 cells and the top level 50,273
+cells outside the slices, so the design has 4 x 23,777 + 50,273 = 145,381
+placed cells against the about 117,000 that the plan expected. The growth
+from synthesis comes from taps, the clock trees, hold buffers and timing
+repair. Scan swaps each flop for its scan twin and adds only the buffers of
+``scan_en``.
 
 Configuration and descriptors
 -----------------------------

@@ -56,6 +56,7 @@ lists no open item.
 | Mutants caught, top | 85% | 96.7% | r06 |
 | Slice cells (plan 25,000) | 50,000 | 20,318 at synthesis, 23,777 routed | r01, r04 |
 | Top cells, own logic (plan 17,000) | 51,000 at synthesis | 40,448 at synthesis, 50,273 routed | r01, r06 |
+| Design cells, four slices and the top (plan about 117,000) | none | 121,742 at synthesis, 145,381 placed (4 x 23,777 + 50,273) | r06, r07 |
 | Slice DRC, LVS | clean | clean | r04, r06 |
 | Top DRC, LVS | clean | clean | r06 |
 
@@ -63,8 +64,8 @@ The figures come from commit `364c8af` for the RTL and from the commits that
 add each run record for the layout, with `LAGS` = 2. At the first synthesis
 the slice had 16,815 cells with one lag and 20,318 with two (r01). Two lags
 come nearest the planned 25,000, and the slice stays about 19% under the
-plan. The spine is 2.4 times its planned 17,000 cells, mostly in the search
-(r01 gives the breakdown).
+plan. The spine is 2.4 times its planned 17,000 cells, mostly in the search.
+The specification's section Sizes gives every unit's count (`make sizes`, r07).
 
 What the checks leave out: DRC runs on a fifth of the top's 10 um windows
 and on 40 of the slice's 200, the SRAMs have no layout and are taken as their
