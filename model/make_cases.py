@@ -16,8 +16,8 @@ from pucch_model import (ANTENNAS_PER_SLICE, CANDIDATES, DECISION_DELAY, HARQ_LI
                          KIND_COHERENT, KIND_HOPPED, KIND_SINGLE, LAGS, RB_WORDS, ROLE_FIRST,
                          ROLE_SECOND, ROOT, SLICES, STRIP_FACTOR, TONES, Receiver, add_metrics,
                          antenna_taps, at_rail, candidate_shifts, decide, empty_entry,
-                         entry_rejected, full_search, ring_search, slice_metrics,
-                         unpack_decision, window, window_metric)
+                         PACKAGE, entry_rejected, full_search, ring_search, slice_metrics,
+                         status_word, unpack_decision, window, window_metric)
 from stimulus import (ANTENNAS, FLOOR, Builder, floor_word, header_word, list_word,
                       sequence_words, slot_word, user_word)
 
@@ -1340,11 +1340,78 @@ def build_powerup():
     return b
 
 
+# Run: mismatch
+# This run needs a fault at the slice boundary that the testbench forces, so
+# it is not part of the bench's runs. The own fault-injection check forces
+# slice 1's shift on the shift-4 word of its second RB-symbol and its valid on
+# the shift-11 word of its fourth, and expects code 6 for both in place of
+# their decisions.
+
+# Edges from the input register sampling an RB-symbol's last word to the cycle
+# in which the spine raises code 6 for it: the input and fan-out stages, the
+# slice and the spine's metric stages.
+MISMATCH_AFTER_LAST = PACKAGE["DECISION_DELAY"] - PACKAGE["ML_LATENCY"] - 1
+MISMATCH_SLICE = 1
+
+
+def build_mismatch():
+    b = Builder("mismatch", 6060)
+    prologue(b)
+    b.define_slot(0, KIND_SINGLE, 1, width=WIDE, users=random_users(b.rng, 6))
+    b.define_slot(1, KIND_SINGLE, 1, width=1, users=[(0, 1, THRESHOLD), (3, 4, THRESHOLD)])
+    b.define_slot(2, KIND_SINGLE, 9, width=1, users=one_bit(2))
+    b.idle(20)
+    b.forced = []
+
+    # One forced word between two clean RB-symbols
+    b.header(1, [0, 0, 0])
+    b.rb(0, sym_start=1, expect="decode", label="clean before")
+    b.rb(0, expect="decided", label="shift 4 forced to 9 on slice 1")
+    b.forced.append(len(b.intents) - 1)
+    b.rb(0, expect="decode", label="clean after")
+    b.idle(60)
+
+    # Fill the status queue to eight words, so that its tail is back at entry 0
+    for word in range(6):
+        b.config((5 << 28) | (word << 23))
+    b.idle(120)
+
+    # Six status sources in one cycle: code 6 with a rejected entry (1), a
+    # symbol in no role (8), a start beyond the list (4), which cuts the RB
+    # before it (3), and stream 3 differing in tone_sym_start (2)
+    b.header(1, [0, 1, 2], count=3)
+    b.rb(0, sym_start=1, expect="decided", label="valid of shift 11 held low on slice 1")
+    b.forced.append(len(b.intents) - 1)
+    event = len(b.lines) - 1 + MISMATCH_AFTER_LAST
+    b.idle(event - 4 - len(b.lines))
+    b.rb(1, words=2, expect="cut", label="rejected entry")
+    b.rb(2, words=1, expect="cut", label="no role")
+    b.note("start beyond the list, stream 3 differing in tone_sym_start")
+    b.rb(0, words=1, expect="dropped", label="beyond the list", control={0: (15, 15, 8, 0)})
+    b.idle(120)
+    b.header(1, [0])
+    b.rb(0, sym_start=1, expect="decode", label="clean after the event")
+    b.idle(20)
+    return b
+
+
+def apply_slice_fault(builder, result):
+    """Drop the forced RB-symbols' decisions and add their code 6 status words."""
+    starts = {builder.intents[index]["start"] for index in builder.forced}
+    records = [record for record in result["records"] if record["start"] in starts]
+    dropped = {record["last"] for record in records}
+    result["decisions"] = [d for d in result["decisions"] if d["last"] not in dropped]
+    for record in records:
+        word = status_word(record["slot"], record["symbol"], 6, 1 << MISMATCH_SLICE)
+        result["statuses"].append({"word": word, "code": 6})
+    return len(records)
+
+
 BUILDERS = collections.OrderedDict([
     ("basic", build_basic), ("ring", build_ring), ("dtx", build_dtx), ("pairs", build_pairs),
     ("fullscale", build_fullscale), ("reset", build_reset), ("pairreset", build_pairreset),
     ("framing", build_framing), ("workload", build_workload), ("slots", build_slots),
-    ("margins", build_margins), ("powerup", build_powerup),
+    ("margins", build_margins), ("powerup", build_powerup), ("mismatch", build_mismatch),
 ])
 
 # Minimum counts that show each run exercises its cases
@@ -1361,6 +1428,7 @@ CLAIMS = {
     "slots": {"decisions": 400, "missing_first": 20, "hop_saturated": 18, "code1": 120,
               "code2": 20, "code3": 130, "code5": 20, "code8": 36},
     "margins": {"sensitive": 350},
+    "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
 }
 
@@ -1488,10 +1556,13 @@ def statistics(builder, result):
 def evaluate(name):
     builder = BUILDERS[name]()
     result = Receiver().run(builder.lines)
+    forced = apply_slice_fault(builder, result) if hasattr(builder, "forced") else None
     stats = statistics(builder, result)
     problems = list(result["hazards"]) + list(getattr(builder, "problems", []))
     problems += intent_failures(builder, result)
     problems += search_failures(name, result)
+    if forced is not None and forced != len(builder.forced):
+        problems.append("%s: %d of %d forced RB-symbols found" % (name, forced, len(builder.forced)))
     for key, minimum in CLAIMS.get(name, {}).items():
         if stats[key] < minimum:
             problems.append("%s: %s is %d, below %d" % (name, key, stats[key], minimum))
