@@ -513,9 +513,10 @@ estimate_parasitics -placement
 puts "Branches evened out: $moved moved up the tree, $padded delayed"
 
 # Balance the branches
-# The spine registers meet the slices' registers, and the metric capture
-# registers come early_offset before them. Whichever of the slices and the
-# spine comes later sets the arrival, and the other is delayed at its root.
+# The spine registers meet the slices' registers, spine_lead ahead of them,
+# and the metric capture registers come early_offset before the slices.
+# Whichever of the slices and the spine comes later sets the arrival, and the
+# other is delayed at its root.
 foreach scene {slow fast} {
   puts [format "Slice insertion at the %s corner: %s ps" $scene \
     [lmap pin $slice_clock_pins {format %.1f [slice_insertion $pin $scene]}]]
@@ -525,10 +526,11 @@ set spine [corner_means spine]
 set early [corner_means early]
 puts [format "Before balancing, slow and fast: slices %.1f %.1f ps, spine %.1f %.1f ps, early %.1f %.1f ps" \
   {*}[dict values $slices] {*}[dict values $spine] {*}[dict values $early]]
-if {[dict get $spine slow] + [dict get $spine fast] > [dict get $slices slow] + [dict get $slices fast]} {
-  delay_branch $h_root $slices $spine clock_h
+if {[dict get $spine slow] + [dict get $spine fast] + 2 * $spine_lead
+    > [dict get $slices slow] + [dict get $slices fast]} {
+  delay_branch $h_root $slices [corner_means spine $spine_lead] clock_h
 } else {
-  delay_branch $spine_root $spine $slices clock_spine
+  delay_branch $spine_root $spine [corner_means slices -$spine_lead] clock_spine
 }
 delay_branch $early_root $early [corner_means slices -$early_offset] clock_early
 

@@ -97,6 +97,51 @@ dict for {name orientation} $slice_orientations {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $orientation]
 }
 
+# Keep each slice's last fan-out stage at its tone pins
+# The registers that launch a slice's tones and reset go in a strip of the band
+# along that slice's input pins, so that the spine's part of each tone path
+# stays inside the slice's input budget. Left free, the placer pulled the east
+# slices' registers towards the west edge, up to 170 um from their pins.
+set stream 0
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set xs {}
+  foreach iterm [[dict get $slices $name] getITerms] {
+    if {[string match tone_* [[$iterm getMTerm] getName]] || [[$iterm getMTerm] getName] eq "rst_n"} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  set low [expr {[tcl::mathfunc::min {*}$xs] - round($fanout_margin * $dbu)}]
+  set high [expr {[tcl::mathfunc::max {*}$xs] + round($fanout_margin * $dbu)}]
+  if {[dict get $slice_orientations $name] in {R0 MY}} {
+    set bottom [expr {round($band_low * $dbu)}]
+    set top [expr {round(($band_low + $fanout_strip) * $dbu)}]
+  } else {
+    set bottom [expr {round(($band_high - $fanout_strip) * $dbu)}]
+    set top [expr {round($band_high * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block fanout_$name]
+  odb::dbBox_create $region $low $bottom $high $top
+  set group [odb::dbGroup_create $region fanout_$name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_spine\.u_fanout\.slice_([a-z_]+)\\?\[(\d+)\\?\]} [$inst getName] -> signal bit]} {
+      set owner [expr {$signal eq "data" ? $bit / 32 : $bit}]
+      if {$owner == $stream} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts [format "Fan-out strip of %s: %.1f to %.1f um by %.1f to %.1f um, %d registers" $name \
+    [expr {double($low) / $dbu}] [expr {double($high) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($top) / $dbu}] $members]
+  if {$members != 37} {
+    error "$name has $members fan-out registers, not 32 data and 5 control bits"
+  }
+  incr stream
+}
+
 # Place the SRAMs
 # metric_sum sits at the die centre between the four pin groups. East of it the
 # two SRAMs stand upright with their pin edges facing each other across the

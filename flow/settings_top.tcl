@@ -41,6 +41,10 @@ set via_pitch_m8_m9 0.114
 
 # Placement
 set PLACE_DENSITY 0.60
+# strip of the band that holds a slice's last fan-out stage, in microns: its
+# depth from the slice's edge and its reach beyond the outer input pins
+set fanout_strip 6.0
+set fanout_margin 2.0
 set slvt_share_max 25
 
 # Port buffers
@@ -65,26 +69,36 @@ set h_buffer BUFx24_ASAP7_75t_L
 set slice_pin_buffer BUFx24_ASAP7_75t_L
 # distance of each slice pin buffer from the band edge, in microns
 set pin_buffer_inset 1.5
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set tree_root_buffer BUFx12_ASAP7_75t_L
+# The spine's tree below its root is SLVT like the slices' trees, so that both
+# scale alike from FF to SS. With LVT the spine came 23 ps later against the
+# slices at SS than at FF.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set tree_max_skew 5
 set tree_cluster_size 16
 # gates and leaves further than this from the spine mean are moved, in ps
 set branch_tolerance 6
-set delay_buffer BUFx2_ASAP7_75t_L
+# Delay buffers are SLVT too, because each delayed root and padded branch
+# stands beside part of a slice's tree and must scale with it.
+set delay_buffer BUFx2_ASAP7_75t_SL
 # sizes that a delayed root may take to trim its delay
 set trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# the metric capture registers are clocked this much ahead of the slices, in ps
-set early_offset 20
+# the spine's registers are aimed this much ahead of the slices, in ps, because
+# the routed spine tree comes about 10 ps later against the slices than its
+# estimate after the tree
+set spine_lead 10
+# the metric capture registers are clocked this much ahead of the slices, in ps,
+# inside the window that the slice's port budgets leave at both corners
+set early_offset 40
 # the tone launch registers are clocked this much after the slices, in ps,
 # by one of these buffers on their leaf nets
 set late_offset 20
-set late_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# SRAM clock pins come about this much ahead of the spine registers, in ps.
-# The aim lies above the middle of the allowed 0 to 20 ps, because at the
-# slow corner the routed wires take about 6 ps off what the estimates give.
-set sram_lead 14
+set late_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL}
+# SRAM clock pins come about this much ahead of the spine registers, in ps,
+# within the allowed 0 to 20 ps at both corners.
+set sram_lead 6
 set sram_buffer BUFx4_ASAP7_75t_L
 # distance of each SRAM clock buffer above its SRAM, past the row halo, in microns
 set sram_buffer_gap 1.5
