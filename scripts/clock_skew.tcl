@@ -2,14 +2,50 @@
 
 source [file join [file dirname [info script]] flat_design.tcl]
 set parasitics $::env(PARASITICS)
-set skew_limit 100.0
-set insertion_limit 595.0
 puts "Clock sinks at $corner_tag, $parasitics parasitics"
 
 if {!$::clock_tree_built} {
   puts "CLOCK SKEW FAIL: $corner_tag, no clock tree, so skew and insertion are not measured"
   exit 1
 }
+
+# Budgets in ps
+set skew_limit 100.0
+set insertion_limit 595.0
+set arm_budget 300.0
+set slice_tree_budget 230.0
+set within_budget 25.0
+set between_budget 10.0
+set sram_lead_budget 20.0
+set spine_budget 20.0
+
+# Boundary groups and their windows against the slices' mean register clock
+# Each corner has its own window, because the offsets come from LVT buffers
+# and the slice tree is SLVT, so the two scale differently.
+set boundary_groups {
+  tone {u_spine.u_fanout.slice_*} {Tone launch registers}
+  metric {u_spine.u_sum.capture_*} {Metric capture registers}
+}
+set windows {
+  SS {tone {-30 48} metric {-79 -23}}
+  FF {tone {0 94} metric {-109 -17}}
+}
+
+# Check the annotation of the clock network
+# Unloaded outputs carry no parasitics and are harmless. A clock net without
+# them would be timed from wire load alone, so the figures could not stand.
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+set clock_unannotated {}
+foreach {- name} [regexp -all -inline -line {^\s+(\S+)$} $annotation] {
+  incr unannotated
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [sta::is_clock $pin]} {
+    lappend clock_unannotated $name
+  }
+}
+puts [format "Parasitics: %d drivers without a record, %d of them on the clock network" \
+  $unannotated [llength $clock_unannotated]]
 
 # Collect the sinks
 # Registers and SRAMs come from the timer, clock gates by their cell.
@@ -18,20 +54,29 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   lappend sinks {*}[get_pins -of_objects $gate -filter "name == CLK"]
 }
 
-# Sort them by level and kind
+# Sort them by level, kind and group
 set groups {}
 foreach pin $sinks {
   set name [get_full_name $pin]
+  set instance [get_property $pin instance]
   set level spine
   regexp {^(u_slice\d)/} $name -> level
-  set cell [get_property [get_property $pin instance] ref_name]
+  set cell [get_property $instance ref_name]
   set kind register
   if {[string match fakeram* $cell]} {
     set kind sram
   } elseif {[string match ICG* $cell]} {
     set kind gate
   }
-  dict set groups $name [list $pin $level $kind]
+  set group [expr {$level eq "spine" ? "ordinary" : "slice"}]
+  if {$level eq "spine" && $kind eq "register"} {
+    foreach {key pattern label} $boundary_groups {
+      if {[string match $pattern [get_full_name $instance]]} {
+        set group $key
+      }
+    }
+  }
+  dict set groups $name [list $pin $level $kind $group]
 }
 puts "[dict size $groups] sinks"
 
@@ -78,103 +123,204 @@ set_timing_derate -late 1.0
 set times [arrivals $groups]
 set pin_times [slice_pin_arrivals $slices]
 
-# Take skew and insertion
-# A clock gate's pin lies inside the tree, ahead of its own registers, so it
-# counts towards insertion but not towards skew.
-set ends [dict filter $times script {name time} {expr {[lindex [dict get $groups $name] 2] ne "gate"}}]
-set earliest [tcl::mathfunc::min {*}[dict values $ends]]
-set latest [tcl::mathfunc::max {*}[dict values $ends]]
-set insertion [tcl::mathfunc::max {*}[dict values $times]]
-set skew [expr {$latest - $earliest}]
-
-# Sum up each group
-proc range {values} {
-  if {[llength $values] == 0} {
-    return "none"
+# Select sinks by level, kind and group, as names with their arrivals
+proc select {groups times args} {
+  set found {}
+  dict for {name entry} $groups {
+    lassign $entry pin level kind group
+    set match 1
+    foreach {key value} $args {
+      if {![string match $value [set $key]]} {
+        set match 0
+      }
+    }
+    if {$match} {
+      dict set found $name [dict get $times $name]
+    }
   }
-  format "%.0f to %.0f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+  return $found
+}
+proc lowest {values} {
+  tcl::mathfunc::min {*}$values
+}
+proc highest {values} {
+  tcl::mathfunc::max {*}$values
 }
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
-set rows {
-  {Slice registers} slice register
-  {Slice SRAM clock pins} slice sram
-  {Slice clock gates} slice gate
-  {Spine registers} spine register
-  {Spine SRAM clock pins} spine sram
-  {Spine clock gates} spine gate
+proc range {values} {
+  if {[llength $values] == 0} {
+    return "none"
+  }
+  format "%.0f to %.0f ps" [lowest $values] [highest $values]
 }
-puts [format "%-24s %-18s %-18s %-18s" "Sink group" "Top tree adds" "Level adds" "Insertion"]
-foreach {label level kind} $rows {
+proc offsets {values reference} {
+  lmap value $values {expr {$value - $reference}}
+}
+proc signed_range {values} {
+  format "%+.1f to %+.1f ps" [lowest $values] [highest $values]
+}
+
+# Take skew and insertion
+# A clock gate's pin lies inside the tree, ahead of its own registers, so it
+# counts towards insertion but not towards skew.
+set ends [dict filter $times script {name time} {expr {[lindex [dict get $groups $name] 2] ne "gate"}}]
+set earliest [lowest [dict values $ends]]
+set latest [highest [dict values $ends]]
+set insertion [highest [dict values $times]]
+set skew [expr {$latest - $earliest}]
+
+# Sum up each group
+set rows {
+  {Slice registers} u_slice* register *
+  {Slice SRAM clock pins} u_slice* sram *
+  {Slice clock gates} u_slice* gate *
+  {Spine ordinary registers} spine register ordinary
+  {Tone launch registers} spine register tone
+  {Metric capture registers} spine register metric
+  {Spine SRAM clock pins} spine sram *
+  {Spine clock gates} spine gate *
+}
+puts ""
+puts [format "%-26s %-16s %-16s %-16s %s" "Sink group" "Top tree adds" "Level adds" "Insertion" "Sinks"]
+foreach {label level kind group} $rows {
+  set total {}
   set top_adds {}
   set level_adds {}
-  set total {}
   dict for {name entry} $groups {
-    lassign $entry pin sink_level sink_kind
-    if {$sink_kind ne $kind || ($level eq "spine") != ($sink_level eq "spine")} {
+    lassign $entry pin sink_level sink_kind sink_group
+    if {![string match $level $sink_level] || $sink_kind ne $kind || ![string match $group $sink_group]} {
       continue
     }
     set time [dict get $times $name]
     lappend total $time
-    if {$level eq "slice"} {
+    if {$sink_level ne "spine"} {
       set pin_time [dict get $pin_times $sink_level]
       lappend top_adds $pin_time
       lappend level_adds [expr {$time - $pin_time}]
     }
   }
-  puts [format "%-24s %-18s %-18s %-18s %d sinks" $label [range [lsort -unique $top_adds]] \
-    [expr {$level eq "slice" ? [range $level_adds] : ""}] [range $total] [llength $total]]
+  if {[llength $total] == 0} {
+    puts "CLOCK SKEW FAIL: $corner_tag, the group $label has no sinks"
+    exit 1
+  }
+  puts [format "%-26s %-16s %-16s %-16s %d" $label \
+    [expr {$level eq "spine" ? "none" : [range $top_adds]}] \
+    [expr {$level eq "spine" ? "" : [range $level_adds]}] [range $total] [llength $total]]
 }
 
-# Split the skew into its budgeted parts
+# Judge each budget line
+set lines {}
+set missed {}
+proc judge {label measured budget met {detail ""}} {
+  global lines missed
+  lappend lines [list $label $measured $budget [expr {$met ? "met" : "MISSED"}]]
+  if {!$met} {
+    lappend missed "$label, $measured against $budget$detail"
+  }
+}
+
+# Each slice: top tree, own tree, spread and SRAM lead
+set slice_registers {}
 set slice_means {}
-set within 0.0
-set sram_lead 0.0
-set slice_times {}
 foreach slice $slices {
-  set own {}
-  set registers {}
-  set srams {}
-  dict for {name time} $ends {
-    lassign [dict get $groups $name] pin sink_level sink_kind
-    if {$sink_level ne $slice} {
-      continue
-    }
-    lappend own $time
-    lappend [expr {$sink_kind eq "sram" ? "srams" : "registers"}] $time
-  }
-  lappend slice_times {*}$own
-  lappend slice_means [mean $own]
-  set within [expr {max($within, [tcl::mathfunc::max {*}$own] - [tcl::mathfunc::min {*}$own])}]
-  if {[llength $srams] > 0} {
-    set sram_lead [expr {max($sram_lead, [mean $registers] - [tcl::mathfunc::min {*}$srams])}]
-  }
+  set pin_time [dict get $pin_times $slice]
+  set registers [dict values [select $groups $times level $slice kind register]]
+  set srams [dict values [select $groups $times level $slice kind sram]]
+  set own [concat $registers $srams]
+  lappend slice_registers {*}$registers
+  lappend slice_means [mean $registers]
+  set tree [offsets $own $pin_time]
+  set spread [expr {[highest $own] - [lowest $own]}]
+  set lead [expr {[mean $registers] - [lowest $srams]}]
+  judge "Top tree to $slice clock pin" [format "%.0f ps" $pin_time] \
+    [format "at most %.0f ps" $arm_budget] [expr {$pin_time <= $arm_budget}]
+  judge "$slice pin to its registers and SRAMs" [range $tree] \
+    [format "at most %.0f ps" $slice_tree_budget] [expr {[highest $tree] <= $slice_tree_budget}]
+  judge "Spread within $slice" [format "%.0f ps" $spread] \
+    [format "at most %.0f ps" $within_budget] [expr {$spread <= $within_budget}]
+  judge "$slice SRAMs early against its mean register" [format "%.0f ps" $lead] \
+    [format "at most %.0f ps" $sram_lead_budget] [expr {$lead <= $sram_lead_budget}]
 }
-set slices_mean [mean $slice_times]
-set spine_offset 0.0
-dict for {name time} $ends {
-  if {[lindex [dict get $groups $name] 1] eq "spine"} {
-    set spine_offset [expr {max($spine_offset, abs($time - $slices_mean))}]
-  }
+set between [expr {[highest $slice_means] - [lowest $slice_means]}]
+judge "Spread between the slices' means" [format "%.0f ps" $between] \
+  [format "at most %.0f ps" $between_budget] [expr {$between <= $between_budget}]
+
+# Spine groups against the slices' mean register clock
+set slices_mean [mean $slice_registers]
+puts ""
+puts [format "Slices' mean register clock %.1f ps" $slices_mean]
+set spine_rows [list ordinary {Spine ordinary registers} [list kind register group ordinary]]
+foreach {key pattern label} $boundary_groups {
+  lappend spine_rows $key $label [list kind register group $key]
 }
-puts [format "Spread within a slice %.0f ps (budget 25 ps)" $within]
-puts [format "Spread between the slices' means %.0f ps (budget 10 ps)" \
-  [expr {[tcl::mathfunc::max {*}$slice_means] - [tcl::mathfunc::min {*}$slice_means]}]]
-puts [format "Spine sinks against the slices' mean, at most %.0f ps (budget 20 ps)" $spine_offset]
-puts [format "SRAM clock pins early against their slice's mean register, at most %.0f ps (budget 20 ps)" $sram_lead]
+foreach {key label filter} $spine_rows {
+  set found [select $groups $times level spine {*}$filter]
+  set offset [offsets [dict values $found] $slices_mean]
+  if {[dict exists $windows $corner_tag $key]} {
+    lassign [dict get $windows $corner_tag $key] low high
+  } else {
+    set low [expr {-$spine_budget}]
+    set high $spine_budget
+  }
+  set met [expr {[lowest $offset] >= $low && [highest $offset] <= $high}]
+  set detail ""
+  if {!$met} {
+    set outside [dict filter $found script {name time} \
+      {expr {$time - $slices_mean < $low || $time - $slices_mean > $high}}]
+    set worst [lindex [lsort -real -stride 2 -index 1 -decreasing \
+      [dict map {name time} $outside {expr {abs($time - $slices_mean - ($low + $high) / 2.0)}}]] 0]
+    set detail [format ", %d of %d sinks outside, furthest %s at %+.1f ps" [dict size $outside] \
+      [dict size $found] $worst [expr {[dict get $found $worst] - $slices_mean}]]
+  }
+  judge "$label against the slices' mean" [signed_range $offset] \
+    [format "%+.0f to %+.0f ps" $low $high] $met $detail
+}
+
+# Spine SRAMs against the spine's own registers
+set spine_registers [dict values [select $groups $times level spine kind register group ordinary]]
+set spine_srams [dict values [select $groups $times level spine kind sram]]
+set lead [expr {[mean $spine_registers] - [lowest $spine_srams]}]
+judge "Spine SRAMs early against the spine's mean register" [format "%.0f ps" $lead] \
+  [format "at most %.0f ps" $sram_lead_budget] [expr {$lead <= $sram_lead_budget}]
+
+# Skew and insertion limits
+judge "Skew over every register and SRAM" [format "%.0f ps" $skew] \
+  [format "at most %.0f ps" $skew_limit] [expr {$skew <= $skew_limit}]
+judge "Insertion with late derate" [format "%.0f ps" $derated_insertion] \
+  [format "at most %.0f ps" $insertion_limit] [expr {$derated_insertion <= $insertion_limit}]
+
+# Print the budget
+puts ""
+puts [format "%-52s %-18s %-16s %s" "Budget line at $corner_tag" Measured Budget Result]
+foreach line $lines {
+  puts [format "%-52s %-18s %-16s %s" {*}$line]
+}
 foreach {label name} [list earliest [lindex [lsort -real -stride 2 -index 1 $ends] 0] \
                            latest [lindex [lsort -real -decreasing -stride 2 -index 1 $ends] 0]] {
   puts [format "The %s register or SRAM is %s at %.0f ps" $label $name [dict get $ends $name]]
 }
+foreach label $missed {
+  puts "Missed at $corner_tag: $label"
+}
 
 # Judge the corner
 # Figures from estimated parasitics are printed but cannot pass.
-set met [expr {$skew <= $skew_limit && $derated_insertion <= $insertion_limit}]
-set verdict [expr {$met && $parasitics eq "extracted" ? "PASS" : "FAIL"}]
+set reasons {}
+if {[llength $missed] > 0} {
+  lappend reasons "[llength $missed] budget lines missed"
+}
+if {$parasitics ne "extracted"} {
+  lappend reasons "parasitics estimated from placement"
+}
+if {[llength $clock_unannotated] > 0} {
+  lappend reasons "[llength $clock_unannotated] clock nets without parasitics"
+}
+set verdict [expr {[llength $reasons] == 0 ? "PASS" : "FAIL"}]
 puts [format "CLOCK SKEW %s: %s, skew %.0f ps over %d registers and SRAMs (limit %.0f ps), insertion %.0f ps, %.0f ps with late derate (limit %.0f ps)%s" \
   $verdict $corner_tag $skew [dict size $ends] $skew_limit $insertion $derated_insertion $insertion_limit \
-  [expr {$parasitics eq "extracted" ? "" : " (parasitics estimated from placement)"}]]
+  [expr {[llength $reasons] ? " ([join $reasons {, }])" : ""}]]
 if {$verdict ne "PASS"} {
   exit 1
 }
