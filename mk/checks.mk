@@ -148,7 +148,8 @@ check-flat-timing:
 	  for corner in slow fast; do \
 	    echo "check-flat-timing: $$mode at the $$corner corner"; \
 	    log=$(CHECK_DIR)/flat/$${mode}_$$corner; \
-	    if $(call flat_env,$$corner) MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc \
+	    worst=$$log.$$([[ $$corner == slow ]] && echo setup || echo hold).rpt; \
+	    if $(call flat_env,$$corner) MODE=$$mode SDC_FILE=constraints/$(TOP)_$$mode.sdc WORST_PATH_REPORT=$$worst \
 	       $(call run_layout,scripts/flat_timing.tcl,$$log) > /dev/null; then \
 	      passed=$$((passed + 1)); \
 	    else \

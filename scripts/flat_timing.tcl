@@ -15,6 +15,16 @@ puts [format "Hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 
+# Write the worst path of the binding check in full
+# Setup binds at the slow corner and hold at the fast one.
+if {[info exists ::env(WORST_PATH_REPORT)]} {
+  set worst_delay [expr {$corner eq "slow" ? "max" : "min"}]
+  set worst_check [dict get {max setup min hold} $worst_delay]
+  report_checks -path_delay $worst_delay -group_path_count 1 -format full_clock_expanded \
+    -fields {fanout capacitance slew input_pin} -digits 1 > $::env(WORST_PATH_REPORT)
+  puts "Worst $worst_check path in full in $::env(WORST_PATH_REPORT)"
+}
+
 # Time the slice boundary
 # Each group of slice pins is timed on its own, so that the scan paths, which
 # are also timed in func, do not hide the tone and metric paths.
