@@ -5,7 +5,7 @@
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_TARGETS := check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing \
-  check-flat-timing-fault check-clock-skew check-targets check-targets-fault check-floorplan-fault
+  check-flat-timing-fault check-clock-skew check-clock-skew-fault check-targets check-targets-fault check-floorplan-fault
 $(CHECK_TARGETS) check-all: THREADS = $(CHECK_THREADS)
 
 # Layouts that the checks read

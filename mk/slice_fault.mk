@@ -44,3 +44,5 @@ check-slice-fault-mutants:
 	done; \
 	echo "check-slice-fault-mutants: $$caught caught, $$missed missed"; \
 	[[ $$missed == 0 ]]
+
+CHECK_TARGETS += $(SLICE_FAULT_TARGETS)

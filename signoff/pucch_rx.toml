@@ -90,3 +90,49 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[timing.offset]]
 name = ["u_spine.u_fanout.slice_*", "u_spine.u_sum.capture_*"]
 reason = "the tone launch registers are clocked after the slices' capture registers and the metric capture registers before the slices' launch registers, so that the slice boundary holds at the fast corner"
+
+# Spine scan input tied low
+[[fault]]
+name = "top_scan_input_low"
+build = "make fault-scan-top FAULT_OUT=build/pucch_rx/6_final.odb"
+command = "make check-scan CHECK_THREADS=1"
+says = "SCAN SHIFT FAIL"
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+
+# Status queue count left out of reset
+[[fault]]
+name = "top_reset_x_status_count"
+patch = "tests/faults/reset_x_status_count.patch"
+command = "make check-reset-x CHECK_THREADS=1"
+says = "RESET X FAIL: receiver"
+needs = ["build/pucch_slice/1_synth.v", "build/pucch_rx/1_synth.v"]
+
+# Functional clock cut to 800 ps
+[[fault]]
+name = "top_short_clock"
+build = "sed -i 's/-period 941 /-period 800 /' constraints/pucch_rx_func.sdc && grep -q -- '-period 800 ' constraints/pucch_rx_func.sdc"
+command = "make check-flat-timing CHECK_THREADS=1"
+says = "FLAT TIMING FAIL: func slow"
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+
+# Delay buffers ahead of the u_slice0 clock pin
+[[fault]]
+name = "top_slow_slice_clock"
+build = "make fault-clock-top FAULT_OUT=build/pucch_rx/6_final.odb"
+command = "make check-clock-skew CHECK_THREADS=1"
+says = "CLOCK SKEW FAIL: SS"
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+
+# The two mutants that the sign-off bench cannot reach, against the
+# slice-fault check
+[[fault]]
+name = "top_mutant_egress_tail"
+patch = "tests/faults/mutant_egress_tail.patch"
+command = "make check-slice-fault"
+says = "check-slice-fault: FAIL, the forced run failed"
+
+[[fault]]
+name = "top_mutant_sum_mismatch"
+patch = "tests/faults/mutant_sum_mismatch.patch"
+command = "make check-slice-fault"
+says = "check-slice-fault: FAIL, the forced run failed"

@@ -81,3 +81,29 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[retimed]]
 registers = ["u_metric.*", "u_store.*"]
 reason = "synthesis renames the alignment registers of the metric accumulator and the tap store's sum registers; the equivalence check proves the synthesized slice equal to the RTL without pairing them"
+
+# Scan input tied low
+[[fault]]
+name = "slice_scan_input_low"
+build = "make fault-scan-slice FAULT_OUT=build/pucch_slice/6_final.odb"
+command = "make check-scan CHECK_THREADS=1"
+says = "SCAN SHIFT FAIL"
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+
+# Square slice outline
+# The targets are judged without the static drop, since a whole run empties
+# the sign-off reports that give it.
+[[fault]]
+name = "slice_square_outline"
+build = "make fault-square-slice FAULT_OUT=build/pucch_slice/6_final.odb"
+command = "make check-targets-layout CHECK_THREADS=1"
+says = "design targets: slice_outline: FAIL"
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+
+# Unstitched slice in place of the placed one
+[[fault]]
+name = "slice_unstitched"
+build = "cp build/pucch_slice/2_floorplan.odb build/pucch_slice/3_place.odb"
+command = "make check-floorplan-slice-built CHECK_THREADS=1"
+says = "FAIL chains:"
+needs = ["build/pucch_slice/2_floorplan.odb", "build/pucch_slice/3_place.odb"]
