@@ -1,0 +1,109 @@
+# Hand-off views
+
+# This file is read before the Makefile sets BUILD, so only recipes name the
+# Makefile's variables.
+#
+# The hand-off reads what the stages have built and names no stage as a
+# prerequisite, because each stage's stamp holds the thread count, and a
+# hand-off run with a THREADS other than the build's would rebuild both
+# levels. Build first with make signoff, or make gds-slice views gds-top.
+HANDOFF_RUN ?= local
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/h_handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+VIEW_SDC_pucch_slice := constraints/pucch_slice_views.sdc
+VIEW_SDC_pucch_rx := constraints/pucch_rx_views.sdc
+
+# Files in the order that the stages leave them
+# Each pair names a file and one that must be older.
+handoff_order = $(foreach level,$(LEVELS), \
+    $(foreach suffix,odb def v spef sdc,$(BUILD)/$(level)/6_final.$(suffix):$(BUILD)/$(level)/6_final.sha) \
+    $(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.gds.sha $(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.odb) \
+  $(foreach view,$(SLICE_VIEWS),$(view):$(SLICE_DIR)/views.sha $(view):$(SLICE_DIR)/6_final.odb \
+    $(BUILD)/$(TOP)/2_floorplan.odb:$(view)) \
+  $(BUILD)/$(TOP)/6_final.gds:$(SLICE_DIR)/6_final.gds
+
+# Environment of a hand-off session: $(call handoff_env,LEVEL)
+handoff_env = $(call level_env,$(1)) STAGE_CHECKS= VIEW_SDC=$(VIEW_SDC_$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+  WORK_DIR=$(HANDOFF_WORK)/$(1)
+
+# Run one hand-off session: $(call handoff_session,LEVEL,SETTINGS,NAME,RUN_MACRO)
+handoff_session = log=$(HANDOFF_WORK)/logs/$(1)_$(3); \
+  if ! $(call handoff_env,$(1)) $(2) $(call $(4),flow/handoff_views.tcl,$$log) > /dev/null; then \
+    tail -5 $$log.log; echo "handoff: $(3) session of $(1) failed"; exit 1; \
+  fi; \
+  grep -E "^(Wrote|LEF)" $$log.log
+
+.PHONY: handoff handoff-arcs
+handoff:
+	@echo "handoff: checking the final views of $(LEVELS)"
+	@for pair in $(handoff_order); do \
+	  file=$${pair%%:*}; older=$${pair#*:}; \
+	  if [[ ! -s $$file || ! -e $$older ]]; then \
+	    echo "handoff: $$file or $$older is missing, so build with make signoff first"; exit 1; \
+	  fi; \
+	  if [[ ! $$file -nt $$older ]]; then \
+	    echo "handoff: $$file is older than $$older, so build with make signoff first"; exit 1; \
+	  fi; \
+	done
+	@echo "handoff: checking $(VIEW_SDC_$(TOP)) against the functional constraints"
+	@diff <(grep -v -e '^#' -e '^$$' -e set_driving_cell constraints/$(TOP)_func.sdc) \
+	  <(grep -v -e '^#' -e '^$$' $(VIEW_SDC_$(TOP))) \
+	  || { echo "handoff: $(VIEW_SDC_$(TOP)) differs from the functional constraints"; exit 1; }
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(addprefix $(HANDOFF_DIR)/,$(LEVELS)) $(HANDOFF_WORK)/logs
+
+	@echo "handoff: layouts, netlists and parasitics"
+	@for level in $(LEVELS); do \
+	  for suffix in gds v spef; do \
+	    cp $(BUILD)/$$level/6_final.$$suffix $(HANDOFF_DIR)/$$level/$$level.$$suffix; \
+	  done; \
+	done
+
+	@echo "handoff: timing views and abstract of $(SLICE)"
+	@if grep -q "^Abstract $(SLICE_DIR)/$(SLICE).lef from 6_final$$" $(SLICE_DIR)/logs/view_typical.log \
+	    $(foreach corner,$(HANDOFF_CORNERS),&& grep -q "^Timing view $(SLICE_DIR)/$(SLICE)_$(corner).lib from 6_final$$" \
+	      $(SLICE_DIR)/logs/view_$(corner).log); then \
+	  echo "handoff: the views in $(SLICE_DIR) come from the routed database, so they are copied"; \
+	  cp $(SLICE_VIEWS) $(HANDOFF_DIR)/$(SLICE)/; \
+	else \
+	  echo "handoff: the views in $(SLICE_DIR) do not come from the routed database, so they are written"; \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(SLICE),CORNER=$(corner),$(corner),run_layout);) \
+	fi
+	@$(call handoff_session,$(SLICE),CHECK_LEF=$(HANDOFF_DIR)/$(SLICE)/$(SLICE).lef,lef_check,run_layout)
+
+	@echo "handoff: timing views and abstract of $(TOP)"
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(TOP),CORNER=$(corner),$(corner),run_layout);)
+
+	@echo "handoff: constraints"
+	@$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	  $(call handoff_session,$(level),MODE=$(mode),$(mode),run_backend);))
+
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --levels $(LEVELS) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
+# Port arcs of the timing views against the routed levels
+# Each level is timed at each corner in a session of its own, with the
+# constraints that its views were written from.
+ARC_INPUTS_pucch_slice := tone_valid tone_cfg tone_data[0] rst_n
+ARC_OUTPUTS_pucch_slice := pm_valid pm_data[0] pm_data[1]
+ARC_INPUTS_pucch_rx := tone_valid[0] tone_cfg[0] tone_data[0] rst_n
+ARC_OUTPUTS_pucch_rx := dec_valid dec_data[0]
+
+# Time one level at one corner: $(call handoff_arcs_session,LEVEL,CORNER)
+handoff_arcs_session = echo "handoff-arcs: timing $(1) at the $(2) corner"; \
+  log=$(HANDOFF_WORK)/arcs/$(1)_$(2); \
+  if ! $(call level_env,$(1)) STAGE_CHECKS= CORNER=$(2) VIEW_SDC=$(VIEW_SDC_$(1)) ARCS_OUT=$$log.tsv \
+      ARC_INPUTS='$(ARC_INPUTS_$(1))' ARC_OUTPUTS='$(ARC_OUTPUTS_$(1))' \
+      $(call run_layout,scripts/handoff_arcs.tcl,$$log) > /dev/null; then \
+    tail -5 $$log.log; echo "handoff-arcs: timing $(1) at the $(2) corner failed"; exit 1; \
+  fi; \
+  grep "^Port paths" $$log.log
+
+handoff-arcs:
+	@[[ -f $(HANDOFF_DIR)/MANIFEST.tsv ]] || { echo "handoff-arcs: no hand-off views, so run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_WORK)/arcs && mkdir -p $(HANDOFF_WORK)/arcs
+	@$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arcs_session,$(level),$(corner));))
+	@python3 scripts/handoff_arcs.py --views $(HANDOFF_DIR) --timing $(HANDOFF_WORK)/arcs/*.tsv \
+	  --sdc $(foreach level,$(LEVELS),$(level)=$(VIEW_SDC_$(level))) --out $(HANDOFF_WORK)/arcs/arcs.md
