@@ -299,8 +299,8 @@ signoff: gds-slice views gds-top
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
 
-CI_STEPS := lock-design-bench-slice lock-design-bench-top place-slice check-floorplan-slice equiv-place-slice \
-  equiv-synth-top early-slice early-top
+CI_STEPS := lock-design-bench-slice lock-design-bench-top check-slice-fault check-slice-fault-mutants place-slice \
+  check-floorplan-slice equiv-place-slice equiv-synth-top early-slice early-top
 
 ci:
 	@passed=0; failed=0; \
