@@ -97,11 +97,46 @@ dict for {name orientation} $slice_orientations {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $orientation]
 }
 
+# Place the SRAMs
+# metric_sum sits at the die centre between the four pin groups. East of it the
+# two SRAMs stand upright with their pin edges facing each other across the
+# queue logic, and ml_search and dec_egress follow towards the east edge.
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_y [expr {round(($band_low + ($band - $sram_height) / 2.0) / 0.048) * 0.048}]
+set west_x [expr {round(($width / 2.0 + $sram_offset) / 0.054) * 0.054}]
+set east_sram_x [expr {$west_x + $sram_width + $sram_gap}]
+foreach inst $srams site [list [list $west_x MY] [list $east_sram_x R0]] {
+  lassign $site x orientation
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "Placed %s at %.3f %.3f %s" [$inst getName] $x $sram_y $orientation]
+}
+
+# Keep room for hold buffers
+foreach inst $srams {
+  keep_hold_room $inst $hold_buffers_per_input $MACRO_ROWS_HALO_X $TAP_CELL_NAME
+}
+
+# Place the ports
+# Inputs and clk enter on the west edge of the band and outputs leave on its
+# east edge. clk sits at the centre of its edge, where the trunk starts.
+set centre_y [expr {($band_low + $band_high) / 2.0}]
+place_pin -pin_name clk -layer $IO_PLACER_H -location [list 0 $centre_y] -force_to_die_boundary
+set_io_pin_constraint -direction input -region left:$band_low-$band_high
+set_io_pin_constraint -direction output -region right:$band_low-$band_high
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -exclude top:* -exclude bottom:* \
+  -exclude left:0-$band_low -exclude left:$band_high-$height \
+  -exclude right:0-$band_low -exclude right:$band_high-$height
+
+# Swap in scan flops
+source $flow_dir/scan_swap.tcl
+
 # Keep each slice's last fan-out stage at its tone pins
 # The registers that launch a slice's tones and reset go in a strip of the band
 # along that slice's input pins, so that the spine's part of each tone path
 # stays inside the slice's input budget. Left free, the placer pulled the east
-# slices' registers towards the west edge, up to 170 um from their pins.
+# slices' registers towards the west edge, up to 170 um from their pins. The
+# groups are filled after the scan swap, which replaces every flop.
 set stream 0
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   set xs {}
@@ -141,40 +176,6 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   }
   incr stream
 }
-
-# Place the SRAMs
-# metric_sum sits at the die centre between the four pin groups. East of it the
-# two SRAMs stand upright with their pin edges facing each other across the
-# queue logic, and ml_search and dec_egress follow towards the east edge.
-set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
-set sram_y [expr {round(($band_low + ($band - $sram_height) / 2.0) / 0.048) * 0.048}]
-set west_x [expr {round(($width / 2.0 + $sram_offset) / 0.054) * 0.054}]
-set east_sram_x [expr {$west_x + $sram_width + $sram_gap}]
-foreach inst $srams site [list [list $west_x MY] [list $east_sram_x R0]] {
-  lassign $site x orientation
-  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  puts [format "Placed %s at %.3f %.3f %s" [$inst getName] $x $sram_y $orientation]
-}
-
-# Keep room for hold buffers
-foreach inst $srams {
-  keep_hold_room $inst $hold_buffers_per_input $MACRO_ROWS_HALO_X $TAP_CELL_NAME
-}
-
-# Place the ports
-# Inputs and clk enter on the west edge of the band and outputs leave on its
-# east edge. clk sits at the centre of its edge, where the trunk starts.
-set centre_y [expr {($band_low + $band_high) / 2.0}]
-place_pin -pin_name clk -layer $IO_PLACER_H -location [list 0 $centre_y] -force_to_die_boundary
-set_io_pin_constraint -direction input -region left:$band_low-$band_high
-set_io_pin_constraint -direction output -region right:$band_low-$band_high
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -exclude top:* -exclude bottom:* \
-  -exclude left:0-$band_low -exclude left:$band_high-$height \
-  -exclude right:0-$band_low -exclude right:$band_high-$height
-
-# Swap in scan flops
-source $flow_dir/scan_swap.tcl
 
 # Insert taps
 tapcell -tapcell_master $TAP_CELL_NAME -endcap_master $TAP_CELL_NAME -distance $tap_distance \
