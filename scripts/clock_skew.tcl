@@ -20,15 +20,15 @@ set sram_lead_budget 20.0
 set spine_budget 20.0
 
 # Boundary groups and their windows against the slices' mean register clock
-# Each corner has its own window, because the offsets come from LVT buffers
-# and the slice tree is SLVT, so the two scale differently.
+# Each corner has its own window, because the flops' timing, the spine's path
+# allowances and the clock derate all scale with the cells.
 set boundary_groups {
   tone {u_spine.u_fanout.slice_*} {Tone launch registers}
   metric {u_spine.u_sum.capture_*} {Metric capture registers}
 }
 set windows {
-  SS {tone {-30 48} metric {-79 -23}}
-  FF {tone {0 94} metric {-109 -17}}
+  SS {tone {-30 48} metric {-76 -24}}
+  FF {tone {0 94} metric {-105 -17}}
 }
 
 # Check the annotation of the clock network
