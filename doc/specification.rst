@@ -448,8 +448,11 @@ The clock port lies on the west edge of the band. A trunk runs from it to the
 die centre (about 100 um), and from there an H reaches the four slice clock
 pins over equal lengths (about 53 um along the band and 25 um across it). The
 four slices are built from one layout and have equal internal trees. The
-spine's sinks are fed from the die centre by a tree whose root delay matches
-the slices' internal insertion, so that no spine branch is padded alone.
+spine's sinks are fed from the die centre by a tree of SLVT buffers, like the
+slices' trees, so that both scale alike from FF to SS. Its root delay aims
+the spine's registers 10 ps ahead of the slices' registers, because the routed
+tree comes about 10 ps later than its estimate, and no spine branch is padded
+alone. The spine's SRAM clock pins are aimed 6 ps ahead of its registers.
 Trunks use a rule of double width and double spacing, on M5 in the slice and
 on M6 and M7 at the top.
 
@@ -486,7 +489,10 @@ Contribution                                              Budget
 ========================================================= ==================
 Spread within a slice                                     25 ps
 Spread between the four slices' branches                  10 ps
-Spine sinks against the slices' mean, on either side      20 ps
+Spine sinks outside the boundary groups, against the      20 ps
+slices' mean, on either side
+Boundary groups against the slices' mean                  the window under
+                                                          Slice boundary
 SRAM clock pins early against their registers             20 ps
 Planned total                                             75 ps
 Spare                                                     25 ps
@@ -494,24 +500,35 @@ Spare                                                     25 ps
 
 The contributions are added whole, which bounds the worst pair of sinks (an
 SRAM clock pin early in the earliest slice against a late spine register).
+The planned total counts the spine's ordinary sinks. The boundary groups may
+use their whole window, but the 100 ps skew limit over every sink still
+applies and is the tighter bound at the window's far edges.
 ASAP7 has a single RC set, so wire delay does not scale with the corner while
 cell delay does. A tree balanced at SS therefore moves by about 12 ps at FF,
 and the spare covers that.
+
+The SRAM line limits how early an SRAM clock pin may come and sets no lower
+bound, so a late SRAM clock pin also passes it. In run r07 each slice's SRAM
+clock pins lead its mean register by 18 ps at both corners. The spine's two
+SRAM clock pins lead the spine's mean register by 9 ps at FF and by -3 ps at
+SS, that is, at SS they come 3 ps after it. Their inputs' hold is closed by
+the hold buffers (see SRAM hold).
 
 The clock budget by sink group is:
 
 ============================== ============== ============== ============== ============
 Sink group                     Top tree adds  Level adds     Planned        Measured
 ============================== ============== ============== ============== ============
-Slice registers                300 ps         230 ps         530 ps         345 to 359 ps
-Slice SRAM clock pins          300 ps         210 to 230 ps  510 to 530 ps  335 to 340 ps
-Spine registers                510 to 550 ps                 510 to 550 ps  343 to 410 ps
-Spine SRAM clock pins          510 to 530 ps                 510 to 530 ps  357 to 358 ps
+Slice registers                300 ps         230 ps         530 ps         346 to 363 ps
+Slice SRAM clock pins          300 ps         210 to 230 ps  510 to 530 ps  336 to 344 ps
+Spine registers                510 to 550 ps                 510 to 550 ps  319 to 386 ps
+Spine SRAM clock pins          510 to 530 ps                 510 to 530 ps  357 ps
 ============================== ============== ============== ============== ============
 
-The last column is the extracted arrival at SS without derate from run r05.
-The trees came out shorter than planned (the top adds 164 ps to each slice's
-pin, and a slice adds 171 to 195 ps), and the clock budget gives both corners
+The last column is the extracted arrival at SS without derate from run r07.
+The trees came out shorter than planned (the top adds 165 to 169 ps to a
+slice's pin, and a slice adds 171 to 195 ps). The spine registers' range
+includes the two boundary groups below. The Clock budget gives both corners
 by group.
 
 Slice boundary
@@ -521,19 +538,133 @@ Each slice port is registered on both sides. With equal clocks the boundary
 misses hold at FF by up to 16 ps. The launch flop's clock-to-output (about
 34 ps) and the short wire do not cover the capture flop's hold time, the
 derate on the unshared parts of the two clock paths and the 8 ps hold
-uncertainty. The spine registers that launch ``tone_*`` and ``rst_n`` into the
-slices are therefore clocked about 20 ps later than the slice registers that
-capture them. The spine registers that capture ``pm_*`` are clocked about
-20 ps earlier than the slice registers that launch them. Both offsets lie
-within the 20 ps allowed for spine sinks.
+uncertainty. Two groups of spine registers are therefore clocked apart from
+the slices, and the top's sign-off configuration lists them as offset on
+purpose:
+
+=============== ============================ ====================================
+Group           Registers                    Clock
+=============== ============================ ====================================
+Tone launch     ``u_spine.u_fanout.slice_*`` later than the slice registers that
+                                             capture ``tone_*`` and ``rst_n``
+Metric capture  ``u_spine.u_sum.capture_*``  earlier than the slice registers
+                                             that launch ``pm_*``
+=============== ============================ ====================================
+
+The offset of a group (off) is the clock arrival at its registers without
+derate less the mean clock arrival at the four slices' registers (m). Its
+window follows from the slice's port budgets. The slice is signed off with
+``tone_*`` and ``rst_n`` arriving 30 to 150 ps after m, and with ``pm_*``
+held from 0 ps after m and due 150 ps before the next edge at m. The
+boundary then closes in flat timing whenever the spine's part of each path
+keeps to those figures.
+
+For a tone path with the spine's part D (clock-to-output of the fan-out
+register, its QN inverter and the wire to the slice pin) and the slice's
+part s, flat timing and the slice's own check require:
+
+.. code-block:: text
+
+   flat setup     m + off + D + s  <=  T + t_capture - setup - 30
+   slice setup    m + 150 + s      <=  T + t_capture - setup - 30
+
+The capture register's setup time and the 30 ps setup uncertainty stand on
+both sides and cancel, so the boundary holds when off + D is at most 150 ps.
+Hold works the same way, with the slice register's hold time and the 8 ps
+hold uncertainty cancelling, and needs off + D of at least 30 ps. For a metric
+path the slice's own check already takes the 30 ps and 8 ps uncertainties at
+its pin, so the spine's part D (the wire from the slice pin to the capture
+register) only has to meet the capture register's setup and hold against the
+budget's 150 ps and 0 ps.
+
+Flat timing derates both clock paths by 5% from the end of the trunk at the
+die centre, where the spine's branch and the slice's branch part. The slice's
+own check already derates its tree below the clock pin on both sides (its
+reference register late and its own register early), so what is left is 5%
+of the top's arm from the trunk to the slice pin (a) on each side, 0.1 a in
+all, and 5% of the offset itself. The slice's check of its outputs also
+removes the pessimism of the clock path that its launch register shares with
+its reference register (c), which flat timing does not give, so c is charged
+to the metric paths. The four conditions are:
+
+.. code-block:: text
+
+   tone setup      1.05 off  <=  150 - D_max - 0.1 a
+   tone hold       0.95 off  >=  30 - D_min + 0.1 a
+   metric setup    0.95 off  >=  D_max + setup - 150 + 0.1 a + c
+   metric hold     1.05 off  <=  D_min - hold - 0.1 a - c
+
+The figures are taken from the routed levels of run r07. The arm a runs to
+the latest slice clock pin (``u_slice2``), and setup and hold are the largest
+that the timer applies at the 404 capture registers:
+
+=================================================== ========== ==========
+Figure                                              SS         FF
+=================================================== ========== ==========
+Slices' mean register clock (m)                     355.4 ps   224.5 ps
+End of the trunk                                    73.7 ps    42.3 ps
+Latest slice clock pin                              168.6 ps   102.4 ps
+Arm derate (0.1 a)                                  9.5 ps     6.0 ps
+Slice's common-path credit on ``pm_*`` (c)          8.4 ps     5.2 ps
+Tone D_max, a fan-out register at the slice pins    90 ps      45 ps
+Tone D_min, the shortest tone path                  68.4 ps    36.6 ps
+Metric D_max, a short wire and one buffer           20 ps      20 ps
+Metric D_min, a capture register at the pins        0 ps       0 ps
+Capture setup of the ``SDFHx1`` scan flop           39.5 ps    18.7 ps
+Capture hold of the ``SDFHx1`` scan flop            6.9 ps     6.1 ps
+=================================================== ========== ==========
+
+D includes the 5% data derate. The tone D_max allows 66 ps of
+clock-to-output at SS and 24 ps for the inverter and the wire. Each window
+is rounded inwards to whole picoseconds:
+
+=============== ================ =================
+Group           SS               FF
+=============== ================ =================
+Tone launch     -30 to +48 ps    0 to +94 ps
+Metric capture  -76 to -24 ps    -105 to -17 ps
+=============== ================ =================
+
+Hold sets the near edge of each window and setup the far edge. For the
+metric group the hold edge is tighter at SS than at FF, because the arm's
+derate and the slice's credit grow with the slower cells. An offset made of
+buffer delay grows with the cells from FF to SS, so an offset that is set at
+FF moves towards the far edge of the tone window at SS. In run r07 the tone
+launch registers lie +9 to +19 ps from m at FF and +18 to +31 ps at SS, and
+the metric capture registers -24 to -31 ps at FF and -29 to -36 ps at SS.
+
+A spine path longer than the allowances above narrows the window by the
+excess and is left to flat timing, which sees the slice's actual delays. In
+run r07 every fan-out register lies in the strip of the band along its
+slice's input pins. With the late derate the spine's part of the tone paths
+is 82 to 109 ps at SS, with a median of 91 ps, and 42 to 55 ps at FF, with a
+median of 46 ps. At SS 94 of the 148 paths exceed the 90 ps allowance, by up
+to 19 ps, and none exceeds 150 ps. At FF 103 paths exceed the 45 ps
+allowance. Each path still meets the tone conditions at its own register's
+offset. The tightest is the setup of ``u_slice2/tone_data[3]`` at SS, which
+has 1.3 ps to spare with an offset of +28.5 ps and a D of 109.3 ps.
+
+The metric paths exceed their allowance as well, because the repair steps
+added one to three buffers on 250 of the 404 paths. Their D reaches 155 ps at
+SS and 81 ps at FF. At SS 93 of them miss the metric setup condition at their
+capture register's offset, by up to 88 ps, and none misses it at FF. Flat
+timing closes them, because the slice's ``pm_*`` outputs are ready long
+before the 150 ps budget (588.6 ps of setup slack at SS in the slice's own
+check). The metric hold condition holds on every path, with at least 8.6 ps
+to spare at SS.
+
+The window also leaves out the timer's own spread between early and late
+clock arrival, up to 20 ps at the slice registers and 21 ps at the tone launch
+registers at SS in run r07.
 
 SRAM hold
 ~~~~~~~~~
 
 The fakeram needs 50 ps of hold at all corners. An early SRAM clock helps, but
-at FF its lead is only about 12 ps, so the SRAM inputs still miss hold without
-buffers. This is the reason for the two buffers an input and the strip beside
-each pin edge in the floorplan.
+at FF its lead in run r07 is only 18 ps at the slices' SRAMs and 9 ps at the
+spine's, so the SRAM inputs still miss hold without buffers. This is the
+reason for the two buffers an input and the strip beside each pin edge in the
+floorplan.
 
 Power
 -----
@@ -605,23 +736,34 @@ Slice port budgets
 
 The slice's port budgets are set in the slice constraints and held to by the
 slice's sign-off configuration. They count from the mean clock arrival at the
-slice's registers. The flop figures are those of the LVT ``DFFHQNx1``:
-clock-to-output 47 to 52 ps at SS (about 60 ps with the pin and 5 fF of
-load) and 24 to 28 ps at FF, setup 17 ps and hold 8 to 9 ps.
+slice's registers. The boundary flops are the LVT scan flop ``SDFHx1``. On
+the tone paths of run r07 its clock-to-output is 63 to 80 ps at SS with the
+late derate and 30 to 37 ps at FF with the early derate. The timer applies a
+setup of up to 40 ps at SS and 19 ps at FF, and a hold of up to 8 ps. The
+offsets below are those of run r07, and the section Slice boundary gives the
+window that each budget allows.
 
 ===================== ======== ======== ===================================================
 Ports                 Max      Min      Derivation
 ===================== ======== ======== ===================================================
-``tone_*``, ``rst_n`` 150 ps   30 ps    The spine's launch registers are clocked 20 ps
-                                        late. The latest arrival is 20 + 1.05 x 60 + 5 of
-                                        wire, about 88 ps, so 150 ps keeps 62 ps of margin
-                                        and leaves the slice 761 ps. The earliest is
-                                        20 + 0.95 x 24 + 1, about 44 ps, so 30 ps keeps
-                                        14 ps for an offset that falls short
-``pm_*``              150 ps   0        The spine's capture registers are clocked 20 ps
-                                        early. Outside the slice the path needs 5 + 17 +
-                                        20, about 42 ps. Hold outside needs about -13 ps,
-                                        so 0 keeps 13 ps
+``tone_*``, ``rst_n`` 150 ps   30 ps    The spine's launch registers are clocked 18 to 31
+                                        ps after the slices at SS and 9 to 19 ps after at
+                                        FF. With each fan-out register in its slice's
+                                        strip the spine's part is at most 109 ps at SS,
+                                        so the latest arrival is about 138 ps, and 150 ps
+                                        leaves the slice 761 ps. The earliest arrival is
+                                        about 90 ps at SS and 47 ps at FF, so 30 ps keeps
+                                        17 ps
+``pm_*``              150 ps   0        The spine's capture registers are clocked 29 to 36
+                                        ps before the slices at SS and 24 to 31 ps before
+                                        at FF. Outside the slice the path is allowed up to
+                                        20 ps of wire and 40 ps of setup at SS, so 150 ps
+                                        holds while the capture is at most 76 ps early.
+                                        Hold outside needs the capture at least 24 ps
+                                        early at SS and 17 ps at FF, which run r07 exceeds
+                                        by 5 ps and 7 ps. In run r07 repair buffers take
+                                        93 metric paths past this budget at SS, and flat
+                                        timing covers them
 ``scan_en``,          530 ps   0        The top's 380 ps input budget plus at most 150 ps
 ``scan_in`` (func)                      of top-level wiring and buffers
 ``scan_out`` (func)   570 ps   0        The top's 420 ps output budget plus 150 ps
@@ -679,16 +821,18 @@ sign-off command does not measure:
 
 * a scan shift simulation through each chain,
 * a four-state simulation in which no control output is unknown after reset,
+* fault injection at the slice boundary, which must raise code 6,
 * flat timing with extracted parasitics across both levels,
 * skew and insertion over all sinks at SS and FF,
 * the hold-buffer area and the SLVT share,
 * the floorplan (utilization, outline, pin sides, macro orientation, channel
   width, chains and routing layers).
 
-The sign-off command's mutant runs leave three mutants alive. Each is
-equivalent at the ports under this specification, by the reasoning below, so
-no run can kill it. The reasoning was done on the RTL and has not been proved
-by a tool.
+The sign-off command's mutant runs leave three mutants alive, one in the
+slice (29 of 30 caught over all modules, 20 of 20 in control logic) and two
+at the top (29 of 30 and 19 of 20, run r06). No sequence at the ports shows
+any of them, by the reasoning below, which was done on the RTL and has not
+been proved by a tool.
 
 =============================== ===================================================
 Mutant                          Why no port shows it
@@ -698,18 +842,39 @@ gate of slice table entry 17    from the same registered word. The entry is read
                                 only on an RB start word, and a table write never
                                 comes with an RB start, so no read falls in that
                                 half cycle.
-``tail[2]`` stuck at 1 in the   The mutant differs only when six or more status
-egress queue's count            sources raise a word in one cycle. The ingress
+``tail[2]`` stuck at 1 in the   The mutant is in the compare that writes the sixth
+egress queue's write select     word taken in one cycle into entry 1. It acts only
+                                when six status sources raise a word in one cycle
+                                while the queue's tail is at entry 0. The ingress
                                 drop and the ignored-word status need an RB start
                                 and a configuration word in the same cycle, which
-                                cannot happen, and the slice mismatch status is
-                                never raised, so at most five can coincide.
+                                cannot happen, and the slice mismatch status
+                                (code 6) is never raised, so at most five can
+                                coincide. The ``slots`` run raises five at once.
 ``sum_mismatch`` stuck at 0     All four slices take their control bits, reset and
                                 configuration from stream 0, so their metrics
                                 never differ from the spine's expectation in valid
                                 or shift. Code 6 is a fault indicator that no port
                                 sequence can provoke.
 =============================== ===================================================
+
+The two top-level survivors are caught once a fault is forced at the slice
+boundary. ``make check-slice-fault`` runs the bench on the RTL with
+``tb/slice_fault.sv`` bound into it. That module forces slice 1's
+``pm_shift`` on one word of one RB-symbol and its ``pm_valid`` on one word of
+another, and the ``mismatch`` case expects code 6 with slice 1's mask bit for
+both RB-symbols, no decision word for them, and normal decisions for the
+RB-symbols after them. The second forced RB-symbol raises its code 6 in the
+same cycle as codes 1, 2, 3, 4 and 8, with the queue's tail at entry 0. The
+same case fails without the force. ``make check-slice-fault-mutants`` applies
+each survivor, written out as a patch in ``tests/faults/``, to a copy of the
+RTL, and the forced run fails on both. The sign-off bench cannot hold this
+run, because the sign-off command rejects a bench that reaches inside the
+design, and its mutant and gate-level models are flattened, so the slice
+ports do not exist there under their RTL names. The sign-off command's own
+mutant figures therefore still count both as survivors. Its faults check
+plants both patches and runs the slice-fault check on them, so the whole
+sign-off run of the top shows them caught.
 
 Targets and results
 -------------------
