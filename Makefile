@@ -299,6 +299,34 @@ signoff: gds-slice views gds-top
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
 
+# Release run
+# From a fresh clone with an empty build folder: the whole sign-off, the
+# hand-off views, then the release bars of each level, one level at a time,
+# each in a folder of its own. Every step runs even when an earlier one failed.
+RELEASE_DIR = $(BUILD)/release
+RELEASE_RUN ?= local
+release_bars = signoff run -j $(2) signoff/$(1).toml --release --out $(RELEASE_DIR)/$(1)
+
+.PHONY: release release-slice release-top
+release-slice:
+	$(call release_bars,$(SLICE),$(SLICE_SIGNOFF_JOBS))
+
+release-top:
+	$(call release_bars,$(TOP),$(TOP_WHOLE_JOBS))
+
+release:
+	@passed=0; failed=0; \
+	for step in signoff handoff release-slice release-top; do \
+	  echo "release $$step: running at $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(RELEASE_RUN); then \
+	    passed=$$((passed + 1)); echo "release $$step: PASS at $$(date -u +%H:%M:%S)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "release $$step: FAIL at $$(date -u +%H:%M:%S)"; \
+	  fi; \
+	done; \
+	echo "release: $$passed passed, $$failed failed"; \
+	[[ $$failed == 0 ]]
+
 CI_STEPS := lock-design-bench-slice lock-design-bench-top check-slice-fault check-slice-fault-mutants place-slice \
   check-floorplan-slice equiv-place-slice equiv-synth-top early-slice early-top
 
