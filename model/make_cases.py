@@ -173,6 +173,39 @@ def build_dtx():
     b.rb(4, sends=[0, None, 1, None, None, 0], expect="decode", label="floor")
     b.rb(4, sends=[None] * 6, expect="decode", label="floor all silent")
     b.rb(5, sends=[1, None, 0, None, 1, None], expect="decode", label="uncovered noise")
+
+    # Set two floors from the model's shares to put one DTX decision at its edge. User 4 of
+    # slot 0 must stay decided at threshold 128 and fall to DTX at 192, and in slot 6 a user
+    # whose share has bit 3 clear must be DTX by less than 8.
+    b.problems = []
+    b.define_slot(0, KIND_SINGLE, 5, width=1, users=one_bit(6), scale=4)
+    b.define_slot(6, KIND_SINGLE, 5, width=1, users=one_bit(6), scale=4)
+    edges = {}
+    for slot in (0, 6):
+        entry = b.slots[slot]
+        sends = [b.rng.randrange(2) for _ in range(6)]
+        delays = [b.rng.uniform(0.0, 0.1) for _ in range(6)]
+        tones = b.channel(slot, ROLE_FIRST, sends, [2000.0] * 6, delays, 150.0)
+        decision = outcome(entry, slice_parts(entry, single_taps(entry, tones)))[2]
+        shares = [result["share"] for result in decision["results"]]
+        if slot == 0:
+            floor = shares[4] // 10
+        else:
+            edge = [share for share in shares if share & 8 == 0]
+            floor = edge[0] // 8 + 1 if edge else 0
+        if not 0 < floor < 1 << 23:
+            b.problems.append("dtx: no floor for the edge of slot %d (shares %s)" % (slot, shares))
+            floor = FLOOR[KIND_SINGLE]
+        b.note("floor %d from shares %s" % (floor, shares))
+        b.config(floor_word(slot, floor))
+        entry["floor"] = floor
+        edges[slot] = (tones, sends)
+    b.idle(8)
+    b.header(5, [0, 6])
+    b.rb(0, tones=edges[0][0], sends=edges[0][1], sym_start=1, expect="decided",
+         label="user 4 decided by one threshold step")
+    b.rb(6, tones=edges[6][0], sends=edges[6][1], expect="decided",
+         label="DTX by less than 8 in the share")
     return b
 
 
@@ -229,6 +262,33 @@ def build_pairs():
     b.header(5, [5, 6])
     b.rb(5, sends=[1, 0, 1], sym_start=1, expect="decode", label="S hop two after rewrite")
     b.rb(6, sends=[1, 1], expect="decode", label="T second after rewrite")
+
+    # Put a first symbol between two second symbols, two idle cycles from each. The idle cycles
+    # before W's second symbol put its first tap store read, from SRAM 0, in the cycle of V's
+    # last write to SRAM 3, and that write must still reach V's second symbol.
+    b.define_slot(7, KIND_COHERENT, 8, 9, width=1, users=one_bit(3))
+    b.define_slot(8, KIND_COHERENT, 9, 10, width=WIDE, users=users)
+    b.define_slot(9, KIND_COHERENT, 8, 9, width=1, users=one_bit(6))
+    sends.update({7: [0, 1, 1], 8: [1, 0, 1], 9: [1, 0, 0, 1, 1, 0]})
+    b.idle(6)
+    b.header(8, [7, 9])
+    b.rb(7, sends=sends[7], sym_start=1, expect="none", label="U first")
+    b.rb(9, sends=sends[9], expect="none", label="W first")
+    b.idle(6)
+    b.header(9, [7, 8, 9])
+    b.rb(7, sends=sends[7], sym_start=1, expect="decode", label="U second")
+    b.idle(2)
+    b.rb(8, sends=sends[8], expect="none", label="V first between second symbols")
+    b.idle(2)
+    b.rb(9, sends=sends[9], expect="decode", label="W second")
+    b.idle(6)
+    b.header(10, [8])
+    b.rb(8, sends=sends[8], sym_start=1, expect="decode", label="V second")
+
+    # Repeat the second symbol, which must find the flag cleared by the one before
+    b.idle(6)
+    b.header(10, [8])
+    b.rb(8, sends=sends[8], sym_start=1, expect="decode", label="V second again without first")
     return b
 
 
@@ -306,6 +366,20 @@ def build_reset():
         b.rb(0, sym_start=1, expect="decode", label="after reset")
         b.rb(1, expect="decode", label="after reset")
         b.idle(20)
+
+    # Hold a slot word for a pair on symbols 1 and 3 on the bus through a reset. The reset opens
+    # every entry's clock gate, so the unused slots take its symbols, and only the cleared kind
+    # keeps the listed ones out of a role.
+    b.idle(DECISION_DELAY)
+    stale = slot_word(10, KIND_COHERENT, 1, 3, 1, 1, 0)
+    b.reset(2, words=[(15, 0, 0, 15, [stale] * 4)] * 2)
+    configure_reset_slots(b)
+    b.header(3, [0, 10, 19, 1])
+    b.rb(0, sym_start=1, expect="decode", label="after reset")
+    b.rb(10, expect="role none", label="unused since reset")
+    b.rb(19, expect="role none", label="unused since reset")
+    b.rb(1, expect="decode", label="after reset")
+    b.idle(20)
     return b
 
 
@@ -387,6 +461,11 @@ def build_framing():
     b.header(10, [0, 1])
     b.rewrite_slot(0, first=10)
     b.rewrite_slot(1, first=10)
+
+    # Keep both entries through LIST words that name slots 20 and beyond
+    b.note("list words naming slots 27 and 20")
+    b.config(list_word(0, 27))
+    b.config(list_word(1, 20))
     b.idle(4)
     b.rb(0, sym_start=1, expect="decode")
     b.rb(1, expect="decode")
@@ -770,6 +849,22 @@ def build_slots():
                  label="user %d unwritten after reset" % ((slot + turn) % 6))
             b.idle(38)
         b.config(ignored_words(turn)[4])
+
+    # Put a clean first hop of slot 18 between the hops of slot 16, whose first hop saturated
+    b.idle(50)
+    for slot in (16, 18):
+        b.define_slot(slot, KIND_HOPPED, 8, 9, width=1 + slot % (LAGS + 1),
+                      users=random_users(b.rng, 6),
+                      offsets=[b.rng.randrange(8, 12), b.rng.randrange(4, 8)])
+    b.idle(6)
+    b.header(8, [16, 18])
+    hop_pair(b, 16, "saturated", sym_start=1)
+    hop_pair(b, 18, "first")
+    b.idle(6)
+    b.header(9, [16, 18])
+    hop_pair(b, 16, "second", sym_start=1)
+    hop_pair(b, 18, "last")
+    b.idle(20)
     return b
 
 
