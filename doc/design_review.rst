@@ -88,7 +88,8 @@ unless the entry names a script or a sign-off check.
        branch imbalance, the spine's own spread and the drift from SS to FF.
      - high
      - A trunk to the die centre and an H to the slices, a spine root delay
-       matched to the slices' insertion, and a budget of 25, 10, 20 and 20 ps
+       that brings the spine's registers 10 ps ahead of the slices' registers
+       with a tree of the slices' threshold, and a budget of 25, 10, 20 and 20 ps
        with 25 ps spare. Skew is the arrival spread without derate at SS and
        FF.
      - Skew and insertion script at both corners, after the first clock tree
@@ -114,9 +115,10 @@ unless the entry names a script or a sign-off check.
        unshared clock paths and 8 ps of uncertainty missed hold by 2 to 16 ps
        on all 148 tone and reset bits at FF.
      - low
-     - Spine tone launch registers clocked about 20 ps later than the slice
-       capture, and spine ``pm_*`` capture registers about 20 ps earlier
-       than the slice launch.
+     - Spine tone launch registers clocked 9 to 31 ps later than the slice
+       capture, and spine ``pm_*`` capture registers 24 to 36 ps earlier
+       than the slice launch (run r07), each within the window of the
+       specification's Slice boundary.
      - Flat timing at FF across both levels
    * - DR-12
      - A user whose path is delayed by about half a tap puts much of its
