@@ -12,12 +12,21 @@ import sys
 import klayout.db as db
 
 
+def axis_centre(spans):
+    """Centre of the range that most spans share, or of their median."""
+    low = max(span[0] for span in spans)
+    high = min(span[1] for span in spans)
+    if low < high:
+        return (low + high) / 2
+    return statistics.median((span[0] + span[1]) / 2 for span in spans)
+
+
 def window_of(path, pitch):
-    """Grid cell of a clip, from the median centre of its layers' shapes.
+    """Grid cell of a clip, from the range that its layers' shapes share.
 
     Layers that reach beyond a window and its margin (the die boundary, long
-    straps) are left out, and a layer that only partly fills the window moves
-    the median little.
+    straps) are left out, and so are slivers under 3 um, which a cell cut at
+    the clip's edge leaves.
     """
     layout = db.Layout()
     layout.read(path)
@@ -25,20 +34,19 @@ def window_of(path, pitch):
     die = top.dbbox()
     columns = math.ceil(die.width() / pitch - 1e-9)
     rows = math.ceil(die.height() / pitch - 1e-9)
-    xs, ys = [], []
+    boxes = []
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() < 1.5 * pitch:
-            xs.append(box.center().x)
-        if box.height() < 1.5 * pitch:
-            ys.append(box.center().y)
+        if not region.is_empty():
+            boxes.append(region.bbox().to_dtype(layout.dbu))
+    xs = [(box.left, box.right) for box in boxes if 3.0 <= box.width() < 1.5 * pitch] \
+        or [(box.left, box.right) for box in boxes if box.width() < 1.5 * pitch]
+    ys = [(box.bottom, box.top) for box in boxes if 3.0 <= box.height() < 1.5 * pitch] \
+        or [(box.bottom, box.top) for box in boxes if box.height() < 1.5 * pitch]
     if not xs or not ys:
         raise ValueError("%s has no layer inside one window" % path)
-    column = int((statistics.median(xs) - die.left) / (die.width() / columns))
-    row = int((statistics.median(ys) - die.bottom) / (die.height() / rows))
+    column = int((axis_centre(xs) - die.left) / (die.width() / columns))
+    row = int((axis_centre(ys) - die.bottom) / (die.height() / rows))
     return column, row, columns * rows
 
 
