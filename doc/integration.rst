@@ -1,83 +1,133 @@
 Integration notes
 =================
 
-The receiver is a hard block of the baseband chip, which carries four of them,
-one for each radio. It has no pads. Its die is planned at about 201 x 432 um, with the spine band
-across its middle and a hardened slice in each corner. Tones, ``rst_n``,
-``clk`` and the scan inputs enter on the west edge of the band, and decisions
-and the scan outputs leave on its east edge. The LEF view gives the exact pin
-positions. The block uses all metal layers up to M9 (signals on M1 to M7,
-power on M8 and M9), so chip wiring must go around it.
+The receiver ``pucch_rx`` is a hard block of the baseband chip, which carries
+four of them, one for each radio. Its die is 197.208 x 469.800 um. A spine
+band runs across the middle of the die, and a hardened slice ``pucch_slice``
+sits in each corner. Tones, ``rst_n``, ``clk`` and the scan inputs enter on
+the west edge of the band, and decisions and the scan outputs leave on its
+east edge. The block has no pads. It uses every metal layer up to M9 (signals
+on M1 to M7, power on M8 and M9), so chip wiring must go around it.
 
-You find the port list, the word formats and the behaviour at the ports in the
-Interface specification. These notes cover what the chip must provide and
-what it receives.
+You find the ports, the word formats and the behaviour at the ports in the
+Interface specification. These notes cover what the chip must provide, what
+it receives and how the views were made. Figures name the run that gave them,
+and the run records keep the reports.
 
 Hand-off views
 --------------
 
-The hand-off holds these views, built by the Makefile from a clean checkout.
+``make handoff`` writes every view of both levels from the routed databases
+into ``build/handoff/``, with a manifest (``MANIFEST.tsv``) that gives each
+file's size, its sha256, the commit and the run. Run it after ``make
+signoff``, which builds the databases.
 
-============================ ============================ =========================================
-View                         Levels                       Use
-============================ ============================ =========================================
-GDS                          top, with the slices merged  Chip assembly
-LEF abstract                 top, slice                   Chip floorplan, and the slice inside the
-                                                          top
-Liberty timing model         top, slice, at each corner   Chip timing, and the slice inside the top
-Verilog netlist              top, slice                   Flat timing, gate-level simulation and
-                                                          equivalence
-SPEF                         top, slice                   Flat timing
-SDC                          top, slice, ``func`` and     Clocks and port budgets
-                             ``shift``
-============================ ============================ =========================================
+=========== ======================================= =========================================
+View        ``pucch_rx``                            ``pucch_slice``
+=========== ======================================= =========================================
+GDS         the top with its four slices merged     the slice alone
+LEF         abstract with the west and east pins,   abstract with the pins on the spine edge
+            M1 to M7 blocked and the M8 and M9      and M1 to M5 blocked
+            power pins
+Liberty     SS, TT and FF                           SS, TT and FF
+Netlist     final Verilog, the slices as instances  final Verilog
+SPEF        the extracted top, slices left out      the extracted slice
+SDC         ``func`` and ``shift``                  ``func`` and ``shift`` with the slice's
+                                                    port budgets
+=========== ======================================= =========================================
 
-The Liberty models are written one corner at a time, from constraints without
-a driving cell on the ports, so that the clock port's driver is not counted
-into each arc. The SRAMs inside the block use the kit's ``fakeram_256x128``
-and ``fakeram_256x64`` views, which have a typical corner only and are derated
-by 10%.
+Each Liberty view is written in a timing session that holds its corner alone,
+from constraints without a driving cell on the ports. With several corners in
+one session the fast view would get the slow clock-to-output, and a driving
+cell on the clock port would be counted into every arc. ASAP7 has a single RC
+set, so one extraction serves every corner.
 
-The top level is timed with the slices as their Liberty views, which leave out
-the paths inside the slices. If you need the paths across both levels, read both
-netlists and each level's SPEF (the slice's once for each instance) into one
-timing session. ASAP7 has a single RC set, so the same extraction serves SS and
-FF.
+The SRAMs inside the block use the kit's ``fakeram_256x128`` and
+``fakeram_256x64`` views, which have a typical corner only. Their delays are
+derated by 10% at every corner, and every SS and FF figure on a path through
+an SRAM is an estimate for that reason.
 
-The clock budget is the section Clocking of the Specification, and the run
-records keep the measured figures.
+The top's Liberty view holds only the paths between its ports and its first
+and last registers. If you need the paths across both levels, read both
+netlists and each level's SPEF (the slice's once for each instance, by
+instance path) into one timing session, as ``make check-flat-timing`` does.
+
+The views agree with the routed levels' own timing. ``make handoff-arcs``
+times each routed level at each corner in a session of its own, with the
+constraints that its views were written from, and compares the setup and
+hold of ``tone_valid``, ``tone_cfg``, ``tone_data[0]`` and ``rst_n``, the
+clock-to-output of ``pm_valid`` and ``pm_data[1]`` (slice) or ``dec_valid``
+and ``dec_data[0]`` (top), and the minimum period (release run r08):
+
+=============== ====================================== =========================
+Level           Arcs compared (SS, TT and FF)          Largest difference
+=============== ====================================== =========================
+``pucch_rx``    36 port arcs and the minimum period    0.7 ps (``dec_valid``
+                                                       at SS)
+``pucch_slice`` 42 port arcs and the minimum period    0.2 ps, ``pm_data[0]``
+                                                       aside (see below)
+=============== ====================================== =========================
+
+A view's clock-to-output arcs carry no derate, so a timer applies the
+constraints' 5% to them, and the output pin's own capacitance adds to the
+5 fF load. No port path of either level passes through an SRAM, so none of
+these arcs rests on the SRAMs' typical-only views. The views' minimum period
+leaves out the SRAM paths.
+
+Pins
+----
+
+Every signal pin is on M4 and lies on the west or east edge within the spine
+band (y from 192.4 to 277.5 um).
+
+================================================ ====== ===== ======= ===============
+Pins                                             Edge   Layer Count   y (um)
+================================================ ====== ===== ======= ===============
+``clk``                                          west   M4    1       234.9
+``rst_n``                                        west   M4    1       245.0
+``tone_data[127:0]``                             west   M4    128     225.1 to 258.0
+``tone_valid``, ``tone_rb_start``,               west   M4    16      252.6 to 258.3
+``tone_sym_start``, ``tone_cfg`` (4 each)
+``scan_en``                                      west   M4    1       224.0
+``scan_in[39:0]``                                west   M4    40      192.4 to 277.5
+``dec_valid``                                    east   M4    1       247.8
+``dec_data[63:0]``                               east   M4    64      193.9 to 252.1
+``scan_out[39:0]``                               east   M4    40      192.4 to 277.5
+``VDD``, ``VSS``                                 top    M9    18 each straps across the die
+================================================ ====== ===== ======= ===============
+
+The LEF view gives the exact pin shapes.
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 1.0625 GHz (941 ps) in ``func`` and
-100 MHz in ``shift``. Inside the block it reaches the registers, the slices'
-included, 335 to 410 ps after the clock port at SS without derate and 197 to
-237 ps at FF (run r05). The plan allowed about 530 ps. With the 5% late derate
-the latest sink is at 430 ps at SS, against a limit of 595 ps. The skew over
-all the block's sinks is 75 ps at SS and 40 ps at FF, within 100 ps.
+100 MHz in ``shift``. Inside the block a trunk takes it from the west port to
+the die centre, and an H reaches the four slice clock pins. The spine's
+registers are fed from the die centre.
 
 All port budgets count from the mean clock arrival at the block's registers,
-not from the clock port. The constraints take this reference from the
-mean-arrival procedure that the sign-off command provides (``at_mean_arrival``),
-which gives the ideal edge before the clock tree is built and the measured mean
-after it. The
-neighbours must therefore balance their port registers to this block's
-registers:
+not from the clock port. The chip must balance the registers that talk to the
+block's ports to that mean arrival, within 25 ps, at every corner. The
+neighbours are the fronthaul extraction block, which launches the tones and
+``rst_n``, and the L1 control processor, which captures the decisions. The
+sign-off command's timing runs of the top in the release run r08 give the
+mean arrival:
 
-* the fronthaul extraction block, which launches the tones and ``rst_n``,
-* the L1 control processor, which captures the decisions.
+========= ======================================= ===========
+Corner    Mean clock arrival at the registers     Tolerance
+========= ======================================= ===========
+SS        343 ps                                  25 ps
+TT        261 ps                                  25 ps
+FF        217 ps                                  25 ps
+========= ======================================= ===========
 
-Their port registers must see the clock within 25 ps of this block's mean
-register arrival, at SS and at FF. The port budgets have a minimum delay of 0,
-so they do not cover a neighbour whose clock differs from the reference. An
-offset up to 25 ps is covered by the clock-to-output of the launching
-registers, about 30 ps at FF for the kit's flops, and by the setup slack of
-the port paths. The chip's own timing must confirm it. The slices' registers
-see the clock at 345 to 359 ps at SS and 217 to 227 ps at FF (run r05), and
-the clock budget gives every group of sinks. The mean over the port
-registers is what the sign-off command's mean-arrival procedure reports in its
-timing reports. The scan ports run at 100 MHz, where such offsets do not
+The port budgets have a minimum delay of 0, so they do not cover a neighbour
+whose clock is earlier than the reference. An offset of up to 25 ps is
+covered by the clock-to-output of the launching registers, about 30 ps at FF
+for the kit's flops, and by the setup slack of the port paths. The chip's own
+timing must confirm it. The clock budget gives the arrival of every group of
+sinks at SS and FF. The scan ports run at 100 MHz, where such offsets do not
 matter.
 
 Port timing
@@ -86,44 +136,16 @@ Port timing
 Each port is timed with a ``BUFx4_ASAP7_75t_L`` driving it and a load of
 5 fF, and the chip must be no weaker in drive and no heavier in load.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Dir
-     - Mode
-     - Max delay
-     - Min delay
-   * - ``tone_*``, ``rst_n``
-     - in
-     - ``func``
-     - 380 ps
-     - 0 ps
-   * - ``dec_*``
-     - out
-     - ``func``
-     - 420 ps
-     - 0 ps
-   * - ``scan_en``, ``scan_in``
-     - in
-     - ``func``
-     - 380 ps
-     - 0 ps
-   * - ``scan_out``
-     - out
-     - ``func``
-     - 420 ps
-     - 0 ps
-   * - ``tone_*``, ``rst_n``, ``scan_in``
-     - in
-     - ``shift``
-     - 3,000 ps
-     - 0 ps
-   * - ``dec_*``, ``scan_out``
-     - out
-     - ``shift``
-     - 3,000 ps
-     - 0 ps
+=================================== ===== ========= =========== ===========
+Ports                               Dir   Mode      Max delay   Min delay
+=================================== ===== ========= =========== ===========
+``tone_*``, ``rst_n``               in    ``func``  380 ps      0 ps
+``dec_*``                           out   ``func``  420 ps      0 ps
+``scan_en``, ``scan_in``            in    ``func``  380 ps      0 ps
+``scan_out``                        out   ``func``  420 ps      0 ps
+``tone_*``, ``rst_n``, ``scan_in``  in    ``shift`` 3,000 ps    0 ps
+``dec_*``, ``scan_out``             out   ``shift`` 3,000 ps    0 ps
+=================================== ===== ========= =========== ===========
 
 An input's maximum delay is the time, after the reference edge, by which the
 neighbour's data must have reached the port. An output's maximum delay is what
@@ -135,21 +157,33 @@ reference edge and that an output does not change before it.
 ``rst_n`` is sampled by the same input register as the tones and has their
 budget. The scan ports are also timed in ``func``, so that the shift paths are
 repaired together with the functional ones. ``scan_en`` must be low in
-functional operation, and it is held at 1 for the whole of ``shift``.
+functional operation, and it is held at 1 for the whole of ``shift``. In
+``shift`` it is a constant, so it has no budget there.
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low. It is sampled with the tones, and one
 low cycle is enough. After power-up, hold ``rst_n`` low for at least one cycle
-with the clock running. ``dec_valid`` is not defined until the second edge
-after the first low sample, so the L1 control processor must ignore the
-decision port until then.
+with the clock running.
+
+=============================== ==============================================
+Port                            During and after reset
+=============================== ==============================================
+``dec_valid``                   Unknown until the second edge after the first
+                                low sample, then low until the delayed reset
+                                has drained through the block
+``dec_data``                    Not defined while ``dec_valid`` is low
+``tone_*``                      Words whose cycle has ``rst_n`` low are
+                                discarded. A word may come in the first cycle
+                                after reset
+``scan_out``                    Follows the chains. Reset does not act in
+                                ``shift``
+=============================== ==============================================
 
 Reset clears the allocation table and the symbol header, so every slot is
 unused afterwards. The source must send the configuration words and a header
-again before RB-symbols can be decoded. A tone or configuration word may come
-in the first cycle after the reset.
+again before RB-symbols can be decoded.
 
 A reset in mid-traffic has these effects at the decision port:
 
@@ -160,27 +194,121 @@ A reset in mid-traffic has these effects at the decision port:
 * status words raised before the reset and not yet sent are lost,
 * an RB-symbol that the reset cuts gives no status word.
 
-Power
------
-
-The block has one supply, VDD, and one ground, VSS. Both are fed on the M9
-straps of the block's M8 and M9 mesh, and the chip's grid must connect to
-them there. The static drop inside the block is held within 2% of the supply
-on each rail, measured from those straps. Of this, 1.2% is spent in the top
-level's grid and 0.8% inside each slice. The drop in the chip's grid above M9
-comes on top and is the chip's to budget.
-
-The SRAMs draw 52 mW in all (3 mW for each of the sixteen
-``fakeram_256x128`` and 2 mW for each of the two ``fakeram_256x64``). The power
-of the cells will be measured from the workload run on the final netlists and
-entered in the run records.
-
 Scan
 ----
 
-The block has 40 scan chains and full scan with clock gating. Chains 0 to 7
-lie in the spine and chains 8+8k to 15+8k in slice k. Shift runs at 100 MHz
-with ``scan_en`` at 1, and the clock gates are transparent during shift. Each
-scan flop inverts the data that passes it, so a chain of odd length delivers
-its data inverted. The chain lengths will be given in the run records once the
-chains are stitched.
+The block has 40 scan chains and full scan with clock gating. Shift runs at
+100 MHz with ``scan_en`` at 1, and the clock gates are transparent during
+shift. Each scan flop (SDFH) gives its data inverted, so a chain of odd length
+delivers its data inverted. ``make check-scan`` shifted a pattern through
+every chain of the routed netlists (run r08).
+
+============= ============ =========== ================ ===========
+Chains        Level        Length      Ports            Output
+============= ============ =========== ================ ===========
+0 to 6        spine        1,258       ``scan_in[k]``,  as shifted in
+                                       ``scan_out[k]``
+7             spine        1,257                        inverted
+8+8k to 15+8k slice k      672                          as shifted in
+============= ============ =========== ================ ===========
+
+The 40 chains hold all 31,567 flops of the block.
+
+Power
+-----
+
+The block has one supply, VDD (0.7 V), and one ground, VSS. Both come to the
+top of the block as M9 straps of its M8 and M9 mesh, and the chip's grid must
+connect to them there. The static drop inside the block is held within 2% of
+the supply on each rail, measured from those straps. Of this, 1.2% is spent in
+the top level's grid and 0.8% inside each slice.
+
+================================= ============= ============= ===========
+Share of the drop                 Budget        Measured      Run
+================================= ============= ============= ===========
+Top-level grid, from the M9 pins  1.2%          0.93% (VDD),  r08
+                                                0.95% (VSS)
+Inside each slice                 0.8%          0.28% (VDD),  r08
+                                                0.31% (VSS)
+Whole block, each rail            2%            1.21% (VDD),  r08
+                                                1.26% (VSS)
+================================= ============= ============= ===========
+
+The block draws 180.2 mW in the workload run at TT (run r08): 40.3 mW in each
+slice, SRAMs included, and the rest in the spine and its two SRAMs. The SRAM
+figures come from their typical views and are estimates. The drop in the
+chip's grid above M9 comes on top and is the chip's to budget.
+
+Outline and keep-outs
+---------------------
+
+The block is a rectangle of 197.208 x 469.800 um (92,648.3 um2). Its LEF
+blocks M1 to M8 over the whole outline and M9 outside the power straps, so no
+chip wire may cross it. VDD and VSS also have small shapes on M6 and M7 at
+the die edge, under the blockage. Connect the supplies on the M9 straps
+only. The pins lie on the die edge, so the
+chip must leave room beside the west and east edges of the band for its
+wiring to the pins. No halo is needed for the block's own cells, which stay
+inside the die.
+
+Inside the block the four slices are placed as two mirrored pairs, with their
+pin edges facing the spine band:
+
+========== ========== ============ ==================
+Instance   Position   Orientation  Stream
+========== ========== ============ ==================
+u_slice0   south-west R0           0
+u_slice1   north-west MX           1
+u_slice2   south-east MY           2
+u_slice3   north-east R180         3
+========== ========== ============ ==================
+
+The channel between the west and east slices is 5.16 um wide, within the
+10 um allowed, and holds no standard cells.
+
+The slice abstract
+------------------
+
+The slice is handed over as its LEF, its three Liberty views and its budget
+SDC, and the top reads exactly these views.
+
+* The LEF places every pin on M5 on the slice's short north edge (the spine
+  edge), ``clk`` at the centre of that edge, and blocks M1 to M5 over the
+  whole slice, so the top crosses a slice on M6 and M7 only. Its power pins
+  are the M5 straps, which the top's grid joins from M6.
+* The Liberty views (SS, TT and FF) hold the slice's port arcs with its own
+  clock tree, so the top's timing sees the slice's register clock through the
+  slice's insertion. Three outputs, ``pm_data[0]``, ``pm_data[50]`` and
+  ``pm_data[95]``, share their net inside the slice with ``scan_out[2]``,
+  ``scan_out[4]`` and ``scan_out[1]``, and the views give their arcs wrongly:
+  the maximum clock-to-output 100 to 252 ps too long and the minimum 9 to
+  18 ps too long (run r08, ``make handoff-arcs``). The top's hold on the spine registers that capture
+  ``pm_data[0]`` and ``pm_data[95]`` therefore reads about 11 ps better with
+  the views than it is. Flat timing, which reads the slice's netlist, holds
+  these paths (hold at least +9.1 ps at FF).
+* The budget SDC (``pucch_slice_func.sdc`` and ``pucch_slice_shift.sdc``)
+  gives the port budgets against the mean clock arrival at the slice's
+  registers. ``tone_*`` and ``rst_n`` arrive 30 to 150 ps after it, and the
+  spine needs 150 ps of each period beyond the ``pm_*`` pins, so ``pm_*``
+  reach their pins by 761 ps (941 ps less 150 ps and the 30 ps setup
+  uncertainty). It sets the spine's drivers (``BUFx4_ASAP7_75t_L``) and loads
+  (5 fF).
+
+The top must bring the slice's clock pin to the same arrival for all four
+placements, and place the spine registers that talk to the slice so that the
+slice's budgets hold. The clock budget gives what the top tree adds at the
+slice's pin and the offset window of those spine registers.
+
+Known limits of the checks
+--------------------------
+
+* The SRAMs have typical views only, so every SS and FF figure on a path
+  through an SRAM, and the SRAMs' power, are estimates.
+* DRC runs on sampled windows of 10 um: a fifth of the top's 940 windows and
+  40 of the slice's 200 in each sign-off run. Further draws with other seeds
+  are listed in the run records.
+* LVS traces the metal and vias of the GDS to the cells' pins, without device
+  extraction, because the kit has no LVS deck. The SRAMs have no layout and
+  are taken as their LEF pins.
+* Current density in the grid is not judged, because the kit gives no current
+  limits.
