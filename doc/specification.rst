@@ -112,9 +112,10 @@ margin for timing closure. The allocation table is large because the plan
 did not count its 2,560 bits of configuration, which are kept in flops.
 Nothing was added to the slice to reach its plan.
 
-After layout (run r06) a slice has 23,777 cells and the top level 50,273
-cells outside the slices, so the design has 4 x 23,777 + 50,273 = 145,381
-placed cells against the about 117,000 that the plan expected. The growth
+After layout (release run r08) a slice has 23,777 cells and the top level
+52,239 cells outside the slices, so the design has 4 x 23,777 + 52,239 =
+147,347 placed cells against the about 117,000 that the plan expected (r06
+had 145,381, before the top's clock tree was rebuilt). The growth
 from synthesis comes from taps, the clock trees, hold buffers and timing
 repair. Scan swaps each flop for its scan twin and adds only the buffers of
 ``scan_en``.
@@ -879,22 +880,29 @@ sign-off run of the top shows them caught.
 Targets and results
 -------------------
 
-============================== ======================== ==================== ===============
+============================== ======================== ==================== ===============================
 Target                         Limit                    Planned              Measured
-============================== ======================== ==================== ===============
-Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r04, r06)
-Skew over all sinks            100 ps                   75 ps                76 ps SS, 41 ps FF (r06)
-Insertion from the clock port  595 ps                   560 ps               433 ps SS, 250 ps FF (r06)
-Hold buffer area               10% of cell area         about 2.2%           slice 4.2%, top 3.4% (r06)
-SLVT cells                     25% of cells             limited in synthesis 13.5% slice, 17.1% top (r03)
-Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 54.0% (r03)
-Channel between slices         10 um                    10 um                5.16 um (r03)
-Static IR, slice               0.8%                     0.8%                 0.31% (r04)
-Static IR, top                 1.2%                     1.2%                 0.93% VDD, 0.95% VSS (r06)
+============================== ======================== ==================== ===============================
+Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r08)
+Setup slack at SS, routed      0                                             slice +49.8 ps, top +45.2 ps (r08)
+Hold slack at FF, routed       0                                             slice +8.2 ps, top +9.2 ps (r08)
+Flat timing, SS and FF         no violation                                  none, setup +34.7 ps, hold +9.1 ps
+                                                                             (r08)
+Skew over all sinks            100 ps                   75 ps                67 ps SS, 49 ps FF (r08)
+Insertion from the clock port  595 ps                   560 ps               405 ps SS, 255 ps FF, late derate
+                                                                             included (r08)
+Hold buffer area               10% of cell area         about 2.2%           slice 4.2%, top 3.9% (r08)
+SLVT cells                     25% of cells             limited in synthesis 16.1% of the design: slice 11.2%,
+                                                                             top 25.0% (r08)
+Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 55.4% routed (r08)
+Channel between slices         10 um                    10 um                5.16 um (r08)
+Static IR, slice               0.8%                     0.8%                 0.31% (r08)
+Static IR, top                 1.2%                     1.2%                 0.93% VDD, 0.95% VSS (r08)
+Static IR, per rail in all     2%                       2%                   1.21% VDD, 1.26% VSS (r08)
 HARQ latency                   75 cycles                53 cycles            53 (bench)
 RB-symbol interval per slice   192 cycles               192 cycles           192 (bench)
-Flat timing, SS and FF         no violation                                  none, setup +40.0 ps, hold +9.1 ps (r06)
-============================== ======================== ==================== ===============
+Placed cells                                            about 117,000        147,347 (r08)
+============================== ======================== ==================== ===============================
 
 Setup and hold are checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
 uncertainties of 30 ps (setup) and 8 ps (hold), and extracted parasitics.
