@@ -18,7 +18,9 @@ specification's Clocking section. You can reproduce the insertion and budget
 figures with ``make check-clock-skew``, which reads both levels' final
 netlists with their own extracted parasitics, propagates the clock through
 both levels and reports arrival times without derate. The figures below come
-from that check on the routed levels of run r07. In run r07 every clock net of
+from that check on the routed levels of run r07. The release run r08 rebuilt
+both levels from a fresh clone of the release commit, and its check printed
+every figure of this page unchanged. In run r07 every clock net of
 both levels has an extracted record, and the 463 drivers without one are
 unloaded outputs.
 

@@ -22,6 +22,9 @@ r04  pucch_slice    sign-off    2     +49.8     0       +8.2   0        0     23
 r05  pucch_rx       routed      2     +39.0     0       +8.9   0        --    50,267    die 197.2 x 469.8
 r06  pucch_slice    sign-off    2     +49.8     0       +8.2   0        0     23,777    die 96.0 x 192.2
 r06  pucch_rx       sign-off    2     +45.7     0       +9.4   0        0     50,273    die 197.2 x 469.8
+r07  pucch_rx       routed      2     +45.2     0       +9.2   0        0     52,239    die 197.2 x 469.8
+r08  pucch_slice    release     2     +49.8     0       +8.2   0        0     23,777    die 96.0 x 192.2
+r08  pucch_rx       release     2     +45.2     0       +9.2   0        0     52,239    die 197.2 x 469.8
 ==== ============== =========== ===== ========= ======= ====== ======== ===== ========= ==========================
 
 * r01: first synthesis, and the choice of LAGS (`r01_synthesis.rst`).
@@ -38,3 +41,12 @@ r06  pucch_rx       sign-off    2     +45.7     0       +9.4   0        0     50
   (`r06_top_grid.rst`), with the pictures `pucch_rx_final.png` and
   `pucch_rx_grid.png`. Both levels'
   figures are in `signoff.csv`.
+* r07: the clock budget by sink group, the top's tree rebuilt in SLVT with
+  the fan-out strips, the own checks' faults and further DRC and mutant draws
+  (``r07_closure.rst``), with the redrawn pictures ``pucch_rx_final.png``,
+  ``pucch_rx_small.png`` and ``pucch_rx_grid.png``. The top's figures are in
+  ``signoff.csv``.
+* r08: the release run of release 1.0 from a fresh clone of ``7108ded``
+  (``r08_release.rst``): the whole sign-off of both levels, the own checks,
+  the hand-off views with their manifest, the release bars and the worst
+  paths.
