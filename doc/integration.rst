@@ -296,8 +296,20 @@ SDC, and the top reads exactly these views.
 
 The top must bring the slice's clock pin to the same arrival for all four
 placements, and place the spine registers that talk to the slice so that the
-slice's budgets hold. The clock budget gives what the top tree adds at the
-slice's pin and the offset window of those spine registers.
+slice's budgets hold. Assume these latencies at the slice's clock pin and
+inside the slice (release run r08, extracted, without derate):
+
+========= ============================ =====================================
+Corner    Clock port to the slice pin  Slice pin to the mean slice register
+========= ============================ =====================================
+SS        165 to 169 ps                200 ps
+TT        124 to 126 ps                154 ps
+FF        100 to 102 ps                129 ps
+========= ============================ =====================================
+
+The TT figures come from the skew check's script run once at TT on the same
+build. The clock budget gives the offset windows of the spine's boundary
+registers, which are defined at SS and FF.
 
 Known limits of the checks
 --------------------------
