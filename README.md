@@ -38,8 +38,7 @@ with its own output folder), from 19:41 to 22:17 UTC (155 min), and passed every
 `runs/r08_release.rst` gives the times, the figures, the manifest's
 checksums and the worst paths. Later commits change only documents, run
 records, pictures, `signoff/pending` and the script that maps DRC windows for
-the run records; none of them is an input of the build or of the sign-off
-checks, apart from the pending list. The pending list holds the survivors of the
+the run records. CI passed on the last of them. The pending list holds the survivors of the
 further mutant draws (run r07), each with its draw's figure; all draws pass
 their bars.
 
