@@ -136,6 +136,28 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Give a scan output its own driver
+# The last flop of a chain may also drive a functional port or logic. A buffer
+# beside it drives the scan output alone, so that no functional output shares
+# its net with a scan output and the timing views keep their arcs apart. The
+# buffer is kept out of repair, which would otherwise take it out again.
+proc scan_out_driver {cell chain flop chain_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "scan output buffer $cell is not in the libraries"
+  }
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_$chain]
+  set box [$flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  [$buffer findITerm A] connect $chain_net
+  set net [odb::dbNet_create $block scan_out_$chain]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # Stitch the chains
 # Chain i runs from scan_in[i] through its strip to scan_out[i]. Each SI takes
 # the QN net of the flop before it, so the data inverts at every flop.
@@ -156,7 +178,7 @@ dict for {chain strip} $strips {
   set port [lindex $scan_out $chain]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect [scan_out_driver $scan_out_buffer $chain [lindex $order end 0] $previous]
   if {$tied ne "NULL"} {
     remove_dead_drivers $tied
   }

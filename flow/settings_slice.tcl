@@ -69,3 +69,4 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # Scan
 set scan_chains 8
 set scan_enable_fanout 32
+set scan_out_buffer BUFx2_ASAP7_75t_L

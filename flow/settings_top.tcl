@@ -126,3 +126,4 @@ foreach flavour {L SL R} {
 # Scan
 set scan_chains 8
 set scan_enable_fanout 32
+set scan_out_buffer BUFx2_ASAP7_75t_L
