@@ -31,13 +31,13 @@ set outside [at_mean_arrival clk]
 
 # Tones and reset from the spine fan-out registers
 set tones [get_ports {tone_* rst_n}]
-set_input_delay {*}$outside -max 150 $tones
+set_input_delay {*}$outside -max 460 $tones
 set_input_delay {*}$outside -min 30 $tones
 
 # Partial metrics to the spine capture registers
 set metrics [get_ports pm_*]
-set_output_delay {*}$outside -max 150 $metrics
-set_output_delay {*}$outside -min 0 $metrics
+set_output_delay {*}$outside -max 480 $metrics
+set_output_delay {*}$outside -min -10 $metrics
 
 # Scan chains, wired to the top-level ports
 set_input_delay {*}$outside -max 3150 [get_ports scan_in*]

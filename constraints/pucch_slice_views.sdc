@@ -24,16 +24,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Tones and reset from the spine fan-out registers
-# Those registers are clocked about 20 ps after the slice input registers.
+# The spine's share of a tone path is its fan-out register's clock offset,
+# clock-to-output, inverter and wire, which need up to about 150 ps at SS. The
+# slice's input registers need about 135 ps of the cycle. The rest is split
+# about evenly, so the tones may arrive up to 460 ps after the mean register
+# clock. They hold 30 ps, of which the slice needs about 15 ps at FF. The
+# specification's Clocking section derives both figures.
 set tones [get_ports {tone_* rst_n}]
-set_input_delay {*}$outside -max 150 $tones
+set_input_delay {*}$outside -max 460 $tones
 set_input_delay {*}$outside -min 30 $tones
 
 # Partial metrics to the spine capture registers
-# Those registers are clocked about 20 ps before the slice output registers.
+# The slice's output registers need about 170 ps of the cycle at SS, and the
+# spine's wire, repair buffers, capture setup and the capture registers' early
+# clock about 250 ps. The rest is split about evenly, so the spine is left
+# 480 ps. The outputs hold 10 ps past the mean register clock, about half of
+# what the slice's registers give at FF.
 set metrics [get_ports pm_*]
-set_output_delay {*}$outside -max 150 $metrics
-set_output_delay {*}$outside -min 0 $metrics
+set_output_delay {*}$outside -max 480 $metrics
+set_output_delay {*}$outside -min -10 $metrics
 
 # Scan ports, wired to the top-level ports
 # scan_en stays free in this mode, so that shift paths are timed and repaired
