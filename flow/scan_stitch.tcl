@@ -151,10 +151,10 @@ proc scan_out_driver {cell chain flop chain_net} {
   set box [$flop getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   [$buffer findITerm A] connect $chain_net
   set net [odb::dbNet_create $block scan_out_$chain]
   [$buffer findITerm Y] connect $net
+  $buffer setDoNotTouch 1
   return $net
 }
 
