@@ -278,7 +278,10 @@ lock-design-bench-top:
 # Whole sign-off from a clean checkout
 # Both levels to GDS, the slice's views from its routed database, then the
 # sign-off command at each level, one at a time, and the project's own checks.
-# Every step runs even when an earlier one failed, and the summary counts them.
+# The checks time the netlists and parasitics of those sign-off runs, because
+# the router's own extraction gives other loads (10.5 ps on the worst path of
+# run r08). Every step runs even when an earlier one failed, and the summary
+# counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top-run check-all
 .PHONY: signoff signoff-top-run
 # DRC on 188 windows of the top takes most of its run, so it gets more jobs.
@@ -290,7 +293,7 @@ signoff: gds-slice views gds-top
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff $$step: running"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step CHECK_SOURCE=signoff; then \
 	    passed=$$((passed + 1)); echo "signoff $$step: PASS"; \
 	  else \
 	    failed=$$((failed + 1)); echo "signoff $$step: FAIL"; \
