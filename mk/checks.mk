@@ -5,7 +5,8 @@
 CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_TARGETS := check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing \
-  check-flat-timing-fault check-clock-skew check-clock-skew-fault check-targets check-targets-fault check-floorplan-fault
+  check-flat-timing-fault check-clock-skew check-clock-skew-fault check-boundary check-boundary-fault \
+  check-targets check-targets-fault check-floorplan-fault
 $(CHECK_TARGETS) check-all: THREADS = $(CHECK_THREADS)
 
 # Layouts that the checks read
@@ -197,6 +198,62 @@ check-clock-skew:
 	done; \
 	echo "check-clock-skew: $$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
+
+# Parasitics of one level at one corner for the boundary check: $(call level_spef,LEVEL,CORNER)
+ifeq ($(CHECK_SOURCE),signoff)
+level_spef = $(BUILD)/signoff/$(1)/parasitics/$$([[ $(2) == slow ]] && echo SS || echo FF).spef
+else
+level_spef = $(CHECK_DIR)/layout/$(1).spef
+endif
+
+# Boundary paths of the top against the slice budgets
+# The slice gives its reference register and common-path credit, and the top,
+# with the slices as their timing views, then judges every tone and metric path
+# at its own register's clock offset. Each corner runs in sessions of its own.
+BOUNDARY_BUDGET_SDC ?= constraints/$(SLICE)_views.sdc
+boundary_session = log=$(CHECK_DIR)/$(1)/$(2); \
+  $(call level_env,$(SLICE)) STAGE_CHECKS= CORNER=$(2) SDC_FILE=constraints/$(SLICE)_views.sdc \
+    CREDIT_SDC=constraints/$(SLICE)_func.sdc SLICE_DATABASE=$(call check_database,$(SLICE)) \
+    SLICE_SPEF=$(call level_spef,$(SLICE),$(2)) FIGURES_OUT=$$log.slice.txt \
+    $(call run_layout,scripts/boundary_slice.tcl,$$log.slice) > /dev/null \
+    || { tail -5 $$log.slice.log; exit 1; }; \
+  $(call level_env,$(TOP)) STAGE_CHECKS= CORNER=$(2) SDC_FILE=constraints/$(TOP)_func.sdc \
+    BUDGET_SDC=$(3) FIGURES=$$log.slice.txt TOP_DATABASE=$(call check_database,$(TOP)) \
+    TOP_SPEF=$(call level_spef,$(TOP),$(2)) $(call run_layout,scripts/boundary_budget.tcl,$$log) > /dev/null
+
+check-boundary:
+	@$(flat_layouts)
+	@mkdir -p $(CHECK_DIR)/boundary
+	@passed=0; failed=0; \
+	for corner in slow fast; do \
+	  echo "check-boundary: the $$corner corner against $(BOUNDARY_BUDGET_SDC)"; \
+	  if ( $(call boundary_session,boundary,$$corner,$(BOUNDARY_BUDGET_SDC)) ); then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  sed -n '/^Condition/,/^BOUNDARY/p' $(CHECK_DIR)/boundary/$$corner.log | grep -v '^$$' \
+	    || tail -5 $(CHECK_DIR)/boundary/$$corner.log; \
+	done; \
+	echo "check-boundary: $$passed passed, $$failed failed"; \
+	[[ $$failed == 0 ]]
+
+# The boundary check against the budgets of release 1.0 must fail
+# Those left the spine 150 ps beyond the metric pins, which the capture paths
+# exceed at SS.
+check-boundary-fault:
+	@$(flat_layouts)
+	@mkdir -p $(CHECK_DIR)/fault_boundary
+	@sed -E -e 's/(-max) [0-9.]+ (\$$tones)/\1 150 \2/' -e 's/(-max) [0-9.]+ (\$$metrics)/\1 150 \2/' \
+	  -e 's/(-min) -?[0-9.]+ (\$$metrics)/\1 0 \2/' constraints/$(SLICE)_views.sdc > $(CHECK_DIR)/fault_boundary/budget.sdc
+	@grep -q -- '-max 150 $$metrics' $(CHECK_DIR)/fault_boundary/budget.sdc \
+	  || { echo "check-boundary-fault: the metric budget was not found in the SDC"; exit 1; }
+	@echo "check-boundary-fault: the slow corner with the metric budget at 150 ps"
+	@if ( $(call boundary_session,fault_boundary,slow,$(CHECK_DIR)/fault_boundary/budget.sdc) ); then \
+	  echo "check-boundary-fault: FAIL, the check passed the old budgets"; exit 1; \
+	fi
+	@grep -E "^metric setup|^BOUNDARY" $(CHECK_DIR)/fault_boundary/slow.log
+	@echo "check-boundary-fault: PASS, the check failed on the old budgets"
 
 # Layout targets of both levels and the static drop of the last sign-off runs
 check-targets:

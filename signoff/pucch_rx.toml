@@ -123,6 +123,15 @@ command = "make check-clock-skew CHECK_THREADS=1"
 says = "CLOCK SKEW FAIL: SS"
 needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
 
+# Slice budgets of release 1.0, which left the spine 150 ps beyond the
+# metric pins
+[[fault]]
+name = "top_old_slice_budget"
+build = "sed -E -i -e 's/(-max) [0-9.]+ (\\$tones)/\\1 150 \\2/' -e 's/(-max) [0-9.]+ (\\$metrics)/\\1 150 \\2/' -e 's/(-min) -?[0-9.]+ (\\$metrics)/\\1 0 \\2/' constraints/pucch_slice_views.sdc && grep -q -- '-max 150 [$]metrics' constraints/pucch_slice_views.sdc"
+command = "make check-boundary CHECK_THREADS=1"
+says = "BOUNDARY BUDGET FAIL: slow"
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+
 # The two mutants that the sign-off bench cannot reach, against the
 # slice-fault check
 [[fault]]
