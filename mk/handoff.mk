@@ -85,16 +85,27 @@ handoff:
 
 # Port arcs of the timing views against the routed levels
 # Each level is timed at each corner in a session of its own, with the
-# constraints that its views were written from.
-ARC_INPUTS_pucch_slice := tone_valid tone_cfg tone_data[0] rst_n
-ARC_OUTPUTS_pucch_slice := pm_valid pm_data[0] pm_data[1]
-ARC_INPUTS_pucch_rx := tone_valid[0] tone_cfg[0] tone_data[0] rst_n
-ARC_OUTPUTS_pucch_rx := dec_valid dec_data[0]
+# constraints that its views were written from, over every functional port and
+# the slice's scan outputs. The views come from the router's extraction, which
+# the levels are timed on by default. With ARC_SOURCE set to signoff they are
+# timed on the parasitics of the last sign-off runs instead.
+ARC_INPUTS_pucch_slice := tone_* rst_n
+ARC_OUTPUTS_pucch_slice := pm_* scan_out*
+ARC_INPUTS_pucch_rx := tone_* rst_n
+ARC_OUTPUTS_pucch_rx := dec_*
+ARC_SOURCE ?= layout
+ARC_DIR = $(HANDOFF_WORK)/arcs$(if $(filter signoff,$(ARC_SOURCE)),_signoff)
+ifeq ($(ARC_SOURCE),signoff)
+arc_spef = $(BUILD)/signoff/$(1)/parasitics/$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(2)))).spef
+else
+arc_spef = $(BUILD)/$(1)/6_final.spef
+endif
 
 # Time one level at one corner: $(call handoff_arcs_session,LEVEL,CORNER)
 handoff_arcs_session = echo "handoff-arcs: timing $(1) at the $(2) corner"; \
-  log=$(HANDOFF_WORK)/arcs/$(1)_$(2); \
+  log=$(ARC_DIR)/$(1)_$(2); \
   if ! $(call level_env,$(1)) STAGE_CHECKS= CORNER=$(2) VIEW_SDC=$(VIEW_SDC_$(1)) ARCS_OUT=$$log.tsv \
+      ARC_SPEF=$(call arc_spef,$(1),$(2)) \
       ARC_INPUTS='$(ARC_INPUTS_$(1))' ARC_OUTPUTS='$(ARC_OUTPUTS_$(1))' \
       $(call run_layout,scripts/handoff_arcs.tcl,$$log) > /dev/null; then \
     tail -5 $$log.log; echo "handoff-arcs: timing $(1) at the $(2) corner failed"; exit 1; \
@@ -103,7 +114,21 @@ handoff_arcs_session = echo "handoff-arcs: timing $(1) at the $(2) corner"; \
 
 handoff-arcs:
 	@[[ -f $(HANDOFF_DIR)/MANIFEST.tsv ]] || { echo "handoff-arcs: no hand-off views, so run make handoff first"; exit 1; }
-	@rm -rf $(HANDOFF_WORK)/arcs && mkdir -p $(HANDOFF_WORK)/arcs
+	@rm -rf $(ARC_DIR) && mkdir -p $(ARC_DIR)
 	@$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_arcs_session,$(level),$(corner));))
-	@python3 scripts/handoff_arcs.py --views $(HANDOFF_DIR) --timing $(HANDOFF_WORK)/arcs/*.tsv \
-	  --sdc $(foreach level,$(LEVELS),$(level)=$(VIEW_SDC_$(level))) --out $(HANDOFF_WORK)/arcs/arcs.md
+	@python3 scripts/handoff_arcs.py --views $(HANDOFF_DIR) --timing $(ARC_DIR)/*.tsv \
+	  --sdc $(foreach level,$(LEVELS),$(level)=$(VIEW_SDC_$(level))) --out $(ARC_DIR)/arcs.md
+
+# The arc comparison with the slice's slow timing against its fast view must fail
+.PHONY: handoff-arcs-fault
+handoff-arcs-fault:
+	@[[ -f $(HANDOFF_WORK)/arcs/$(SLICE)_slow.tsv ]] || { echo "handoff-arcs-fault: run make handoff-arcs first"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/arcs_fault
+	@awk -F'\t' -v OFS='\t' 'NR > 1 { $$2 = "fast" } { print }' $(HANDOFF_WORK)/arcs/$(SLICE)_slow.tsv \
+	  > $(HANDOFF_WORK)/arcs_fault/$(SLICE)_fast.tsv
+	@echo "handoff-arcs-fault: the slow timing of $(SLICE) against its fast view"
+	@if python3 scripts/handoff_arcs.py --views $(HANDOFF_DIR) --timing $(HANDOFF_WORK)/arcs_fault/$(SLICE)_fast.tsv \
+	     --sdc $(SLICE)=$(VIEW_SDC_$(SLICE)) | grep "^HANDOFF ARCS"; [[ $${PIPESTATUS[0]} == 0 ]]; then \
+	  echo "handoff-arcs-fault: FAIL, the comparison passed the wrong corner"; exit 1; \
+	fi
+	@echo "handoff-arcs-fault: PASS, the comparison failed on the wrong corner"

@@ -134,6 +134,7 @@ def main():
     parser.add_argument('--views', required=True, help='folder of the hand-off views')
     parser.add_argument('--sdc', nargs='+', required=True, help='LEVEL=SDC of the timing views')
     parser.add_argument('--out', help='Markdown copy of the table')
+    parser.add_argument('--tolerance', type=float, default=1.0, help='largest difference that passes, in ps')
     args = parser.parse_args()
     sdc = {level: sdc_settings(path) for level, path in (item.split('=', 1) for item in args.sdc)}
 
@@ -182,12 +183,28 @@ def main():
         table.append(f"Liberty timed for {level}: delay arcs times the cell derate of its SDC "
                      f"({derates['late']} late, {derates['early']} early), as a timer applies it to the view, "
                      f"checks as written; outputs at {load:g} fF.")
-    print('\n'.join(table))
-    worst = max(lines, key=lambda line: abs(line[6]))
-    print(f'handoff-arcs: {len(lines)} arcs, largest difference {worst[6]:+.2f} ps ({worst[0]} {worst[1]}, {worst[2]})')
     if args.out:
         Path(args.out).write_text('\n'.join(table) + '\n')
         print(f'handoff-arcs: wrote {args.out}')
+
+    # Sum up each level and corner, and list the arcs past the tolerance
+    for level in levels:
+        for corner in corners:
+            group = [line for line in lines if line[0] == level and line[2] == corner]
+            if not group:
+                continue
+            worst = max(group, key=lambda line: abs(line[6]))
+            print(f'handoff-arcs: {level} {corner}, {len(group)} arcs, largest difference {worst[6]:+.2f} ps '
+                  f'({worst[1]})')
+    missed = [line for line in lines if abs(line[6]) > args.tolerance]
+    for level, name, corner, value, timed, level_value, difference in missed:
+        print(f'handoff-arcs: {level} {name} {corner}: view {timed:.2f} ps, level {level_value:.2f} ps, '
+              f'{difference:+.2f} ps')
+    worst = max(lines, key=lambda line: abs(line[6]))
+    verdict = 'FAIL' if missed else 'PASS'
+    print(f'HANDOFF ARCS {verdict}: {len(lines)} arcs, {len(missed)} past {args.tolerance:g} ps, largest difference '
+          f'{worst[6]:+.2f} ps ({worst[0]} {worst[1]}, {worst[2]})')
+    return 1 if missed else 0
 
 
 if __name__ == '__main__':

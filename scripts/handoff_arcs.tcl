@@ -10,7 +10,7 @@ foreach lib $lib_files {
   read_liberty $lib
 }
 source $platform_dir/setRC.tcl
-read_spef $build_dir/6_final.spef
+read_spef $::env(ARC_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
@@ -51,7 +51,10 @@ proc read_path {text port} {
 # arrival after the clock edge at the port.
 set out [open $::env(ARCS_OUT) w]
 puts $out [join {level corner port arc edge value endpoint cells} \t]
-foreach port $::env(ARC_INPUTS) {
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] {get_full_name $port}
+}
+foreach port [port_names $::env(ARC_INPUTS)] {
   foreach {delay arc} {max setup min hold} {
     tee -quiet -variable text [list report_checks -from [get_ports $port] -path_delay $delay \
       -format full_clock_expanded -digits 3]
@@ -69,7 +72,7 @@ foreach port $::env(ARC_INPUTS) {
     puts [format "%s %s %s %s: %.3f ps to %s" $design $corner $port $arc $value $endpoint]
   }
 }
-foreach port $::env(ARC_OUTPUTS) {
+foreach port [port_names $::env(ARC_OUTPUTS)] {
   foreach delay {max min} {
     tee -quiet -variable text [list report_checks -to [get_ports $port] -path_delay $delay \
       -format full_clock_expanded -digits 3]
