@@ -73,7 +73,7 @@ SLICE_VIEWS := $(SLICE_DIR)/$(SLICE).lef $(foreach corner,slow typical fast,$(SL
 VIEW_DEPS_$(SLICE) :=
 VIEW_DEPS_$(TOP) := $(SLICE_VIEWS)
 
-.PHONY: all synth floorplan place views pictures model cases bench equiv early ci versions clean FORCE
+.PHONY: all synth floorplan place views extract pictures model cases bench equiv early ci versions clean FORCE
 all: place
 
 # Content stamps
@@ -135,14 +135,16 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.sha
 # Slice timing views and abstract
 # One session for each corner, since a session with several corners gives
 # every view the slow clock-to-output. The typical session also writes the LEF.
+# Views of the final layout are timed on its final extraction.
 VIEW_CORNERS := slow typical fast
 ABSTRACT_SOURCE ?= 6_final
-views_inputs = $(SLICE_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(COMMON_SCRIPTS) $(call SETTINGS,$(SLICE)) \
-  constraints/$(SLICE)_views.sdc tools/stage.tcl
+VIEW_PARASITICS = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),$(SLICE_DIR)/6_final_rcx.spef)
+views_inputs = $(SLICE_DIR)/$(ABSTRACT_SOURCE).odb $(VIEW_PARASITICS) flow/abstract.tcl $(COMMON_SCRIPTS) \
+  $(call SETTINGS,$(SLICE)) constraints/$(SLICE)_views.sdc tools/stage.tcl
 views_env = $(call level_env,$(SLICE)) VIEW_SDC=constraints/$(SLICE)_views.sdc \
-  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) STAGE_CHECKS=
+  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) STAGE_CHECKS= $(if $(VIEW_PARASITICS),PARASITICS=$(VIEW_PARASITICS))
 
-$(SLICE_DIR)/views.sha: $(SLICE_DIR)/$(ABSTRACT_SOURCE).odb FORCE
+$(SLICE_DIR)/views.sha: $(SLICE_DIR)/$(ABSTRACT_SOURCE).odb $(VIEW_PARASITICS) FORCE
 	$(call stamp,$(views_inputs),$(views_env) $(call run_layout,flow/abstract.tcl,$(SLICE_DIR)/logs/views))
 
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.sha
@@ -151,6 +153,23 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.sha
 	  echo "== $$corner view of $(SLICE)"; \
 	  $(views_env) CORNER=$$corner $(call run_layout,flow/abstract.tcl,$(SLICE_DIR)/logs/view_$$corner); \
 	done
+
+# Final extraction of a routed level
+# The router's own extraction gives other loads than the sign-off runs (24.7
+# against 14.4 fF on the clock trunk's first net in run r08), so the views and
+# the hand-off parasitics come from the final DEF in the open extractor, with
+# the platform's via resistances, which is how sign-off extracts.
+rcx_inputs = $(BUILD)/$(1)/6_final.def flow/extract.tcl flow/libraries.tcl $(VIEW_DEPS_$(1))
+rcx_env = DESIGN=$(1) SLICE_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/$(1)/6_final.def
+
+$(BUILD)/%/6_final_rcx.sha: $(BUILD)/%/6_final.odb FORCE
+	$(call stamp,$(call rcx_inputs,$*),$(call rcx_env,$*) openroad flow/extract.tcl)
+
+$(BUILD)/%/6_final_rcx.spef: $(BUILD)/%/6_final_rcx.sha
+	@echo "== final extraction of $*"
+	$(call rcx_env,$*) SPEF_OUT=$@ openroad -exit -no_splash -threads $(THREADS) -log $(BUILD)/$*/logs/6_final_rcx.log \
+	  flow/extract.tcl > /dev/null
+	@grep -E "^Resistance|^Wrote" $(BUILD)/$*/logs/6_final_rcx.log
 
 # Pictures of placed levels
 PICTURES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.png)
@@ -164,6 +183,7 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
 views: $(SLICE_VIEWS)
+extract: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final_rcx.spef)
 pictures: $(PICTURES)
 
 .PHONY: synth-slice synth-top floorplan-slice floorplan-top place-slice place-top
@@ -289,7 +309,7 @@ TOP_WHOLE_JOBS ?= 10
 signoff-top-run: gds-top
 	signoff run -j $(TOP_WHOLE_JOBS) signoff/$(TOP).toml
 
-signoff: gds-slice views gds-top
+signoff: gds-slice views gds-top extract
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff $$step: running"; \

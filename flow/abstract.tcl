@@ -15,12 +15,17 @@ foreach lib $lib_files {
 source $platform_dir/setRC.tcl
 
 # Take the wires and the clock of the stage
-# A routed slice is extracted, and one with a tree is timed on it. The SDC is
+# A routed slice is timed on its extracted wires, and one with a tree on the
+# tree. PARASITICS names the extraction of the final layout that sign-off also
+# makes, and the router's own extraction serves an earlier stage. The SDC is
 # read after the parasitics, because its port budgets follow the mean register
 # clock that they give.
 set routed [expr {$stage in {5_2_route 6_final}}]
 set ::clock_tree_built [expr {$stage ni {2_floorplan 3_place}}]
-if {$routed} {
+if {$routed && [info exists ::env(PARASITICS)]} {
+  read_spef $::env(PARASITICS)
+  puts "Parasitics $::env(PARASITICS)"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/${stage}_$corner.spef
   read_spef $build_dir/${stage}_$corner.spef

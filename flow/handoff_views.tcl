@@ -301,7 +301,7 @@ if {[info exists ::env(MODE)]} {
     }
   }
   read_db $build_dir/6_final.odb
-  read_spef $build_dir/6_final.spef
+  read_spef $build_dir/6_final_rcx.spef
   set ::clock_tree_built 1
   read_sdc constraints/${design}_$mode.sdc
 
@@ -328,10 +328,9 @@ foreach lib $lib_files {
 }
 source $platform_dir/setRC.tcl
 
-# Extract the wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $work_dir/${design}_$corner.spef
-read_spef $work_dir/${design}_$corner.spef
+# Read the extracted wires
+# They come from the extraction that sign-off also makes.
+read_spef $build_dir/6_final_rcx.spef
 
 # Time the level on its tree
 # The SDC comes after the parasitics, because its port budgets follow the

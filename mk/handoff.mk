@@ -19,8 +19,9 @@ VIEW_SDC_pucch_rx := constraints/pucch_rx_views.sdc
 # Each pair names a file and one that must be older.
 handoff_order = $(foreach level,$(LEVELS), \
     $(foreach suffix,odb def v spef sdc,$(BUILD)/$(level)/6_final.$(suffix):$(BUILD)/$(level)/6_final.sha) \
-    $(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.gds.sha $(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.odb) \
-  $(foreach view,$(SLICE_VIEWS),$(view):$(SLICE_DIR)/views.sha $(view):$(SLICE_DIR)/6_final.odb \
+    $(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.gds.sha $(BUILD)/$(level)/6_final.gds:$(BUILD)/$(level)/6_final.odb \
+    $(BUILD)/$(level)/6_final_rcx.spef:$(BUILD)/$(level)/6_final_rcx.sha $(BUILD)/$(level)/6_final_rcx.spef:$(BUILD)/$(level)/6_final.odb) \
+  $(foreach view,$(SLICE_VIEWS),$(view):$(SLICE_DIR)/views.sha $(view):$(SLICE_DIR)/6_final_rcx.spef \
     $(BUILD)/$(TOP)/2_floorplan.odb:$(view)) \
   $(BUILD)/$(TOP)/6_final.gds:$(SLICE_DIR)/6_final.gds
 
@@ -56,9 +57,10 @@ handoff:
 
 	@echo "handoff: layouts, netlists and parasitics"
 	@for level in $(LEVELS); do \
-	  for suffix in gds v spef; do \
+	  for suffix in gds v; do \
 	    cp $(BUILD)/$$level/6_final.$$suffix $(HANDOFF_DIR)/$$level/$$level.$$suffix; \
 	  done; \
+	  cp $(BUILD)/$$level/6_final_rcx.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
 	done
 
 	@echo "handoff: timing views and abstract of $(SLICE)"
@@ -86,9 +88,11 @@ handoff:
 # Port arcs of the timing views against the routed levels
 # Each level is timed at each corner in a session of its own, with the
 # constraints that its views were written from, over every functional port and
-# the slice's scan outputs. The views come from the router's extraction, which
+# the slice's scan outputs. The views come from the final extraction, which
 # the levels are timed on by default. With ARC_SOURCE set to signoff they are
-# timed on the parasitics of the last sign-off runs instead.
+# timed on the parasitics of the last sign-off runs instead. A session only
+# measures, so it ends on the check that every path is timed; the views'
+# constraints have no port drivers and are no sign-off.
 ARC_INPUTS_pucch_slice := tone_* rst_n
 ARC_OUTPUTS_pucch_slice := pm_* scan_out*
 ARC_INPUTS_pucch_rx := tone_* rst_n
@@ -98,13 +102,13 @@ ARC_DIR = $(HANDOFF_WORK)/arcs$(if $(filter signoff,$(ARC_SOURCE)),_signoff)
 ifeq ($(ARC_SOURCE),signoff)
 arc_spef = $(BUILD)/signoff/$(1)/parasitics/$(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(2)))).spef
 else
-arc_spef = $(BUILD)/$(1)/6_final.spef
+arc_spef = $(BUILD)/$(1)/6_final_rcx.spef
 endif
 
 # Time one level at one corner: $(call handoff_arcs_session,LEVEL,CORNER)
 handoff_arcs_session = echo "handoff-arcs: timing $(1) at the $(2) corner"; \
   log=$(ARC_DIR)/$(1)_$(2); \
-  if ! $(call level_env,$(1)) STAGE_CHECKS= CORNER=$(2) VIEW_SDC=$(VIEW_SDC_$(1)) ARCS_OUT=$$log.tsv \
+  if ! $(call level_env,$(1)) STAGE_CHECKS=timed CORNER=$(2) VIEW_SDC=$(VIEW_SDC_$(1)) ARCS_OUT=$$log.tsv \
       ARC_SPEF=$(call arc_spef,$(1),$(2)) \
       ARC_INPUTS='$(ARC_INPUTS_$(1))' ARC_OUTPUTS='$(ARC_OUTPUTS_$(1))' \
       $(call run_layout,scripts/handoff_arcs.tcl,$$log) > /dev/null; then \
