@@ -135,10 +135,10 @@ proc clock_net {name driver loads} {
 }
 
 # Buffer the bare ports
-# No input may feed a gate without a buffer between, and every output must be
-# driven by a buffer. The scan chains end on a flop output that also feeds
-# logic, and the slices' chains come straight from a slice pin. The net on the
-# port keeps the port's name, which the netlist writer needs.
+# No input may feed a gate or a slice pin without a buffer between, and every
+# output must be driven by a buffer. The slices' chains run straight between
+# slice pins and ports, and a hold buffer on such a net is no guarantee. The
+# net on the port keeps the port's name, which the netlist writer needs.
 set bare_ports 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -149,7 +149,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$bterm getIoType] eq "INPUT"} {
-      set gate [expr {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match SDF* [$master getName]]}]
+      set gate [expr {![string match BUF* [$master getName]] && ![string match SDF* [$master getName]]}]
       set bare [expr {$bare || $gate}]
     } elseif {[$iterm isOutputSignal]} {
       set bare [expr {![string match BUF* [$master getName]]}]
