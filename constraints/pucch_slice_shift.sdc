@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 # Tones and reset from the spine fan-out registers
 set tones [get_ports {tone_* rst_n}]
 set_input_delay {*}$outside -max 460 $tones
-set_input_delay {*}$outside -min 30 $tones
+set_input_delay {*}$outside -min 26 $tones
 
 # Partial metrics to the spine capture registers
 set metrics [get_ports pm_*]

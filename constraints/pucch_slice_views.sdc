@@ -28,16 +28,16 @@ set outside [at_mean_arrival clk]
 # clock-to-output, inverter and wire, which need up to about 150 ps at SS. The
 # slice's input registers need about 135 ps of the cycle. The rest is split
 # about evenly, so the tones may arrive up to 460 ps after the mean register
-# clock. They hold 30 ps, of which the slice needs about 15 ps at FF. The
-# specification's Clocking section derives both figures.
+# clock. Hold at FF is split the same way: the tones hold 26 ps, of which the
+# slice needs about 15 ps. The specification's Clocking section derives both.
 set tones [get_ports {tone_* rst_n}]
 set_input_delay {*}$outside -max 460 $tones
-set_input_delay {*}$outside -min 30 $tones
+set_input_delay {*}$outside -min 26 $tones
 
 # Partial metrics to the spine capture registers
 # The slice's output registers need about 170 ps of the cycle at SS, and the
 # spine's wire, repair buffers, capture setup and the capture registers' early
-# clock about 250 ps. The rest is split about evenly, so the spine is left
+# clock about 230 ps. The rest is split about evenly, so the spine is left
 # 480 ps. The outputs hold 10 ps past the mean register clock, about half of
 # what the slice's registers give at FF.
 set metrics [get_ports pm_*]

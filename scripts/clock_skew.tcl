@@ -27,8 +27,8 @@ set boundary_groups {
   metric {u_spine.u_sum.capture_*} {Metric capture registers}
 }
 set windows {
-  SS {tone {-30 286} metric {-233 -15}}
-  FF {tone {0 346} metric {-347 -7}}
+  SS {tone {-34 286} metric {-233 -15}}
+  FF {tone {-4 346} metric {-347 -7}}
 }
 
 # Check the annotation of the clock network
