@@ -23,6 +23,7 @@ check_export = echo "check: exporting $(1) from $(call check_database,$(1))"; \
   if [[ ! -f $(call check_database,$(1)) ]]; then echo "check: no layout of $(1) among $(CHECK_STAGES)"; exit 1; fi; \
   $(call level_env,$(1)) STAGE_CHECKS= DATABASE=$(call check_database,$(1)) NETLIST_OUT=$(CHECK_DIR)/layout/$(1).v \
     SPEF_OUT=$(CHECK_DIR)/layout/$(1).spef \
+    $(if $(filter %/6_final.odb,$(call check_database,$(1))),SPEF_IN=$(BUILD)/$(1)/6_final_rcx.spef) \
     $(call run_layout,scripts/export_level.tcl,$(CHECK_DIR)/layout/export_$(1)) > /dev/null \
     || { tail -5 $(CHECK_DIR)/layout/export_$(1).log; exit 1; }
 

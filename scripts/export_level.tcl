@@ -24,8 +24,10 @@ write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 puts "Wrote $::env(NETLIST_OUT)"
 
 # Write the parasitics
-# A routed level is extracted. A level without wires is estimated from its
-# placement, which serves only while the layout is being developed.
+# A final level takes its final extraction, unless the database was written
+# after it (as a planted fault is), and another routed level is extracted here.
+# A level without wires is estimated from its placement, which serves only
+# while the layout is being developed.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -33,7 +35,12 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(SPEF_IN)] && [file exists $::env(SPEF_IN)]
+    && [file mtime $::env(SPEF_IN)] >= [file mtime $::env(DATABASE)]} {
+  file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
+  puts "Parasitics from $::env(SPEF_IN)"
+  set kind extracted
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $::env(SPEF_OUT)
   set kind extracted
