@@ -324,8 +324,9 @@ signoff: gds-slice views gds-top extract
 
 # Release run
 # From a fresh clone with an empty build folder: the whole sign-off, the
-# hand-off views, then the release bars of each level, one level at a time,
-# each in a folder of its own. Every step runs even when an earlier one failed.
+# hand-off views and their arcs against the routed levels, then the release
+# bars of each level, one level at a time, each in a folder of its own. Every
+# step runs even when an earlier one failed.
 RELEASE_DIR = $(BUILD)/release
 RELEASE_RUN ?= local
 release_bars = signoff run -j $(2) signoff/$(1).toml --release --out $(RELEASE_DIR)/$(1)
@@ -339,7 +340,7 @@ release-top:
 
 release:
 	@passed=0; failed=0; \
-	for step in signoff handoff release-slice release-top; do \
+	for step in signoff handoff handoff-arcs handoff-arcs-fault release-slice release-top; do \
 	  echo "release $$step: running at $$(date -u +%H:%M:%S)"; \
 	  if $(MAKE) --no-print-directory $$step HANDOFF_RUN=$(RELEASE_RUN); then \
 	    passed=$$((passed + 1)); echo "release $$step: PASS at $$(date -u +%H:%M:%S)"; \
