@@ -79,6 +79,14 @@ set metric_names [lmap pin $metric_pins {get_full_name $pin}]
 # A tone path's part runs from its launch register's clock pin to the slice
 # pin, a metric path's from the slice pin to its capture register's data pin.
 set parts {}
+set slacks {}
+proc keep_slack {kind delay end} {
+  upvar slacks slacks
+  set slack [get_property $end slack]
+  if {![dict exists $slacks "$kind $delay"] || $slack < [dict get $slacks "$kind $delay"]} {
+    dict set slacks "$kind $delay" $slack
+  }
+}
 foreach register $tone_registers {
   set name [get_full_name $register]
   foreach delay {max min} {
@@ -95,6 +103,7 @@ foreach register $tone_registers {
     }
     set launch [get_property [get_pins $name/CLK] arrival_${delay}_rise]
     dict set parts tone $name $delay [expr {$at_pin - $launch}]
+    keep_slack tone $delay [lindex $ends 0]
   }
 }
 foreach register $metric_registers {
@@ -112,6 +121,7 @@ foreach register $metric_registers {
       exit 1
     }
     dict set parts metric $name $delay [expr {$last - $at_pin}]
+    keep_slack metric $delay [lindex $ends 0]
     dict set parts metric $name [dict get {max setup min hold} $delay] $check
   }
 }
@@ -170,6 +180,8 @@ foreach kind {tone metric} {
   lappend spread [format "%s part %.1f to %.1f ps" $kind [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 puts "Spine's part with derate: [join $spread {, }]"
+puts [format "Worst slack through the slice pins: tone setup %.1f ps, hold %.1f ps; metric setup %.1f ps, hold %.1f ps" \
+  [dict get $slacks "tone max"] [dict get $slacks "tone min"] [dict get $slacks "metric max"] [dict get $slacks "metric min"]]
 set total 0
 dict for {key names} $missed {
   incr total [llength $names]
