@@ -45,10 +45,7 @@ set sram_clock_pin clk
 set sram_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set sram_clock_tries 24
 # window of the SRAM clock lead against the mean register clock, in ps
-# The routed tree puts the SRAM clock pins about 7 ps further ahead than the
-# placement estimate that picks their buffers, so the window aims at about
-# 13 ps routed and keeps the slice's spread, SRAM pins included, within 25 ps.
-set sram_clock_lead {0 12}
+set sram_clock_lead {2 20}
 
 # Repair after the tree
 set setup_margin 10
