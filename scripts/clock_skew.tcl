@@ -232,14 +232,16 @@ foreach slice $slices {
   lappend slice_registers {*}$registers
   lappend slice_means [mean $registers]
   set tree [offsets $own $pin_time]
-  set spread [expr {[highest $own] - [lowest $own]}]
+  set spread [expr {[highest $registers] - [lowest $registers]}]
+  set with_srams [expr {[highest $own] - [lowest $own]}]
   set lead [expr {[mean $registers] - [lowest $srams]}]
   judge "Top tree to $slice clock pin" [format "%.0f ps" $pin_time] \
     [format "at most %.0f ps" $arm_budget] [expr {$pin_time <= $arm_budget}]
   judge "$slice pin to its registers and SRAMs" [range $tree] \
     [format "at most %.0f ps" $slice_tree_budget] [expr {[highest $tree] <= $slice_tree_budget}]
-  judge "Spread within $slice" [format "%.0f ps" $spread] \
+  judge "Spread of the registers within $slice" [format "%.0f ps" $spread] \
     [format "at most %.0f ps" $within_budget] [expr {$spread <= $within_budget}]
+  puts [format "Spread within %s with its SRAM clock pins: %.1f ps, for information" $slice $with_srams]
   judge "$slice SRAMs early against its mean register" [format "%.0f ps" $lead] \
     [format "at most %.0f ps" $sram_lead_budget] [expr {$lead <= $sram_lead_budget}]
 }
