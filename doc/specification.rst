@@ -790,9 +790,14 @@ Run         Contents
 basic       Single, coherent and hopped allocations, all formats, the rejected
             format, zero and six users, gaps in ``tone_valid``
 ring        Six one-bit users, three interleaved two-bit users, random RBs at
-            window widths 1, 2 and 3
-dtx         Silent users beside strong neighbours at both widths, and a delayed
-            path beside a silent user whose candidate lies on the tap below
+            window widths 1, 2 and 3, and exact metric ties between candidates
+            of one user, with and without candidate 0, in rings of five and six
+            users whose user 4 is SR-only
+dtx         Silent users beside strong neighbours at both widths, a delayed
+            path beside a silent user whose candidate lies on the tap below, and
+            shares exactly at the DTX threshold and one step to either side in
+            share, noise and threshold, with the noise from one uncovered shift
+            (0, 10 or 11) or from the floor
 pairs       Staggered coherent pairs, crossed hops, a second symbol whose first
             was not sent again, and a slot rewritten between its pair's symbols
 fullscale   Full-scale tones on all 64 antennas, single and coherent, at two
@@ -800,8 +805,11 @@ fullscale   Full-scale tones on all 64 antennas, single and coherent, at two
 reset       Resets of one to six cycles in mid-traffic, each followed by an
             RB-symbol in the first cycle after it, a reset just before an RB's
             decisions would leave, and a configuration word right after a reset
-pairreset   Reset between the symbols of a coherent and of a hopped pair, and a
-            truncated first symbol followed by its second
+pairreset   Reset between the symbols of a coherent and of a hopped pair, a
+            truncated first symbol followed by its second, and resets in either
+            symbol's tones, between the symbols and while the decisions are
+            made, each followed in the first cycle by a configuration word or
+            an RB-symbol and then by both pairs whole
 framing     A missing start bit on one stream, RB-symbols beyond the header's list,
             configuration words that differ on one stream, and a slot that the
             spine rejects while the slices take it

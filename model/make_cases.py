@@ -16,8 +16,8 @@ from pucch_model import (ANTENNAS_PER_SLICE, CANDIDATES, DECISION_DELAY, HARQ_LI
                          KIND_COHERENT, KIND_HOPPED, KIND_SINGLE, LAGS, RB_WORDS, ROLE_FIRST,
                          ROLE_SECOND, ROOT, SLICES, STRIP_FACTOR, TONES, Receiver, add_metrics,
                          antenna_taps, at_rail, candidate_shifts, decide, empty_entry,
-                         PACKAGE, entry_rejected, full_search, ring_search, slice_metrics,
-                         status_word, unpack_decision, window, window_metric)
+                         PACKAGE, entry_rejected, exact_score, full_search, ring_search,
+                         slice_metrics, status_word, unpack_decision, window, window_metric)
 from stimulus import (ANTENNAS, FLOOR, Builder, floor_word, header_word, list_word,
                       sequence_words, slot_word, user_word)
 
@@ -64,6 +64,110 @@ def separated(entry):
 def prologue(builder):
     builder.reset(4)
     builder.idle(4)
+
+
+# Exact taps
+
+# Antennas that carry single exact taps, two for each shift that is raised
+SPARE_ANTENNAS = [15, 31, 47, 63, 14, 30, 46, 62, 13, 29, 45, 61, 12, 28, 44, 60]
+
+
+def exact_shifts(offset):
+
+    # A strip output that is constant, or turns by a quarter or a half turn from tone to tone,
+    # falls into bin 0, 3, 6 or 9 with exact zeros elsewhere, so only these shifts take exact taps
+    return sorted((turn - offset) % TONES for turn in (0, 3, 6, 9))
+
+
+def exact_level(value):
+
+    # Find an even strip value whose bin, 48 times it, rounds to the tap
+    start = (128 * value - 64) // 48 - 2
+    for level in range(start, start + 8):
+        if level % 2 == 0 and (48 * level + 64) >> 7 == value:
+            return level
+    raise ValueError("no strip level for tap %d" % value)
+
+
+def exact_row(entry, shift, tap):
+    phases, offset = entry["phases"][0], entry["offsets"][0] % TONES
+    turn = (shift + offset) % TONES
+    if turn % 3:
+        raise ValueError("shift %d takes no exact tap at offset %d" % (shift, offset))
+    level = complex(exact_level(tap[0]), exact_level(tap[1]))
+
+    # Undo the strip, whose factor has magnitude squared 2
+    row = []
+    for n in range(TONES):
+        value = level * 1j ** (n * turn // 3)
+        a, b = STRIP_FACTOR[phases[n]]
+        tone = value * complex(a, -b) / 2
+        row.append((int(round(tone.real)), int(round(tone.imag))))
+    expected = [(0, 0)] * TONES
+    expected[shift] = tuple(tap)
+    if antenna_taps(row, phases, offset) != expected:
+        raise ValueError("tones for shift %d do not give the tap %s" % (shift, tap))
+    return row
+
+
+def square_parts(value):
+
+    # Split an energy into four squares, the taps of two antennas
+    for a in range(math.isqrt(value), -1, -1):
+        rest = value - a * a
+        for b in range(math.isqrt(rest), -1, -1):
+            left = rest - b * b
+            for c in range(math.isqrt(left), -1, -1):
+                d = math.isqrt(left - c * c)
+                if d * d == left - c * c:
+                    return [(a, b), (c, d)]
+    raise ValueError("no squares for %d" % value)
+
+
+def clear_spares(tones):
+    tones = [list(row) for row in tones]
+    for antenna in SPARE_ANTENNAS:
+        tones[antenna] = [(0, 0)] * TONES
+    return tones
+
+
+def raise_energies(entry, tones, extra):
+
+    # Add the given energy at each exact shift on spare antennas, which the other shifts never see
+    tones = clear_spares(tones)
+    spare = iter(SPARE_ANTENNAS)
+    for shift, amount in sorted(extra.items()):
+        if amount < 0:
+            raise ValueError("energy at shift %d cannot fall by %d" % (shift, -amount))
+        for tap in square_parts(amount):
+            antenna = next(spare)
+            if tap != (0, 0):
+                tones[antenna] = exact_row(entry, shift, tap)
+    return tones
+
+
+def single_metrics(entry, tones):
+    return add_metrics(slice_parts(entry, single_taps(entry, tones)))
+
+
+def own_taps(entry, chosen, u):
+    others = set(chosen[:u] + chosen[u + 1:])
+    return [t for t in window(chosen[u], entry["width"]) if t not in others]
+
+
+def optimal_count(decision, energy, width):
+
+    # Count the hypotheses that reach the best score, more than one being a tie
+    shifts, metrics = decision["shifts"], decision["metrics"]
+    best = None
+    count = 0
+    for choice in itertools.product(*[range(len(row)) for row in shifts]):
+        score = exact_score(list(choice), shifts, metrics, energy, width)
+        if best is None or score > best:
+            best, count = score, 1
+        elif score == best:
+            count += 1
+    return count
 
 
 # Run: basic
@@ -136,7 +240,84 @@ def build_ring():
         b.header(symbol, slots)
         for i, slot in enumerate(slots):
             b.rb(slot, sym_start=int(i == 0), expect="decode", label="random")
+    b.idle(20)
+    ring_ties(b)
     return b
+
+
+# Exact metric ties: width, users and the tied candidates of each user. An SR-only user 4
+# sits in every ring, last of five users or between two one-bit users of six.
+SIX_WITH_SR = [(0, 1), (1, 1), (2, 1), (3, 1), (4, 0), (5, 1)]
+FIVE_WITH_SR = [(0, 2), (1, 1), (2, 1), (4, 1), (5, 0)]
+TIES = [
+    (1, SIX_WITH_SR, {0: [0, 1], 3: [0, 1]}),
+    (1, SIX_WITH_SR, {2: [0, 1], 5: [0, 1]}),
+    (1, FIVE_WITH_SR, {0: [0, 1, 2, 3]}),
+    (1, FIVE_WITH_SR, {0: [1, 2, 3]}),
+    (1, FIVE_WITH_SR, {0: [0, 2]}),
+    (WIDE, SIX_WITH_SR, {0: [0, 1], 3: [0, 1]}),
+    (WIDE, SIX_WITH_SR, {2: [0, 1], 5: [0, 1]}),
+    (WIDE, FIVE_WITH_SR, {0: [0, 1, 2, 3]}),
+]
+EXACT_TIE_TRIES = 10
+
+
+def tie_rb(b, slot, width, users, groups):
+    shifts = [candidate_shifts(m0, form) for m0, form, _ in users]
+    tied = sorted(shifts[u][i] for u, indices in groups.items() for i in indices)
+    offsets = [o for o in range(TONES) if set(tied) <= set(exact_shifts(o))]
+    offset = b.rng.choice(offsets)
+    b.define_slot(slot, KIND_SINGLE, 3, width=width, users=users, offsets=[offset, offset])
+    entry = b.slots[slot]
+
+    # Leave the tied users silent, then raise their tied candidates to one equal metric
+    sends = [None if u in groups else b.rng.randrange(len(row)) for u, row in enumerate(shifts)]
+    delays = [b.rng.uniform(0.0, 0.3 * (width - 1)) for _ in users]
+    base = clear_spares(b.channel(slot, ROLE_FIRST, sends, [1000.0] * len(users), delays, 150.0))
+    energy, cross = single_metrics(entry, base)
+    metrics = [[window_metric(c, energy, cross, width) for c in row] for row in shifts]
+    lift = max(max(row) for u, row in enumerate(metrics) if sends[u] is not None)
+    extra = {}
+    for u, indices in groups.items():
+        target = max(metrics[u]) + lift
+        for i in indices:
+            extra[shifts[u][i]] = target - metrics[u][i]
+    tones = raise_energies(entry, base, extra)
+
+    # Check the tie in the metrics, and at width 1 in the score, where the lowest index wins
+    energy, cross = single_metrics(entry, tones)
+    decision = decide(users, width, entry["floor"], energy, cross)
+    if decision["tie_rule_matters"]:
+        return None
+    problems = []
+    for u, indices in groups.items():
+        if len({decision["metrics"][u][i] for i in indices}) != 1:
+            problems.append("user %d metrics %s do not tie" % (u, decision["metrics"][u]))
+        if width == 1 and decision["results"][u]["index"] != indices[0]:
+            problems.append("user %d takes candidate %d" % (u, decision["results"][u]["index"]))
+    if width == 1 and optimal_count(decision, energy, width) < 2:
+        problems.append("no tie in the score")
+    if problems:
+        b.problems.append("ring: tie in slot %d: %s" % (slot, ", ".join(problems)))
+    return tones, sends
+
+
+def ring_ties(b):
+    b.problems = []
+    for i, (width, users, groups) in enumerate(TIES):
+        slot = 14 + i % 6
+        users = [(m0, form, THRESHOLD) for m0, form in users]
+        for _ in range(EXACT_TIE_TRIES):
+            made = tie_rb(b, slot, width, users, groups)
+            if made is not None:
+                break
+        else:
+            b.problems.append("ring: no tie without a chain-order hazard for %s" % (groups,))
+            continue
+        tones, sends = made
+        b.header(3, [slot])
+        b.rb(slot, tones=tones, sends=sends, sym_start=1, expect="decided",
+             label="width %d, exact ties %s" % (width, groups))
 
 
 # Run: dtx
@@ -206,7 +387,142 @@ def build_dtx():
          label="user 4 decided by one threshold step")
     b.rb(6, tones=edges[6][0], sends=edges[6][1], expect="decided",
          label="DTX by less than 8 in the share")
+    b.idle(20)
+    dtx_thresholds(b)
     return b
+
+
+# Exact DTX edges with one uncovered shift: users, the user held at the edge, its threshold and
+# the window width. The noise comes from shift 0, 11 or 10, the first and last of the noise walk
+# and one beside an SR-only user 4.
+NOISE_EDGES = [
+    ([(1, 1), (2, 1), (3, 1), (4, 1), (5, 1), (6, 0)], 2, 16, 1),
+    ([(0, 1), (1, 1), (2, 1), (3, 1), (4, 1), (5, 0)], 2, 40, 1),
+    ([(0, 1), (1, 1), (2, 1), (3, 1), (4, 0), (5, 1)], 4, 100, 1),
+]
+
+# Exact DTX edges with every shift covered, so that the floor decides
+FLOOR_EDGES = [
+    ([(m0, 1) for m0 in range(6)], 3, 1),
+    ([(0, 1), (2, 1), (4, 1)], 1, WIDE),
+]
+
+# Steps from the exact edge: label, share step, noise or floor step, threshold step, DTX
+EDGE_STEPS = [
+    ("at the edge", 0, 0, 0, False),
+    ("noise one above", 0, 1, 0, True),
+    ("noise one below", 0, -1, 0, False),
+    ("share one above", 1, 0, 0, False),
+    ("share one below", -1, 0, 0, True),
+    ("threshold one above", 0, 0, 1, True),
+    ("threshold one below", 0, 0, -1, False),
+]
+
+
+def set_threshold(b, slot, user, threshold):
+    entry = b.slots[slot]
+    m0, form, old = entry["users"][user]
+    if old != threshold:
+        b.config(user_word(slot, user, m0, form, threshold))
+        entry["users"] = [(m0, form, threshold) if u == user else row
+                          for u, row in enumerate(entry["users"])]
+
+
+def set_floor(b, slot, floor):
+    if b.slots[slot]["floor"] != floor:
+        b.config(floor_word(slot, floor))
+        b.slots[slot]["floor"] = floor
+
+
+def edge_check(b, entry, tones, tested, share, noise, dtx, label):
+
+    # Hold the generator to the edge that it meant, before the model writes the words
+    energy, cross = single_metrics(entry, tones)
+    decision = decide(entry["users"], entry["width"], entry["floor"], energy, cross)
+    result = decision["results"][tested]
+    uncovered = uncovered_shifts(entry)
+    seen = (result["share"], sum(energy[s] for s in uncovered) if uncovered else entry["floor"])
+    if result["index"] != 0 or result["dtx"] != dtx or seen != (share, noise) \
+            or decision["tie_rule_matters"]:
+        b.problems.append("dtx: %s gives candidate %d, DTX %d, share and noise %s, meant %s"
+                          % (label, result["index"], result["dtx"], seen, (share, noise, dtx)))
+
+
+def dtx_thresholds(b):
+    slot = 7
+    for users, tested, threshold, width in NOISE_EDGES:
+        users = [(m0, form, threshold) for m0, form in users]
+        uncovered = uncovered_shifts({"users": users, "width": width})
+        m0 = users[tested][0]
+        offsets = [o for o in range(TONES) if set(uncovered + [m0]) <= set(exact_shifts(o))]
+        offset = b.rng.choice(offsets)
+        b.define_slot(slot, KIND_SINGLE, 5, width=width, users=users, scale=0,
+                      offsets=[offset, offset])
+        entry = b.slots[slot]
+
+        # Send every user and a noise source on the uncovered shift, tuned to about the edge
+        sends = [0 if u == tested else b.rng.choice([0, 1, None]) for u in range(len(users))]
+        gains, samples = b.draw(slot, ROLE_FIRST, len(users) + 1, 150.0)
+        signals = b.user_signals(slot, sends, [2000.0] * len(users), [0.0] * len(users))
+
+        def tones_at(level):
+            noise = (len(users), uncovered[0], level, [(0.0, 1.0)])
+            return clear_spares(b.mix(slot, ROLE_FIRST, gains, samples, signals + [noise]))
+
+        level = 2000.0
+        for _ in range(2):
+            energy = single_metrics(entry, tones_at(level))[0]
+            level *= math.sqrt(0.97 * 16 * energy[m0] / (threshold * energy[uncovered[0]]))
+        base = tones_at(level)
+        energy = single_metrics(entry, base)[0]
+        share, noise = energy[m0], energy[uncovered[0]]
+
+        # Raise both to the nearest exact edge, 16 x share = T x noise, with room for a step down
+        common = math.gcd(16, threshold)
+        k = max(-(-(share + 1) * common // threshold), -(-(noise + 1) * common // 16))
+        edge_share, edge_noise = k * threshold // common, k * 16 // common
+        b.note("exact DTX edge, share %d and noise %d at threshold %d"
+               % (edge_share, edge_noise, threshold))
+        b.header(5, [slot] * len(EDGE_STEPS))
+        for i, (label, share_step, noise_step, threshold_step, dtx) in enumerate(EDGE_STEPS):
+            set_threshold(b, slot, tested, threshold + threshold_step)
+            tones = raise_energies(entry, base, {
+                m0: edge_share + share_step - share,
+                uncovered[0]: edge_noise + noise_step - noise})
+            edge_check(b, entry, tones, tested, edge_share + share_step, edge_noise + noise_step,
+                       dtx, label)
+            b.rb(slot, tones=tones, sends=sends, sym_start=int(i == 0), expect="decided",
+                 label="noise on shift %d only, %s" % (uncovered[0], label))
+        set_threshold(b, slot, tested, threshold)
+        b.idle(20)
+        slot += 1
+
+    # Set the floor to the share, where T x own taps is 16
+    for users, tested, width in FLOOR_EDGES:
+        users = [(m0, form, THRESHOLD) for m0, form in users]
+        b.define_slot(slot, KIND_SINGLE, 5, width=width, users=users, scale=0)
+        entry = b.slots[slot]
+        sends = [0 if u == tested else b.rng.choice([0, 1, None]) for u in range(len(users))]
+        tones = b.channel(slot, ROLE_FIRST, sends, [400.0] * len(users),
+                          [b.rng.uniform(0.0, 0.3) for _ in users], 150.0)
+        energy, cross = single_metrics(entry, tones)
+        decision = decide(users, width, 0, energy, cross)
+        chosen = [result["shift"] for result in decision["results"]]
+        own = len(own_taps(entry, chosen, tested))
+        threshold = 16 // own
+        share = decision["results"][tested]["share"]
+        set_threshold(b, slot, tested, threshold)
+        b.note("exact DTX edge on the floor, share %d over %d taps" % (share, own))
+        b.header(5, [slot] * 5)
+        for i, (label, _, floor_step, threshold_step, dtx) in enumerate(
+                [step for step in EDGE_STEPS if step[1] == 0]):
+            set_threshold(b, slot, tested, threshold + threshold_step)
+            set_floor(b, slot, share + floor_step)
+            edge_check(b, entry, tones, tested, share, share + floor_step, dtx, label)
+            b.rb(slot, tones=tones, sends=sends, sym_start=int(i == 0), expect="decided",
+                 label="floor with every shift covered, %s" % label)
+        b.idle(20)
+        slot += 1
 
 
 # Run: pairs
@@ -427,7 +743,54 @@ def build_pairreset():
     b.header(7, [0, 1])
     b.rb(0, sends=sends[0], sym_start=1, expect="decode", label="coherent second without first")
     b.rb(1, sends=sends[1], expect="decode", label="hop two without first")
+
+    # Reset both pairs at each point of their two symbols, and start a configuration word or an
+    # RB-symbol in the first cycle after the reset, followed by both pairs whole
+    b.idle(DECISION_DELAY + 8)
+    for i, (point, length) in enumerate(PAIR_RESET_POINTS):
+        pair_symbols(b, sends, cut=point)
+        b.reset(length)
+        if i % 2:
+            b.rb(0, words=2, expect="dropped", label="first cycle after reset")
+        configure_pair_slots(b)
+        b.idle(4)
+        pair_symbols(b, sends)
+        b.idle(DECISION_DELAY + 8)
     return b
+
+
+# Reset points in a coherent pair and a hopped pair sent side by side: the RB-symbol (0 and 1 in
+# the first symbol, 2 and 3 in the second) and the words it has before the reset, or 192 and the
+# cycles from its last tone to the reset, and the reset length
+PAIR_RESET_POINTS = [
+    ((0, 13), 1),
+    ((0, 120), 2),
+    ((1, 5), 1),
+    ((1, RB_WORDS + 3), 1),
+    ((1, RB_WORDS + 20), 3),
+    ((2, 40), 1),
+    ((3, 10), 1),
+    ((3, RB_WORDS + 24), 1),
+    ((3, RB_WORDS + DECISION_DELAY - 1), 2),
+]
+
+
+def pair_symbols(b, sends, cut=None):
+    steps = [(6, 0, "coherent first"), (6, 1, "hop one"), (7, 0, "coherent second"),
+             (7, 1, "hop two")]
+    for index, (symbol, slot, label) in enumerate(steps):
+        if index % 2 == 0:
+            b.header(symbol, [0, 1])
+        words = RB_WORDS
+        if cut is not None and cut[0] == index:
+            words = min(cut[1], RB_WORDS)
+            label += " cut by reset" if words < RB_WORDS else " before reset"
+        expect = "decode" if symbol == 7 else "none"
+        b.rb(slot, sends=sends[slot], sym_start=int(index % 2 == 0), words=words,
+             expect=expect if words == RB_WORDS else "cut", label=label)
+        if cut is not None and cut[0] == index:
+            b.idle(max(0, cut[1] - RB_WORDS - 1))
+            return
 
 
 # Run: framing
@@ -1517,7 +1880,7 @@ CLAIMS = {
     "pairs": {"missing_first": 3, "code5": 3},
     "fullscale": {"saturated": 4},
     "reset": {"lost": 6, "code4": 6},
-    "pairreset": {"missing_first": 4, "code5": 4, "code3": 2},
+    "pairreset": {"missing_first": 4, "code5": 4, "code3": 2, "code4": 4, "lost": 7},
     "framing": {"code1": 6, "code2": 4, "code3": 1, "code4": 2, "code8": 1},
     "workload": {"decisions": 600},
     "slots": {"decisions": 400, "missing_first": 20, "hop_saturated": 18, "code1": 120,
