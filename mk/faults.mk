@@ -2,7 +2,8 @@
 
 # A fault's build in the sign-off command's copy of the project damages a
 # database there with one of the fault- targets, named as FAULT_OUT, and its
-# command then runs an own check. Without FAULT_OUT a target writes beside the
+# command then runs an own check. A damaged final database loses its final
+# extraction, so the checks extract it again. Without FAULT_OUT a target writes beside the
 # checks and leaves the level's database alone.
 FAULT_DIR = $(CHECK_DIR)/faults
 FAULT_THREADS = 1
@@ -20,7 +21,8 @@ damage_database = database=$(call check_database,$(1)); \
   mkdir -p $(FAULT_DIR) $(dir $(FAULT_OUT)); \
   $(call level_env,$(1)) $(4) STAGE_CHECKS= DATABASE=$$database DATABASE_OUT=$(FAULT_OUT) \
     $(call $(or $(5),run_layout),$(2),$(FAULT_DIR)/$(3)) > /dev/null || { tail -5 $(FAULT_DIR)/$(3).log; exit 1; }; \
-  grep "^Wrote " $(FAULT_DIR)/$(3).log
+  grep "^Wrote " $(FAULT_DIR)/$(3).log; \
+  case $(FAULT_OUT) in */6_final.odb) rm -f $(dir $(FAULT_OUT))6_final_rcx.spef;; esac
 
 # One scan input tied low
 fault-scan-slice: FAULT_OUT = $(FAULT_DIR)/$(SLICE)_scan.odb

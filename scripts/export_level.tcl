@@ -24,8 +24,8 @@ write_verilog -remove_cells $physical $::env(NETLIST_OUT)
 puts "Wrote $::env(NETLIST_OUT)"
 
 # Write the parasitics
-# A final level takes its final extraction, unless the database was written
-# after it (as a planted fault is), and another routed level is extracted here.
+# A final level takes its final extraction, which a planted fault removes
+# when it damages the database, and another routed level is extracted here.
 # A level without wires is estimated from its placement, which serves only
 # while the layout is being developed.
 set routed 0
@@ -35,8 +35,7 @@ foreach net [$block getNets] {
     break
   }
 }
-if {[info exists ::env(SPEF_IN)] && [file exists $::env(SPEF_IN)]
-    && [file mtime $::env(SPEF_IN)] >= [file mtime $::env(DATABASE)]} {
+if {[info exists ::env(SPEF_IN)] && [file exists $::env(SPEF_IN)]} {
   file copy -force $::env(SPEF_IN) $::env(SPEF_OUT)
   puts "Parasitics from $::env(SPEF_IN)"
   set kind extracted

@@ -97,7 +97,7 @@ name = "top_scan_input_low"
 build = "make fault-scan-top FAULT_OUT=build/pucch_rx/6_final.odb"
 command = "make check-scan CHECK_THREADS=1"
 says = "SCAN SHIFT FAIL"
-needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
 # Status queue count left out of reset
 [[fault]]
@@ -113,7 +113,7 @@ name = "top_short_clock"
 build = "sed -i 's/-period 941 /-period 800 /' constraints/pucch_rx_func.sdc && grep -q -- '-period 800 ' constraints/pucch_rx_func.sdc"
 command = "make check-flat-timing CHECK_THREADS=1"
 says = "FLAT TIMING FAIL: func slow"
-needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
 # Delay buffers ahead of the u_slice0 clock pin
 [[fault]]
@@ -121,7 +121,7 @@ name = "top_slow_slice_clock"
 build = "make fault-clock-top FAULT_OUT=build/pucch_rx/6_final.odb"
 command = "make check-clock-skew CHECK_THREADS=1"
 says = "CLOCK SKEW FAIL: SS"
-needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
 # Slice budgets of release 1.0, which left the spine 150 ps beyond the
 # metric pins
@@ -130,7 +130,7 @@ name = "top_old_slice_budget"
 build = "sed -E -i -e 's/(-max) [0-9.]+ (\\$tones)/\\1 150 \\2/' -e 's/(-max) [0-9.]+ (\\$metrics)/\\1 150 \\2/' -e 's/(-min) -?[0-9.]+ (\\$metrics)/\\1 0 \\2/' constraints/pucch_slice_views.sdc && grep -q -- '-max 150 [$]metrics' constraints/pucch_slice_views.sdc"
 command = "make check-boundary CHECK_THREADS=1"
 says = "BOUNDARY BUDGET FAIL: slow"
-needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
 # The two mutants that the sign-off bench cannot reach, against the
 # slice-fault check

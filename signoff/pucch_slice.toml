@@ -88,7 +88,7 @@ name = "slice_scan_input_low"
 build = "make fault-scan-slice FAULT_OUT=build/pucch_slice/6_final.odb"
 command = "make check-scan CHECK_THREADS=1"
 says = "SCAN SHIFT FAIL"
-needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
 # Square slice outline
 # The targets are judged without the static drop, since a whole run empties
@@ -98,7 +98,7 @@ name = "slice_square_outline"
 build = "make fault-square-slice FAULT_OUT=build/pucch_slice/6_final.odb"
 command = "make check-targets-layout CHECK_THREADS=1"
 says = "design targets: slice_outline: FAIL"
-needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb"]
+needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
 # Unstitched slice in place of the placed one
 [[fault]]
