@@ -40,7 +40,10 @@ Each Liberty view is written in a timing session that holds its corner alone,
 from constraints without a driving cell on the ports. With several corners in
 one session the fast view would get the slow clock-to-output, and a driving
 cell on the clock port would be counted into every arc. ASAP7 has a single RC
-set, so one extraction serves every corner.
+set, so one extraction serves every corner. The views and the SPEF files come
+from the same extraction as the sign-off runs (the open extractor on the
+final DEF with the platform's via resistances), not from the router's own,
+which gives other loads.
 
 The SRAMs inside the block use the kit's ``fakeram_256x128`` and
 ``fakeram_256x64`` views, which have a typical corner only. Their delays are
@@ -55,17 +58,18 @@ instance path) into one timing session, as ``make check-flat-timing`` does.
 The views agree with the routed levels' own timing. ``make handoff-arcs``
 times each routed level at each corner in a session of its own, with the
 constraints that its views were written from, and compares the setup and
-hold of ``tone_valid``, ``tone_cfg``, ``tone_data[0]`` and ``rst_n``, the
-clock-to-output of ``pm_valid`` and ``pm_data[1]`` (slice) or ``dec_valid``
-and ``dec_data[0]`` (top), and the minimum period (release run r08):
+hold of every input (``tone_*`` and ``rst_n``), the maximum and minimum
+clock-to-output of every functional output (``pm_*`` and ``dec_*``) and of
+the slice's scan outputs, and the minimum period. It fails where a view
+differs by more than 1 ps (release run r09):
 
 =============== ====================================== =========================
-Level           Arcs compared (SS, TT and FF)          Largest difference
+Level           Arcs compared at each corner           Largest difference
 =============== ====================================== =========================
-``pucch_rx``    36 port arcs and the minimum period    0.7 ps (``dec_valid``
-                                                       at SS)
-``pucch_slice`` 42 port arcs and the minimum period    0.2 ps, ``pm_data[0]``
-                                                       aside (see below)
+``pucch_rx``    420 port arcs and the minimum period   0.76 ps (``dec_data[20]``,
+                                                       SS)
+``pucch_slice`` 292 port arcs and the minimum period   0.51 ps (``pm_data[65]``,
+                                                       SS)
 =============== ====================================== =========================
 
 A view's clock-to-output arcs carry no derate, so a timer applies the
@@ -111,15 +115,15 @@ not from the clock port. The chip must balance the registers that talk to the
 block's ports to that mean arrival, within 25 ps, at every corner. The
 neighbours are the fronthaul extraction block, which launches the tones and
 ``rst_n``, and the L1 control processor, which captures the decisions. The
-sign-off command's timing runs of the top in the release run r08 give the
+sign-off command's timing runs of the top in the release run r09 give the
 mean arrival:
 
 ========= ======================================= ===========
 Corner    Mean clock arrival at the registers     Tolerance
 ========= ======================================= ===========
-SS        343 ps                                  25 ps
-TT        261 ps                                  25 ps
-FF        217 ps                                  25 ps
+SS        353 ps                                  25 ps
+TT        268 ps                                  25 ps
+FF        222 ps                                  25 ps
 ========= ======================================= ===========
 
 The port budgets have a minimum delay of 0, so they do not cover a neighbour
@@ -201,7 +205,7 @@ The block has 40 scan chains and full scan with clock gating. Shift runs at
 100 MHz with ``scan_en`` at 1, and the clock gates are transparent during
 shift. Each scan flop (SDFH) gives its data inverted, so a chain of odd length
 delivers its data inverted. ``make check-scan`` shifted a pattern through
-every chain of the routed netlists (run r08).
+every chain of the routed netlists (run r09).
 
 ============= ============ =========== ================ ===========
 Chains        Level        Length      Ports            Output
@@ -226,15 +230,15 @@ the top level's grid and 0.8% inside each slice.
 ================================= ============= ============= ===========
 Share of the drop                 Budget        Measured      Run
 ================================= ============= ============= ===========
-Top-level grid, from the M9 pins  1.2%          0.93% (VDD),  r08
+Top-level grid, from the M9 pins  1.2%          0.93% (VDD),  r09
                                                 0.95% (VSS)
-Inside each slice                 0.8%          0.28% (VDD),  r08
-                                                0.31% (VSS)
-Whole block, each rail            2%            1.21% (VDD),  r08
-                                                1.26% (VSS)
+Inside each slice                 0.8%          0.40% (VDD),  r09
+                                                0.41% (VSS)
+Whole block, each rail            2%            1.33% (VDD),  r09
+                                                1.36% (VSS)
 ================================= ============= ============= ===========
 
-The block draws 180.2 mW in the workload run at TT (run r08): 40.3 mW in each
+The block draws 180.7 mW in the workload run at TT (run r09): 40.5 mW in each
 slice, SRAMs included, and the rest in the spine and its two SRAMs. The SRAM
 figures come from their typical views and are estimates. The drop in the
 chip's grid above M9 comes on top and is the chip's to budget.
@@ -278,38 +282,52 @@ SDC, and the top reads exactly these views.
   are the M5 straps, which the top's grid joins from M6.
 * The Liberty views (SS, TT and FF) hold the slice's port arcs with its own
   clock tree, so the top's timing sees the slice's register clock through the
-  slice's insertion. Three outputs, ``pm_data[0]``, ``pm_data[50]`` and
-  ``pm_data[95]``, share their net inside the slice with ``scan_out[2]``,
-  ``scan_out[4]`` and ``scan_out[1]``, and the views give their arcs wrongly:
-  the maximum clock-to-output 100 to 252 ps too long and the minimum 9 to
-  18 ps too long (run r08, ``make handoff-arcs``). The top's hold on the spine registers that capture
-  ``pm_data[0]`` and ``pm_data[95]`` therefore reads about 11 ps better with
-  the views than it is. Flat timing, which reads the slice's netlist, holds
-  these paths (hold at least +9.1 ps at FF).
+  slice's insertion. Every scan output has a buffer of its own, so no
+  functional output shares its net with a scan output.
 * The budget SDC (``pucch_slice_func.sdc`` and ``pucch_slice_shift.sdc``)
   gives the port budgets against the mean clock arrival at the slice's
-  registers. ``tone_*`` and ``rst_n`` arrive 30 to 150 ps after it, and the
-  spine needs 150 ps of each period beyond the ``pm_*`` pins, so ``pm_*``
-  reach their pins by 761 ps (941 ps less 150 ps and the 30 ps setup
-  uncertainty). It sets the spine's drivers (``BUFx4_ASAP7_75t_L``) and loads
-  (5 fF).
+  registers. ``tone_*`` and ``rst_n`` arrive 26 to 460 ps after it. The
+  spine has 480 ps of each period beyond the ``pm_*`` pins, so ``pm_*``
+  reach their pins by 431 ps (941 ps less 480 ps and the 30 ps setup
+  uncertainty), and they hold 10 ps after it. The specification's Clocking
+  section derives the split. The SDC sets the spine's drivers
+  (``BUFx4_ASAP7_75t_L``) and loads (5 fF).
 
 The top must bring the slice's clock pin to the same arrival for all four
 placements, and place the spine registers that talk to the slice so that the
 slice's budgets hold. Assume these latencies at the slice's clock pin and
-inside the slice (release run r08, extracted, without derate):
+inside the slice (release run r09, extracted, without derate):
 
 ========= ============================ =====================================
 Corner    Clock port to the slice pin  Slice pin to the mean slice register
 ========= ============================ =====================================
-SS        165 to 169 ps                200 ps
-TT        124 to 126 ps                154 ps
-FF        100 to 102 ps                129 ps
+SS        170 to 171 ps                198 ps
+TT        132 to 133 ps                152 ps
+FF        109 to 110 ps                127 ps
 ========= ============================ =====================================
 
 The TT figures come from the skew check's script run once at TT on the same
 build. The clock budget gives the offset windows of the spine's boundary
 registers, which are defined at SS and FF.
+
+Timing against the abstracts
+----------------------------
+
+The top's own sign-off run times the spine with the slices as their Liberty
+views, and flat timing (``make check-flat-timing``) reads both netlists with
+each level's SPEF. When both read the sign-off extraction they agree. On the
+release 1.0 layouts (run r08) the top's worst setup path, inside the spine,
+had +45.2 ps in both, and the worst hold at FF was +8.2 ps in flat timing and
+in the slice's own run. Release 1.0's flat check read the router's own
+extraction instead and put that setup path 10.5 ps lower (run record r09).
+
+What is left is the abstraction itself: the view's arcs at a 5 fF load and an
+ideal input transition against the real spine wiring. Through the slice pins
+the two agree within 0.8 ps (release run r09: ``make check-boundary``
+against flat timing, worst setup and hold through the tone and metric pins at
+SS and FF), and each arc of a view agrees with its level within 1 ps. Keep
+2 ps of margin on every path that crosses a slice pin when you time the chip
+against these views.
 
 Known limits of the checks
 --------------------------

@@ -488,7 +488,7 @@ parasitics, without derate, because OCV is part of the timing checks.
 ========================================================= ==================
 Contribution                                              Budget
 ========================================================= ==================
-Spread within a slice                                     25 ps
+Spread of the registers within a slice                    25 ps
 Spread between the four slices' branches                  10 ps
 Spine sinks outside the boundary groups, against the      20 ps
 slices' mean, on either side
@@ -501,6 +501,9 @@ Spare                                                     25 ps
 
 The contributions are added whole, which bounds the worst pair of sinks (an
 SRAM clock pin early in the earliest slice against a late spine register).
+The SRAM clock pins have a line of their own, so the spread within a slice
+counts its registers alone. Counted with its SRAM pins, each slice spreads
+25.2 ps at SS in run r09, against 23 ps in run r07.
 The planned total counts the spine's ordinary sinks. The boundary groups may
 use their whole window, but the 100 ps skew limit over every sink still
 applies and is the tighter bound at the window's far edges.
@@ -554,11 +557,36 @@ Metric capture  ``u_spine.u_sum.capture_*``  earlier than the slice registers
 
 The offset of a group (off) is the clock arrival at its registers without
 derate less the mean clock arrival at the four slices' registers (m). Its
-window follows from the slice's port budgets. The slice is signed off with
-``tone_*`` and ``rst_n`` arriving 30 to 150 ps after m, and with ``pm_*``
-held from 0 ps after m and due 150 ps before the next edge at m. The
-boundary then closes in flat timing whenever the spine's part of each path
-keeps to those figures.
+window follows from the slice's port budgets, which are derived first.
+
+A boundary path has one period less the 30 ps setup uncertainty, 911 ps, from
+m to the next edge at m. The slice's constraints divide it: ``tone_*`` and
+``rst_n`` may arrive up to Bt after m, and ``pm_*`` must be ready Bm before
+the next edge at m, which leaves Bm to the spine. Each side needs the share
+below at SS, measured on the layouts of release 1.0 (run r08) with the
+sign-off extraction, and the rest is split about evenly:
+
+================== ============ ============ ======= ============ ============ ============
+Path               Slice needs  Spine needs  Spare   Budget       Slice keeps  Spine keeps
+================== ============ ============ ======= ============ ============ ============
+``pm_*`` setup     170 ps       231 ps       510 ps  Bm = 480 ps  261 ps       249 ps
+``tone_*`` setup   134 ps       147 ps       630 ps  Bt = 460 ps  317 ps       313 ps
+================== ============ ============ ======= ============ ============ ============
+
+The slice's need is 911 ps less the old budget of 150 ps and the slice's own
+setup slack against it (590.9 ps on ``pm_*`` and 627.4 ps on ``tone_*`` and
+``rst_n``). The spine's need is the largest share that ``make check-boundary``
+finds over the paths (see below): the old 150 ps plus the 81.2 ps by which the
+worst metric path missed it, and 150 ps less the 3.5 ps that the tightest tone
+path had left.
+
+Hold is split at FF in the same way. The slice's outputs change no earlier
+than 29 ps after m (21.2 ps of hold slack against a hold of 0 ps and the 8 ps
+uncertainty), and the spine's capture registers had 13.2 ps to spare with a
+hold of 0 ps, so ``pm_*`` now hold 10 ps after m (an output delay of -10 ps).
+The slice needs the tones held 15 ps after m (14.9 ps of slack against
+30 ps), and the spine's fan-out registers held them 7.4 ps longer than 30 ps,
+so ``tone_*`` and ``rst_n`` now hold 26 ps.
 
 For a tone path with the spine's part D (clock-to-output of the fan-out
 register, its QN inverter and the wire to the slice pin) and the slice's
@@ -567,16 +595,16 @@ part s, flat timing and the slice's own check require:
 .. code-block:: text
 
    flat setup     m + off + D + s  <=  T + t_capture - setup - 30
-   slice setup    m + 150 + s      <=  T + t_capture - setup - 30
+   slice setup    m + Bt + s       <=  T + t_capture - setup - 30
 
 The capture register's setup time and the 30 ps setup uncertainty stand on
-both sides and cancel, so the boundary holds when off + D is at most 150 ps.
+both sides and cancel, so the boundary holds when off + D is at most Bt.
 Hold works the same way, with the slice register's hold time and the 8 ps
-hold uncertainty cancelling, and needs off + D of at least 30 ps. For a metric
+hold uncertainty cancelling, and needs off + D of at least 26 ps. For a metric
 path the slice's own check already takes the 30 ps and 8 ps uncertainties at
 its pin, so the spine's part D (the wire from the slice pin to the capture
-register) only has to meet the capture register's setup and hold against the
-budget's 150 ps and 0 ps.
+register) only has to meet the capture register's setup against Bm and its
+hold against the 10 ps for which ``pm_*`` hold.
 
 Flat timing derates both clock paths by 5% from the end of the trunk at the
 die centre, where the spine's branch and the slice's branch part. The slice's
@@ -590,14 +618,15 @@ to the metric paths. The four conditions are:
 
 .. code-block:: text
 
-   tone setup      1.05 off  <=  150 - D_max - 0.1 a
-   tone hold       0.95 off  >=  30 - D_min + 0.1 a
-   metric setup    0.95 off  >=  D_max + setup - 150 + 0.1 a + c
-   metric hold     1.05 off  <=  D_min - hold - 0.1 a - c
+   tone setup      1.05 off  <=  460 - D_max - 0.1 a
+   tone hold       0.95 off  >=  26 - D_min + 0.1 a
+   metric setup    0.95 off  >=  D_max + setup - 480 + 0.1 a + c
+   metric hold     1.05 off  <=  D_min - hold + 10 - 0.1 a - c
 
-The figures are taken from the routed levels of run r07. The arm a runs to
-the latest slice clock pin (``u_slice2``), and setup and hold are the largest
-that the timer applies at the 404 capture registers:
+The windows take the figures of the routed levels of run r07 and an
+allowance for the spine's part D that covers the longest part measured since.
+The arm a runs to the latest slice clock pin (``u_slice2``), and setup and
+hold are the largest that the timer applies at the 404 capture registers:
 
 =================================================== ========== ==========
 Figure                                              SS         FF
@@ -607,52 +636,55 @@ End of the trunk                                    73.7 ps    42.3 ps
 Latest slice clock pin                              168.6 ps   102.4 ps
 Arm derate (0.1 a)                                  9.5 ps     6.0 ps
 Slice's common-path credit on ``pm_*`` (c)          8.4 ps     5.2 ps
-Tone D_max, a fan-out register at the slice pins    90 ps      45 ps
+Tone D_max, allowance                               150 ps     90 ps
 Tone D_min, the shortest tone path                  68.4 ps    36.6 ps
-Metric D_max, a short wire and one buffer           20 ps      20 ps
+Metric D_max, allowance                             200 ps     120 ps
 Metric D_min, a capture register at the pins        0 ps       0 ps
 Capture setup of the ``SDFHx1`` scan flop           39.5 ps    18.7 ps
 Capture hold of the ``SDFHx1`` scan flop            6.9 ps     6.1 ps
 =================================================== ========== ==========
 
-D includes the 5% data derate. The tone D_max allows 66 ps of
-clock-to-output at SS and 24 ps for the inverter and the wire. Each window
-is rounded inwards to whole picoseconds:
+D includes the 5% data derate. Each window is rounded inwards to whole
+picoseconds:
 
 =============== ================ =================
 Group           SS               FF
 =============== ================ =================
-Tone launch     -30 to +48 ps    0 to +94 ps
-Metric capture  -76 to -24 ps    -105 to -17 ps
+Tone launch     -34 to +286 ps   -4 to +346 ps
+Metric capture  -233 to -15 ps   -347 to -7 ps
 =============== ================ =================
 
 Hold sets the near edge of each window and setup the far edge. For the
 metric group the hold edge is tighter at SS than at FF, because the arm's
 derate and the slice's credit grow with the slower cells. An offset made of
 buffer delay grows with the cells from FF to SS, so an offset that is set at
-FF moves towards the far edge of the tone window at SS. In run r07 the tone
-launch registers lie +9 to +19 ps from m at FF and +18 to +31 ps at SS, and
-the metric capture registers -24 to -31 ps at FF and -29 to -36 ps at SS.
+FF moves towards the far edge of the tone window at SS.
 
-A spine path longer than the allowances above narrows the window by the
-excess and is left to flat timing, which sees the slice's actual delays. In
-run r07 every fan-out register lies in the strip of the band along its
-slice's input pins. With the late derate the spine's part of the tone paths
-is 82 to 109 ps at SS, with a median of 91 ps, and 42 to 55 ps at FF, with a
-median of 46 ps. At SS 94 of the 148 paths exceed the 90 ps allowance, by up
-to 19 ps, and none exceeds 150 ps. At FF 103 paths exceed the 45 ps
-allowance. Each path still meets the tone conditions at its own register's
-offset. The tightest is the setup of ``u_slice2/tone_data[3]`` at SS, which
-has 1.3 ps to spare with an offset of +28.5 ps and a D of 109.3 ps.
+The windows bound the groups as a whole, and ``make check-boundary`` then
+holds each path to the four conditions at its own register's offset, with its
+own D, setup and hold. It times the routed top with the slices as their
+timing views, as the top's own sign-off run does, on the sign-off
+extraction, and takes m and c from the routed slice (the reference register
+of the slice's budgets, and the largest common-path credit on ``pm_*``).
+Release 1.1 (run r09) gives:
 
-The metric paths exceed their allowance as well, because the repair steps
-added one to three buffers on 250 of the 404 paths. Their D reaches 155 ps at
-SS and 81 ps at FF. At SS 93 of them miss the metric setup condition at their
-capture register's offset, by up to 88 ps, and none misses it at FF. Flat
-timing closes them, because the slice's ``pm_*`` outputs are ready long
-before the 150 ps budget (588.6 ps of setup slack at SS in the slice's own
-check). The metric hold condition holds on every path, with at least 8.6 ps
-to spare at SS.
+============ =============== =============== =============== ===============
+Corner       Tone setup      Tone hold       Metric setup    Metric hold
+============ =============== =============== =============== ===============
+SS           307.9 ps        62.1 ps         271.3 ps        2.6 ps
+FF           383.2 ps        14.0 ps         360.8 ps        20.2 ps
+============ =============== =============== =============== ===============
+
+Each figure is the least margin over the 148 tone or 404 metric paths, that
+is, how far the tightest path lies inside its condition. The spine's part
+with the late derate is 82.0 to 109.9 ps on the tone paths and up to
+118.5 ps on the metric paths at SS. The metric hold at SS is the tightest,
+because the arm's derate and the slice's credit (8.5 ps) both count against
+it, while at FF, where hold binds in every timing run, it has 20.2 ps.
+
+No boundary path relies on flat timing to fit its budget. The check fails on
+the budgets of release 1.0 (``make check-boundary-fault``), under which 114
+metric paths of the new layout miss the setup condition at SS.
 
 The window also leaves out the timer's own spread between early and late
 clock arrival, up to 20 ps at the slice registers and 21 ps at the tone launch
@@ -737,39 +769,32 @@ Slice port budgets
 
 The slice's port budgets are set in the slice constraints and held to by the
 slice's sign-off configuration. They count from the mean clock arrival at the
-slice's registers. The boundary flops are the LVT scan flop ``SDFHx1``. On
-the tone paths of run r07 its clock-to-output is 63 to 80 ps at SS with the
-late derate and 30 to 37 ps at FF with the early derate. The timer applies a
-setup of up to 40 ps at SS and 19 ps at FF, and a hold of up to 8 ps. The
-offsets below are those of run r07, and the section Slice boundary gives the
-window that each budget allows.
+slice's registers (m). The boundary flops are the LVT scan flop ``SDFHx1``.
+The section Slice boundary derives the split of each path and the window that
+each budget allows the spine's registers.
 
 ===================== ======== ======== ===================================================
 Ports                 Max      Min      Derivation
 ===================== ======== ======== ===================================================
-``tone_*``, ``rst_n`` 150 ps   30 ps    The spine's launch registers are clocked 18 to 31
-                                        ps after the slices at SS and 9 to 19 ps after at
-                                        FF. With each fan-out register in its slice's
-                                        strip the spine's part is at most 109 ps at SS,
-                                        so the latest arrival is about 138 ps, and 150 ps
-                                        leaves the slice 761 ps. The earliest arrival is
-                                        about 90 ps at SS and 47 ps at FF, so 30 ps keeps
-                                        17 ps
-``pm_*``              150 ps   0        The spine's capture registers are clocked 29 to 36
-                                        ps before the slices at SS and 24 to 31 ps before
-                                        at FF. Outside the slice the path is allowed up to
-                                        20 ps of wire and 40 ps of setup at SS, so 150 ps
-                                        holds while the capture is at most 76 ps early.
-                                        Hold outside needs the capture at least 24 ps
-                                        early at SS and 17 ps at FF, which run r07 exceeds
-                                        by 5 ps and 7 ps. In run r07 repair buffers take
-                                        93 metric paths past this budget at SS, and flat
-                                        timing covers them
+``tone_*``, ``rst_n`` 460 ps   26 ps    The slice needs 134 ps of the 911 ps at SS and the
+                                        spine 147 ps, and the rest is split about evenly.
+                                        At FF the slice needs the tones held 15 ps and the
+                                        spine's fan-out registers hold them 37 ps, and
+                                        26 ps splits the difference (Slice boundary)
+``pm_*``              480 ps   -10 ps   The slice needs 170 ps of the 911 ps at SS and the
+                                        spine 231 ps, and the rest is split about evenly.
+                                        At FF the outputs change 29 ps after m at the
+                                        earliest, and holding them 10 ps gives the spine's
+                                        capture registers about half of that (Slice
+                                        boundary)
 ``scan_en``,          530 ps   0        The top's 380 ps input budget plus at most 150 ps
 ``scan_in`` (func)                      of top-level wiring and buffers
 ``scan_out`` (func)   570 ps   0        The top's 420 ps output budget plus 150 ps
 scan ports (shift)    3,150 ps 0        The top's 3,000 ps shift budget plus 150 ps
 ===================== ======== ======== ===================================================
+
+Every scan output is driven by a buffer of its own beside the last flop of its
+chain, so no functional output shares its net with a scan output.
 
 At the top, ``rst_n`` and ``scan_in`` have 380 ps and ``scan_out`` 420 ps in
 ``func``, and every port has 3,000 ps in ``shift``.
@@ -884,6 +909,56 @@ ports do not exist there under their RTL names. The sign-off command's own
 mutant figures therefore still count both as survivors. Its faults check
 plants both patches and runs the slice-fault check on them, so the whole
 sign-off run of the top shows them caught.
+
+Further draws with seeds 1 and 2 leave more survivors, which run record r07
+argues one by one. Three of them had neither a test nor an argument in
+release 1.0. The ``pairreset``, ``dtx`` and ``ring`` runs gained cases for the
+behaviour that each serves (resets at nine points of two-symbol allocations,
+each followed in the first cycle by an access; shares exactly at the DTX
+threshold and one step to either side; exact metric ties between the
+candidates of one user). All three still survive their draws of release 1.1
+(seed 1: 26 of 30 over all modules and 18 of 20 in control logic, as before;
+seed 2: 28 of 30 and 20 of 20, as before), and the reasoning below, done on
+the RTL and not proved by a tool, says why no port sequence shows them:
+
+=============================== ===================================================
+Mutant                          Why no port shows it
+=============================== ===================================================
+``u_slice2`` tap store          The register only passes the reset on to the metric
+``sum_rst_n`` stuck at 1        accumulator and the egress, where it clears valid
+(seed 1, 95)                    bits. At the edge that loads ``sum_rst_n`` with 0,
+                                the same ``tap_rst_n`` loads ``sum_valid`` with 0,
+                                so a valid bit is already 0 whenever its reset is.
+                                Each later stage loads its valid from the stage
+                                before and clears it on that stage's delayed
+                                reset, and valid and reset pass the same number of
+                                registers, so a cleared valid always meets its own
+                                delayed reset and the clear changes no loaded
+                                value. Every valid bit, clock-gate enable and
+                                ``pm_*`` word therefore takes the same value in
+                                every cycle
+``ml_search_dtx`` noise phase   The mutant turns ``count >= 1`` into ``count >= 0``,
+from count 0 (seed 1, 101)      so the noise phase also holds at the idle count 0.
+                                There the noise reader selects ``one_hot(count -
+                                1)``, shift 15, which is no tap, so the noise sum
+                                adds 0. The share readers that the phase turns off
+                                feed registers whose gate opens only at counts 15
+                                to 24, the noise base loads only at count 13, and
+                                count 1 reloads the sum first. No register takes
+                                another value in any cycle
+``ml_search``                   Bit 1 is already set for a one-bit user (two
+``candidate_count[4]`` bit 1    candidates). A two-bit user goes from four to six
+stuck at 1 (seed 2, 5)          candidates, which changes no compare, because no
+                                index compared with the count exceeds 3. Only an
+                                SR-only user 4 changes, from one candidate to
+                                three, and all three lie on candidate 0's shift
+                                with its metric, energy and window. In the step
+                                that joins user 4, states 1 and 2 get state 0's
+                                score and valid bit. In the next step every
+                                compare of priors 0 to 2 ties, and a tie goes to
+                                the lower index, so the winning path runs through
+                                candidate 0 and every decision word is unchanged
+=============================== ===================================================
 
 Targets and results
 -------------------

@@ -10,7 +10,7 @@ the decisions.
 
 <img src="runs/pucch_rx_small.png" alt="Routed top level: four slices around the spine band" width="120">
 
-The picture is the routed top level of the release run r08: the four slices
+The picture is the routed top level of the release run r09: the four slices
 as two mirrored pairs and the spine band with its two SRAMs between them.
 
 The design is described in `doc/`: the specification (levels, sizes,
@@ -45,68 +45,69 @@ their bars.
 ## Targets
 
 Every target of the requirements, with the figure measured in the release run
-r08 unless the run column says otherwise. The RTL is frozen at `364c8af`.
+r09 unless the run column says otherwise. The RTL is frozen at `364c8af`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r08 |
-| Scan shift | 100 MHz | met at both levels and flat | r08 |
-| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r08 |
-| Slice setup / hold slack, routed | 0 | +49.8 ps (SS) / +8.2 ps (FF) | r08 |
-| Top setup / hold slack, routed | 0 | +45.2 ps (SS) / +9.2 ps (FF) | r08 |
-| Flat timing across both levels, extracted | no violation at SS and FF | setup +34.7 ps (SS), hold +9.1 ps (FF), both modes | r08 |
-| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r08 |
-| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 67 ps (SS), 49 ps (FF) | r08 |
-| Insertion from the west clock port | 595 ps | 405 ps (SS), 255 ps (FF), late derate included | r08 |
-| Clock budget by sink group | every line met | met at SS and FF | r08 |
-| Hold buffers | under 10% of cell area | slice 4.2%, top 3.9% | r08 |
-| SLVT share | at most 25% of cells | 16.1% of the design (slice 11.2%, top 25.0%) | r08 |
-| Slice outline | 2:1 at 53% | 96.024 x 192.240 um, 55.4% after routing | r08 |
-| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r08 |
-| Channels between slices | at most 10 um | 5.16 um | r08 |
-| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r08 |
-| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.21% VDD, 1.26% VSS (slice 0.28/0.31%, top 0.93/0.95%) | r08 |
+| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r09 |
+| Scan shift | 100 MHz | met at both levels and flat | r09 |
+| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r09 |
+| Slice setup / hold slack, routed | 0 | +42.0 ps (SS) / +8.5 ps (FF) | r09 |
+| Top setup / hold slack, routed | 0 | +34.0 ps (SS) / +8.9 ps (FF) | r09 |
+| Flat timing across both levels, extracted | no violation at SS and FF | setup +33.4 ps (SS), hold +8.5 ps (FF), both modes | r09 |
+| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 2.6 ps (metric hold, SS) | r09 |
+| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r09 |
+| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 63 ps (SS), 48 ps (FF) | r09 |
+| Insertion from the west clock port | 595 ps | 407 ps (SS), 257 ps (FF), late derate included | r09 |
+| Clock budget by sink group | every line met | met at SS and FF | r09 |
+| Hold buffers | under 10% of cell area | slice 4.95%, top 3.36% | r09 |
+| SLVT share | at most 25% of cells | 13.7% of the design (slice 12.7%, top 15.7%) | r09 |
+| Slice outline | 2:1 at 53% | 96.024 x 192.240 um, 55.7% after routing | r09 |
+| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r09 |
+| Channels between slices | at most 10 um | 5.16 um | r09 |
+| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r09 |
+| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.33% VDD, 1.36% VSS (slice 0.40/0.41%, top 0.93/0.95%) | r09 |
 | HARQ latency | 75 cycles | 53 cycles | bench |
 | RB-symbol interval per slice | 192 cycles | 192 cycles | bench |
-| Outline goals | slice 18,460 um2, top 92,650 um2 | 18,459.7 um2, 92,648.3 um2 | r08 |
-| Design cells | about 117,000 | 121,742 at synthesis, 147,347 placed (4 x 23,777 + 52,239) | r07, r08 |
-| Slice cells (plan 25,000) | 50,000 at synthesis | 20,318 at synthesis, 23,777 placed | r01, r08 |
-| Spine and top cells (plan 17,000) | 51,000 at synthesis | 40,448 at synthesis, 52,239 placed | r01, r08 |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31) | r08 |
-| DRC, LVS | clean | clean at both levels, and on three further DRC draws each | r07, r08 |
-| Mutants caught, top / slice | 85% | 96.7% / 96.7% (default draw) | r08 |
+| Outline goals | slice 18,460 um2, top 92,650 um2 | 18,459.7 um2, 92,648.3 um2 | r09 |
+| Design cells | about 117,000 | 121,053 at synthesis, 148,660 placed (4 x 24,418 + 50,988) | r09 |
+| Slice cells (plan 25,000) | 50,000 at synthesis | 20,180 at synthesis, 24,418 placed | r09 |
+| Spine and top cells (plan 17,000) | 51,000 at synthesis | 40,448 at synthesis, 50,988 placed | r09 |
+| Whole sign-off, both levels | SIGNOFF PASS | see the release run | r09 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows) | r09 |
+| Mutants caught, top / slice | 85% | 96.7% / 96.7% (default draw) | r09 |
 
-Every row's figure comes from the release commit `7108ded`, built from a fresh clone in run r08, except the
-bench rows (the testbench's FIGURE lines in the same run) and the synthesis counts (r01 and `make sizes`, r07).
+Every row's figure comes from the build of release 1.1, which run r09 makes from a fresh clone, except the
+bench rows (the testbench's FIGURE lines in the same run).
 
 ## What is open
 
-- Three survivors of the top's further mutant draws (seed 1: 95 and 101;
-  seed 2: 5) have neither a test nor an argument yet. The other survivors of
-  those draws, and the three of the default draws, are argued unobservable
-  at the ports by reading the RTL (specification, Verification; run record
-  r07), which no tool has proved. All are in `signoff/pending`.
+- Mutant survivors: the three of the default draws and every survivor of the
+  further draws with seeds 1 and 2 are argued unobservable at the ports by
+  reading the RTL (specification, Verification; run record r07), which no
+  tool has proved. The new cases of release 1.1 did not kill the top's seed 1
+  survivors 95 and 101 or its seed 2 survivor 5. All are in `signoff/pending`.
 - The two top-level survivors of the default draw are killed only by fault
   injection at the slice boundary (`make check-slice-fault`), which the
   sign-off bench may not hold, because it rejects a bench that reaches
   inside the design. The faults check of the top's whole run plants both as
   patches against that check.
-- DRC runs on sampled 10 um windows: over four draws, 327 of the top's 940
-  windows and 75 of the slice's 200, all clean (r07, r08).
+- DRC runs on sampled 10 um windows: 188 of the top's 940 windows and 40 of
+  the slice's 200 in each sign-off run. Further draws were made on the
+  layouts of release 1.0 (r07), not on those of release 1.1.
 - The SRAMs have no layout and are taken as their LEF pins; their power and
   timing come from their typical-only views, derated by 10%.
 - LVS traces metal and vias to the cells' pins without device extraction,
   because the kit has no LVS deck.
 - Current density in the grid is not checked, because the kit gives no
   current limits.
-- The slice's Liberty views give wrong arcs for `pm_data[0]`, `pm_data[50]`
-  and `pm_data[95]`, which share their nets with scan outputs; flat timing
-  holds those paths (integration notes).
-- 93 of the 404 metric paths take longer in the spine than the slice's
-  output budget allows for at SS; flat timing holds them with at least
-  522 ps of setup slack (clock budget).
-- The top's own cells are 25.0% SLVT, at the limit; the design as a whole
-  is at 16.1%.
+- The clock budget's spread within a slice counts the slice's registers
+  (13 ps at SS), as the skew budget adds the SRAM clock pins' lead (18 ps)
+  as a line of its own. Counted with its SRAM pins, a slice spreads 25.2 ps
+  at SS, just over the 25 ps of that line (clock budget).
+- The metric hold condition at SS has 2.6 ps to spare on its tightest path
+  (specification, Slice boundary); at FF it has 20.2 ps.
+- Release 1.0 was not built again for release 1.1.
 
 ## Hand-off views
 
@@ -121,7 +122,7 @@ integration uses it.
 | LEF | west and east pins on M4, M1 to M8 blocked, VDD and VSS on M9 | pins on M5 on the spine edge, M1 to M5 blocked |
 | Liberty | SS, TT and FF | SS, TT and FF |
 | Netlist | final Verilog, the slices as instances | final Verilog |
-| SPEF | the extracted top | the extracted slice |
+| SPEF | the extracted top, from the sign-off extraction | the extracted slice, from the sign-off extraction |
 | SDC | `func` and `shift` | `func` and `shift`, with the slice's port budgets |
 
 ## Building
@@ -136,8 +137,9 @@ integration uses it.
 | `make gds-slice views gds-top` | both levels to GDS, with the slice's routed views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each level and the own checks |
 | `make handoff` | the hand-off views and their manifest |
+| `make handoff-arcs` | every port arc of the views against the routed levels, within 1 ps |
 | `make release` | `make signoff`, `make handoff` and the release bars of each level |
-| `make check-all` | the own checks (scan shift, four-state reset, flat timing, clock budget, layout targets, slice-boundary fault injection) and each on a broken input, which must fail |
+| `make check-all` | the own checks (scan shift, four-state reset, flat timing, clock budget, slice boundary budgets, layout targets, slice-boundary fault injection) and each on a broken input, which must fail |
 | `make equiv` | equivalence of the netlists with the RTL |
 | `make early` | sign-off's early checks of constraints and taps |
 | `make ci` | what CI runs (`.ci/run` calls it) |
@@ -154,5 +156,5 @@ proves the placed slice and the synthesized top equal to the RTL, and runs
   SIGNOFF PASS counts.
 - Synthesis, layout, simulation and equivalence tools as listed in
   `tools/README.rst`.
-- OpenROAD (pictures and timing scripts), KLayout, Verilator and Python 3.
+- OpenROAD (pictures, the final extraction and timing scripts), KLayout, Verilator and Python 3.
 - The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
