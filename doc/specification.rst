@@ -112,10 +112,10 @@ margin for timing closure. The allocation table is large because the plan
 did not count its 2,560 bits of configuration, which are kept in flops.
 Nothing was added to the slice to reach its plan.
 
-After layout (release run r08) a slice has 23,777 cells and the top level
-52,239 cells outside the slices, so the design has 4 x 23,777 + 52,239 =
-147,347 placed cells against the about 117,000 that the plan expected (r06
-had 145,381, before the top's clock tree was rebuilt). The growth
+After layout (release run r09) a slice has 24,418 cells and the top level
+50,988 cells outside the slices, so the design has 4 x 24,418 + 50,988 =
+148,660 placed cells against the about 117,000 that the plan expected (r08
+had 147,347, before the slice's budgets and scan outputs changed). The growth
 from synthesis comes from taps, the clock trees, hold buffers and timing
 repair. Scan swaps each flop for its scan twin and adds only the buffers of
 ``scan_en``.
@@ -512,26 +512,26 @@ cell delay does. A tree balanced at SS therefore moves by about 12 ps at FF,
 and the spare covers that.
 
 The SRAM line limits how early an SRAM clock pin may come and sets no lower
-bound, so a late SRAM clock pin also passes it. In run r07 each slice's SRAM
-clock pins lead its mean register by 18 ps at both corners. The spine's two
-SRAM clock pins lead the spine's mean register by 9 ps at FF and by -3 ps at
-SS, that is, at SS they come 3 ps after it. Their inputs' hold is closed by
-the hold buffers (see SRAM hold).
+bound, so a late SRAM clock pin also passes it. In run r09 each slice's SRAM
+clock pins lead its mean register by 18 ps at both corners, and the spine's
+two SRAM clock pins lead the spine's mean register by 10 ps at SS and 17 ps
+at FF. In run r07 the spine's came 3 ps after it at SS. Their inputs' hold is
+closed by the hold buffers (see SRAM hold).
 
 The clock budget by sink group is:
 
 ============================== ============== ============== ============== ============
 Sink group                     Top tree adds  Level adds     Planned        Measured
 ============================== ============== ============== ============== ============
-Slice registers                300 ps         230 ps         530 ps         346 to 363 ps
-Slice SRAM clock pins          300 ps         210 to 230 ps  510 to 530 ps  336 to 344 ps
-Spine registers                510 to 550 ps                 510 to 550 ps  319 to 386 ps
-Spine SRAM clock pins          510 to 530 ps                 510 to 530 ps  357 ps
+Slice registers                300 ps         230 ps         530 ps         350 to 364 ps
+Slice SRAM clock pins          300 ps         210 to 230 ps  510 to 530 ps  338 to 346 ps
+Spine registers                510 to 550 ps                 510 to 550 ps  325 to 388 ps
+Spine SRAM clock pins          510 to 530 ps                 510 to 530 ps  353 to 354 ps
 ============================== ============== ============== ============== ============
 
-The last column is the extracted arrival at SS without derate from run r07.
-The trees came out shorter than planned (the top adds 165 to 169 ps to a
-slice's pin, and a slice adds 171 to 195 ps). The spine registers' range
+The last column is the extracted arrival at SS without derate from run r09.
+The trees came out shorter than planned (the top adds 170 to 171 ps to a
+slice's pin, and a slice adds 168 to 193 ps). The spine registers' range
 includes the two boundary groups below. The Clock budget gives both corners
 by group.
 
@@ -694,7 +694,7 @@ SRAM hold
 ~~~~~~~~~
 
 The fakeram needs 50 ps of hold at all corners. An early SRAM clock helps, but
-at FF its lead in run r07 is only 18 ps at the slices' SRAMs and 9 ps at the
+at FF its lead in run r09 is only 18 ps at the slices' SRAMs and 17 ps at the
 spine's, so the SRAM inputs still miss hold without buffers. This is the
 reason for the two buffers an input and the strip beside each pin edge in the
 floorplan.
@@ -966,25 +966,26 @@ Targets and results
 ============================== ======================== ==================== ===============================
 Target                         Limit                    Planned              Measured
 ============================== ======================== ==================== ===============================
-Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r08)
-Setup slack at SS, routed      0                                             slice +49.8 ps, top +45.2 ps (r08)
-Hold slack at FF, routed       0                                             slice +8.2 ps, top +9.2 ps (r08)
-Flat timing, SS and FF         no violation                                  none, setup +34.7 ps, hold +9.1 ps
-                                                                             (r08)
-Skew over all sinks            100 ps                   75 ps                67 ps SS, 49 ps FF (r08)
-Insertion from the clock port  595 ps                   560 ps               405 ps SS, 255 ps FF, late derate
-                                                                             included (r08)
-Hold buffer area               10% of cell area         about 2.2%           slice 4.2%, top 3.9% (r08)
-SLVT cells                     25% of cells             limited in synthesis 16.1% of the design: slice 11.2%,
-                                                                             top 25.0% (r08)
-Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 55.4% routed (r08)
-Channel between slices         10 um                    10 um                5.16 um (r08)
-Static IR, slice               0.8%                     0.8%                 0.31% (r08)
-Static IR, top                 1.2%                     1.2%                 0.93% VDD, 0.95% VSS (r08)
-Static IR, per rail in all     2%                       2%                   1.21% VDD, 1.26% VSS (r08)
+Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r09)
+Setup slack at SS, routed      0                                             slice +42.0 ps, top +34.0 ps (r09)
+Hold slack at FF, routed       0                                             slice +8.5 ps, top +8.9 ps (r09)
+Flat timing, SS and FF         no violation                                  none, setup +33.4 ps, hold +8.5 ps
+                                                                             (r09)
+Boundary paths                 within the slice budgets                      all 552, least margin 2.6 ps (r09)
+Skew over all sinks            100 ps                   75 ps                63 ps SS, 48 ps FF (r09)
+Insertion from the clock port  595 ps                   560 ps               407 ps SS, 257 ps FF, late derate
+                                                                             included (r09)
+Hold buffer area               10% of cell area         about 2.2%           slice 4.95%, top 3.36% (r09)
+SLVT cells                     25% of cells             limited in synthesis 13.7% of the design: slice 12.7%,
+                                                                             top 15.7% (r09)
+Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 55.7% routed (r09)
+Channel between slices         10 um                    10 um                5.16 um (r09)
+Static IR, slice               0.8%                     0.8%                 0.41% (r09)
+Static IR, top                 1.2%                     1.2%                 0.93% VDD, 0.95% VSS (r09)
+Static IR, per rail in all     2%                       2%                   1.33% VDD, 1.36% VSS (r09)
 HARQ latency                   75 cycles                53 cycles            53 (bench)
 RB-symbol interval per slice   192 cycles               192 cycles           192 (bench)
-Placed cells                                            about 117,000        147,347 (r08)
+Placed cells                                            about 117,000        148,660 (r09)
 ============================== ======================== ==================== ===============================
 
 Setup and hold are checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
