@@ -300,12 +300,13 @@ lock-design-bench-top:
 # sign-off command at each level, one at a time, and the project's own checks.
 # The checks time the netlists and parasitics of those sign-off runs, because
 # the router's own extraction gives other loads (10.5 ps on the worst path of
-# run r08). Every step runs even when an earlier one failed, and the summary
+# run r08). Only the checks get that setting: passed to a sign-off run, it
+# would reach the planted faults' copies, which hold no sign-off runs. Every step runs even when an earlier one failed, and the summary
 # counts them.
 SIGNOFF_STEPS := signoff-slice signoff-top-run check-all
 .PHONY: signoff signoff-top-run
 # DRC on 188 windows of the top takes most of its run, so it gets more jobs.
-TOP_WHOLE_JOBS ?= 10
+TOP_WHOLE_JOBS ?= 12
 signoff-top-run: gds-top
 	signoff run -j $(TOP_WHOLE_JOBS) signoff/$(TOP).toml
 
@@ -313,7 +314,7 @@ signoff: gds-slice views gds-top extract
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff $$step: running"; \
-	  if $(MAKE) --no-print-directory $$step CHECK_SOURCE=signoff; then \
+	  if $(MAKE) --no-print-directory $$step $$([[ $$step == check-all ]] && echo CHECK_SOURCE=signoff || true); then \
 	    passed=$$((passed + 1)); echo "signoff $$step: PASS"; \
 	  else \
 	    failed=$$((failed + 1)); echo "signoff $$step: FAIL"; \

@@ -115,11 +115,12 @@ unless the entry names a script or a sign-off check.
        unshared clock paths and 8 ps of uncertainty missed hold by 2 to 16 ps
        on all 148 tone and reset bits at FF.
      - low
-     - Spine tone launch registers clocked 9 to 31 ps later than the slice
-       capture, and spine ``pm_*`` capture registers 24 to 36 ps earlier
-       than the slice launch (run r07), each within the window of the
+     - Spine tone launch registers clocked 7 to 32 ps later than the slice
+       capture, and spine ``pm_*`` capture registers 28 to 34 ps earlier
+       than the slice launch (run r09), each within the window of the
        specification's Slice boundary.
-     - Flat timing at FF across both levels
+     - Flat timing at FF across both levels, and ``make check-boundary``
+       on every boundary path at SS and FF (r09)
    * - DR-12
      - A user whose path is delayed by about half a tap puts much of its
        energy in the tap below its shift. A two-tap window that extended

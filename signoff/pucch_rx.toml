@@ -111,7 +111,7 @@ needs = ["build/pucch_slice/1_synth.v", "build/pucch_rx/1_synth.v"]
 [[fault]]
 name = "top_short_clock"
 build = "sed -i 's/-period 941 /-period 800 /' constraints/pucch_rx_func.sdc && grep -q -- '-period 800 ' constraints/pucch_rx_func.sdc"
-command = "make check-flat-timing CHECK_THREADS=1"
+command = "make check-flat-timing CHECK_THREADS=1 CHECK_SOURCE=layout"
 says = "FLAT TIMING FAIL: func slow"
 needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
@@ -119,7 +119,7 @@ needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/p
 [[fault]]
 name = "top_slow_slice_clock"
 build = "make fault-clock-top FAULT_OUT=build/pucch_rx/6_final.odb"
-command = "make check-clock-skew CHECK_THREADS=1"
+command = "make check-clock-skew CHECK_THREADS=1 CHECK_SOURCE=layout"
 says = "CLOCK SKEW FAIL: SS"
 needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
@@ -128,7 +128,7 @@ needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/p
 [[fault]]
 name = "top_old_slice_budget"
 build = "sed -E -i -e 's/(-max) [0-9.]+ (\\$tones)/\\1 150 \\2/' -e 's/(-max) [0-9.]+ (\\$metrics)/\\1 150 \\2/' -e 's/(-min) -?[0-9.]+ (\\$metrics)/\\1 0 \\2/' constraints/pucch_slice_views.sdc && grep -q -- '-max 150 [$]metrics' constraints/pucch_slice_views.sdc"
-command = "make check-boundary CHECK_THREADS=1"
+command = "make check-boundary CHECK_THREADS=1 CHECK_SOURCE=layout"
 says = "BOUNDARY BUDGET FAIL: slow"
 needs = ["build/pucch_slice/6_final.odb", "build/pucch_rx/6_final.odb", "build/pucch_slice/6_final_rcx.spef", "build/pucch_rx/6_final_rcx.spef"]
 
