@@ -25,6 +25,8 @@ r06  pucch_rx       sign-off    2     +45.7     0       +9.4   0        0     50
 r07  pucch_rx       routed      2     +45.2     0       +9.2   0        0     52,239    die 197.2 x 469.8
 r08  pucch_slice    release     2     +49.8     0       +8.2   0        0     23,777    die 96.0 x 192.2
 r08  pucch_rx       release     2     +45.2     0       +9.2   0        0     52,239    die 197.2 x 469.8
+r09  pucch_slice    release     2     +42.0     0       +8.5   0        0     24,418    die 96.0 x 192.2
+r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50,988    die 197.2 x 469.8
 ==== ============== =========== ===== ========= ======= ====== ======== ===== ========= ==========================
 
 * r01: first synthesis, and the choice of LAGS (`r01_synthesis.rst`).
@@ -50,3 +52,10 @@ r08  pucch_rx       release     2     +45.2     0       +9.2   0        0     52
   (``r08_release.rst``): the whole sign-off of both levels, the own checks,
   the hand-off views with their manifest, the release bars and the worst
   paths.
+* r09: the release run of release 1.1 from a fresh clone of ``ed291d7``
+  (``r09_release.rst``): the scan output buffers, the new slice budgets with
+  the boundary check, the cause of the flat against hierarchical difference
+  and the final extraction, the new bench cases, the whole sign-off of both
+  levels, the own checks, the hand-off views and their arcs, the release bars
+  and the worst paths, with the redrawn pictures. Both levels' figures are in
+  ``signoff.csv``.

@@ -19,28 +19,47 @@ words), the arithmetic (bit-exact), the design review table, the clock budget
 and the integration notes. The run records are in `runs/`. The tools that run
 each step, and their versions, are listed in `tools/README.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `7108ded`. Its release run r08 started from a fresh
-clone of that commit with an empty build folder and ran `make release`
-(`make signoff`, `make handoff`, then `signoff run --release` at each level
-with its own output folder), from 19:41 to 22:17 UTC (155 min), and passed every step:
+Release 1.1 is commit `ed291d7`. Its release run r09 started from a fresh clone
+of that commit with an empty build folder and ran `make release` (`make
+signoff`, `make handoff`, `make handoff-arcs` and its fault, then `signoff run
+--release` at each level with its own output folder), from 04:05 to 06:01
+UTC (116 min), and passed every step:
 
 | Step | Verdict |
 |---|---|
 | Whole sign-off, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
 | Whole sign-off, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-| Own checks (`make check-all`) | 13 of 13 passed |
+| Own checks (`make check-all`) | 15 of 15 passed |
 | Hand-off views (`make handoff`) | 18 views, manifest in the run record |
+| View arcs (`make handoff-arcs`) | 2,142 arcs, none over 1 ps |
 | Release bars, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
 | Release bars, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
 
-`runs/r08_release.rst` gives the times, the figures, the manifest's
-checksums and the worst paths. Later commits change only documents, run
-records, pictures, `signoff/pending` and the script that maps DRC windows for
-the run records. CI passed on the last of them. The pending list holds the survivors of the
-further mutant draws (run r07), each with its draw's figure; all draws pass
-their bars.
+`runs/r09_release.rst` gives the times, the figures, the manifest's
+checksums and the worst paths. The RTL is unchanged since release 1.0.
+Release 1.1 changed:
+
+- Every scan output has a buffer of its own, so the slice's `pm_data[0]`,
+  `pm_data[50]` and `pm_data[95]` no longer share their nets with scan
+  outputs, and every port arc of both levels' views agrees with the routed
+  level within 1 ps.
+- The slice's port budgets are split by what each side needs (specification,
+  Clocking): `pm_*` leave the spine 480 ps and hold 10 ps, and the tones
+  arrive 26 to 460 ps after the mean register clock. `make check-boundary`
+  holds every tone and metric path to its budget in the top's own timing.
+- The views, the hand-off SPEF and the own checks use the sign-off
+  extraction; the router's own extraction made flat timing read the top's
+  worst path 10.5 ps low in release 1.0.
+- The top buffers every input that meets a slice pin.
+- The bench has cases for resets at every point of a two-symbol allocation,
+  shares at the DTX threshold and exact candidate ties; `make model` replays
+  the slice-fault case with its fault.
+
+Release 1.0 is commit `7108ded` (run r08) and can be built again from a fresh
+clone: `git checkout 7108ded`, link `build` to an empty folder and run `make
+release`. It was not built again for release 1.1.
 
 ## Targets
 
@@ -73,11 +92,11 @@ r09 unless the run column says otherwise. The RTL is frozen at `364c8af`.
 | Design cells | about 117,000 | 121,053 at synthesis, 148,660 placed (4 x 24,418 + 50,988) | r09 |
 | Slice cells (plan 25,000) | 50,000 at synthesis | 20,180 at synthesis, 24,418 placed | r09 |
 | Spine and top cells (plan 17,000) | 51,000 at synthesis | 40,448 at synthesis, 50,988 placed | r09 |
-| Whole sign-off, both levels | SIGNOFF PASS | see the release run | r09 |
+| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31) | r09 |
 | DRC, LVS | clean | clean at both levels (sampled DRC windows) | r09 |
 | Mutants caught, top / slice | 85% | 96.7% / 96.7% (default draw) | r09 |
 
-Every row's figure comes from the build of release 1.1, which run r09 makes from a fresh clone, except the
+Every row's figure comes from the release commit `ed291d7`, built from a fresh clone in run r09, except the
 bench rows (the testbench's FIGURE lines in the same run).
 
 ## What is open
