@@ -46,3 +46,7 @@ run_backend = STAGE_SCRIPT=$(1) $(PNR_EXE) -exit -no_splash -threads $(THREADS) 
 
 # Synthesis with every unit kept, for the cell count of each unit
 UNIT_SIZES = $(SYNTH_EXE) tools/unit_sizes.tcl
+
+# The same with named modules kept whole, for register-free modules that
+# otherwise vanish into their parents
+UNIT_SIZES_KEPT = $(SYNTH_EXE) tools/unit_sizes_kept.tcl
