@@ -1,0 +1,39 @@
+# Area and power measures of the top
+
+# This file is read before the Makefile sets BUILD, so the defaults below are
+# expanded only in the recipes.
+
+# Placed cells of the top by kind
+# PLACED_DIR may name any layout folder of the top, such as a release run's.
+PLACED_DIR ?= $(BUILD)/$(TOP)
+PLACED_STAGE ?= 6_final
+PLACED_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef) $(wildcard $(PLACED_DIR)/../$(SLICE)/$(SLICE).lef)
+
+.PHONY: placed-kinds power-groups sizes-kept unit-breakdown
+placed-kinds:
+	python3 scripts/placed_kinds.py --def $(PLACED_DIR)/$(PLACED_STAGE).def $(addprefix --lef ,$(PLACED_LEFS))
+
+# Power of the top's own instances by group
+# POWER_RUNS holds one sign-off run folder of each level.
+POWER_RUNS ?= $(BUILD)/signoff
+power-groups:
+	python3 scripts/power_groups.py --runs $(POWER_RUNS) --top $(TOP) --slice $(SLICE)
+
+# Unit cell counts with the compare-selects and windows kept
+# Modules without registers vanish into their parents in the sizes build, so
+# a second build keeps these by name.
+KEPT_MODULES ?= ml_search_pick ml_search_window
+KEPT_SIZES_DIR = $(BUILD)/sizes_kept
+
+sizes-kept:
+	@mkdir -p $(KEPT_SIZES_DIR)
+	@echo "sizes-kept: synthesizing $(TOP) with $(KEPT_MODULES) kept"
+	@$(call synth_env,$(TOP)) OUT_DIR=$(KEPT_SIZES_DIR) KEEP_MODULES='$(KEPT_MODULES)' \
+	  $(UNIT_SIZES_KEPT) > $(KEPT_SIZES_DIR)/$(TOP).log 2>&1 \
+	  || { tail -5 $(KEPT_SIZES_DIR)/$(TOP).log; exit 1; }
+	@python3 scripts/unit_sizes.py $(KEPT_SIZES_DIR)/$(TOP).cells.txt --top $(TOP)
+
+# Registers, clock gates and logic of each large spine unit
+unit-breakdown:
+	python3 scripts/unit_breakdown.py $(SIZES_DIR)/$(TOP).v --kept $(KEPT_SIZES_DIR)/$(TOP).v
