@@ -59,3 +59,6 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   levels, the own checks, the hand-off views and their arcs, the release bars
   and the worst paths, with the redrawn pictures. Both levels' figures are in
   ``signoff.csv``.
+* r10: release 1.1 measured before the spine's area recovery
+  (``r10_area_study.rst``): cells by unit, the top level's placed cells by
+  kind and its own power by group in the workload run at TT.
