@@ -92,6 +92,8 @@ def read_package(path=PACKAGE_PATH):
 PACKAGE = read_package()
 LAGS = PACKAGE["LAGS"]
 DECISION_DELAY = PACKAGE["DECISION_DELAY"]
+METRIC_BITS = PACKAGE["ML_METRIC_WIDTH"]
+SCORE_BITS = PACKAGE["ML_SCORE_WIDTH"]
 RB_WORDS = PACKAGE.get("RB_WORDS", 192)
 SLOTS = PACKAGE.get("SLOTS", 20)
 LIST_LENGTH = 20
@@ -284,11 +286,14 @@ def ring_search(shifts, metrics, energy, width, closure=True):
         back = []
         for u in range(1, users):
             new_scores, choices = [], []
-            for c in shifts[u]:
+            for position, c in enumerate(shifts[u]):
                 best, best_index = None, None
                 for index, previous in enumerate(shifts[u - 1]):
                     if scores[index] is None:
                         continue
+                    # The search registers a candidate's metric less its overlap in metric bits
+                    step = metrics[u][position] - overlap(previous, c, energy, width)
+                    assert fits_signed(step, METRIC_BITS), "step value beyond %d bits" % METRIC_BITS
                     value = scores[index] - overlap(previous, c, energy, width)
                     if best is None or value > best:
                         best, best_index = value, index
@@ -300,7 +305,10 @@ def ring_search(shifts, metrics, energy, width, closure=True):
             if score is None:
                 continue
             if users >= 3 and closure:
-                score -= overlap(shifts[users - 1][last], shifts[0][chain], energy, width)
+                penalty = overlap(shifts[users - 1][last], shifts[0][chain], energy, width)
+                assert fits_signed(-penalty, METRIC_BITS), "closure value beyond %d bits" % METRIC_BITS
+                score -= penalty
+            assert fits_signed(score, SCORE_BITS), "chain score beyond %d bits" % SCORE_BITS
             finals.append((chain, last, score, back))
 
     # Break a final tie by chain first, then by the last user's candidate, and flag RBs where
@@ -365,9 +373,9 @@ def decide(users, width, floor, energy, cross):
     metrics = [[window_metric(c, energy, cross, width) for c in row] for row in shifts]
     for row in metrics:
         for value in row:
-            assert fits_signed(value, 40), "candidate metric beyond 40 bits"
+            assert fits_signed(value, METRIC_BITS), "candidate metric beyond %d bits" % METRIC_BITS
     score, choice, tie_rule_matters = ring_search(shifts, metrics, energy, width)
-    assert fits_signed(score, 44), "search sum beyond 44 bits"
+    assert fits_signed(score, SCORE_BITS), "search sum beyond %d bits" % SCORE_BITS
     chosen = [shifts[u][i] for u, i in enumerate(choice)]
 
     # Judge DTX on each user's own taps against uncovered shifts or the floor

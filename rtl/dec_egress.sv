@@ -20,14 +20,15 @@ module dec_egress
   // would have left, status words only until the reset has passed this unit.
   localparam int DRAIN_CYCLES = DECISION_DELAY + USERS_MAX - 3;
   localparam int STATUS_HOLD = USERS_MAX - 2;
+  localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES + 1);
 
-  logic [5:0] drain;
+  logic [DRAIN_BITS-1:0] drain;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      drain <= 6'(DRAIN_CYCLES);
-    end else if (drain != 6'd0) begin
-      drain <= drain - 6'd1;
+      drain <= DRAIN_BITS'(DRAIN_CYCLES);
+    end else if (drain != '0) begin
+      drain <= drain - 1'b1;
     end
   end
 
@@ -75,8 +76,8 @@ module dec_egress
   logic [2:0]                 tail;
 
   // A word that leaves in this cycle does not make room for one that arrives in it
-  assign send_decision = word_valid & (drain == 6'd0);
-  assign send_status = ~send_decision & (count != 4'd0) & (drain <= 6'(STATUS_HOLD));
+  assign send_decision = word_valid & (drain == '0);
+  assign send_status = ~send_decision & (count != 4'd0) & (drain <= DRAIN_BITS'(STATUS_HOLD));
   assign free = 4'(QUEUE_WORDS) - count;
   assign taken = (4'(pending_count) < free) ? 4'(pending_count) : free;
   assign lost_now = 4'(pending_count) - taken;

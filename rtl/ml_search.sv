@@ -38,7 +38,7 @@ module ml_search
 
   // Sequencer
   logic       last_word;
-  logic [4:0] count;
+  logic [5:0] count;
 
   assign last_word = metric_valid && metric_shift == 4'd11;
 
@@ -46,29 +46,22 @@ module ml_search
     if (!rst_n) begin
       count <= '0;
     end else if (last_word) begin
-      count <= 5'd1;
-    end else if (count == 5'(LAST_COUNT)) begin
+      count <= 6'd1;
+    end else if (count == 6'(LAST_COUNT)) begin
       count <= '0;
     end else if (count != '0) begin
-      count <= count + 5'd1;
+      count <= count + 6'd1;
     end
   end
 
   // Descriptor
-  logic     desc_clock;
+  // The metric queue's descriptor register holds this RB-symbol's descriptor
+  // from before its first word until the next RB-symbol is complete, long
+  // after the search ends, so the search keeps no copy.
   rb_desc_t desc;
   logic     saturated;
 
-  clock_gate u_desc_gate (
-    .clk         (clk),
-    .enable      (metric_valid && metric_shift == 4'd0),
-    .test_enable (test_enable),
-    .gated_clk   (desc_clock)
-  );
-
-  always_ff @(posedge desc_clock) begin
-    desc <= metric_desc;
-  end
+  assign desc = metric_desc;
 
   always_ff @(posedge clk) begin
     if (metric_valid) begin
@@ -77,8 +70,8 @@ module ml_search
   end
 
   // Candidates and coverage
-  // These follow the descriptor register by two words and hold once the
-  // words stop.
+  // The candidates are read from the descriptor without registers, since it
+  // holds still while the search reads them.
   logic                 derive_clock;
   logic [5:0][3:0][3:0] candidate_shift;
   logic [5:0][2:0]      candidate_count;
@@ -92,9 +85,9 @@ module ml_search
     .gated_clk   (derive_clock)
   );
 
-  always_ff @(posedge derive_clock) begin
+  always_comb begin
     for (int u = 0; u < 6; u++) begin
-      candidate_count[u] <= format_candidates(desc.format[u]);
+      candidate_count[u] = format_candidates(desc.format[u]);
       for (int i = 0; i < 4; i++) begin
         logic [4:0] total;
         total = 5'(desc.m0[u]) + 5'(candidate_offset(desc.format[u], i));
@@ -103,7 +96,7 @@ module ml_search
         end else if (total >= 5'd12) begin
           total = total - 5'd12;
         end
-        candidate_shift[u][i] <= total[3:0];
+        candidate_shift[u][i] = total[3:0];
       end
     end
   end
@@ -145,35 +138,64 @@ module ml_search
   // Metric stores
   // A window reaches back to lower shifts, so word s completes the metric of
   // shift s with the words before it. The metrics of the first LAGS shifts wrap
-  // round to the last words and are completed with word 11.
+  // round to the last words. They are completed after the last word through the
+  // same window, shift s at count s + 1, with tap s from the energy store and
+  // the history shifted on by the first words.
+  logic                              wrap_phase;
+  logic                              history_refill;
+  logic [3:0]                        wrap_shift;
   logic                              history_clock;
   logic [LAGS:1][31:0]               history_energy;
   logic [LAGS:1][32*LAGS-1:0]        history_cross;
+  logic [31:0]                       history_energy_in;
+  logic [32*LAGS-1:0]                history_cross_in;
+  logic [31:0]                       window_energy;
   logic [11:0][31:0]                 energy_store;
   logic [11:0][ML_METRIC_WIDTH-1:0]  metric_store;
+  logic [LAGS-1:0][32*LAGS-1:0]      head_words;
+  logic [31:0]                       wrap_energy;
+  logic [32*LAGS-1:0]                refill_cross;
   logic signed [ML_METRIC_WIDTH-1:0] stream_metric;
-  logic [LAGS-1:0][ML_METRIC_WIDTH-1:0] wrap_metric;
+
+  assign wrap_phase = count >= 6'd1 && count <= 6'(LAGS);
+  assign history_refill = count >= 6'd1 && count < 6'(LAGS);
+  assign wrap_shift = 4'(count - 6'd1);
+
+  // Read the first words for the wrapped shifts
+  always_comb begin
+    wrap_energy = energy_store[0];
+    refill_cross = head_words[0];
+    for (int t = 1; t < LAGS; t++) begin
+      if (wrap_shift == 4'(t)) begin
+        wrap_energy = energy_store[t];
+        refill_cross = head_words[t];
+      end
+    end
+  end
+
+  assign window_energy = wrap_phase ? wrap_energy : metric_energy;
+  assign history_energy_in = history_refill ? wrap_energy : metric_energy;
+  assign history_cross_in = history_refill ? refill_cross : metric_cross;
 
   clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (metric_valid),
+    .enable      (metric_valid || history_refill),
     .test_enable (test_enable),
     .gated_clk   (history_clock)
   );
 
   always_ff @(posedge history_clock) begin
-    history_energy[1] <= metric_energy;
-    history_cross[1] <= metric_cross;
+    history_energy[1] <= history_energy_in;
+    history_cross[1] <= history_cross_in;
     for (int d = 2; d <= LAGS; d++) begin
       history_energy[d] <= history_energy[d-1];
       history_cross[d] <= history_cross[d-1];
     end
   end
 
-  // Take the width from the input, because the descriptor register loads with word 0
   ml_search_window u_stream_window (
-    .width       (metric_desc.width),
-    .energy      ({history_energy, metric_energy}),
+    .width       (desc.width),
+    .energy      ({history_energy, window_energy}),
     .cross_terms (history_cross),
     .metric      (stream_metric)
   );
@@ -197,42 +219,10 @@ module ml_search
         end
       end
     end
-  end
 
-  for (genvar s = 0; s < LAGS; s++) begin : g_wrap
-    logic [LAGS:0][31:0]               energy;
-    logic [LAGS:1][32*LAGS-1:0]        cross_terms;
-    logic signed [ML_METRIC_WIDTH-1:0] metric;
-
-    // Take the last words from the input and the history, the first from the stores
-    for (genvar d = 0; d <= LAGS; d++) begin : g_energy
-      if (s >= d) begin : g_first
-        assign energy[d] = energy_store[s - d];
-      end else if (s - d == -1) begin : g_input
-        assign energy[d] = metric_energy;
-      end else begin : g_history
-        assign energy[d] = history_energy[d - s - 1];
-      end
-    end
-
-    for (genvar j = 1; j <= LAGS; j++) begin : g_cross
-      if (s >= j) begin : g_first
-        assign cross_terms[j] = g_head.head_cross[s - j];
-      end else if (s - j == -1) begin : g_input
-        assign cross_terms[j] = metric_cross;
-      end else begin : g_history
-        assign cross_terms[j] = history_cross[j - s - 1];
-      end
-    end
-
-    ml_search_window u_wrap_window (
-      .width       (metric_desc.width),
-      .energy      (energy),
-      .cross_terms (cross_terms),
-      .metric      (metric)
-    );
-
-    assign wrap_metric[s] = metric;
+    assign head_words = {metric_cross, head_cross};
+  end else begin : g_no_head
+    assign head_words = metric_cross;
   end
 
   for (genvar s = 0; s < 12; s++) begin : g_store
@@ -256,13 +246,13 @@ module ml_search
 
       clock_gate u_metric_gate (
         .clk         (clk),
-        .enable      (last_word),
+        .enable      (count == 6'(s + 1)),
         .test_enable (test_enable),
         .gated_clk   (metric_clock)
       );
 
       always_ff @(posedge metric_clock) begin
-        metric <= wrap_metric[s];
+        metric <= stream_metric;
       end
     end else begin : g_direct
       always_ff @(posedge store_clock) begin

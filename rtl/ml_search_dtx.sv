@@ -6,7 +6,7 @@ module ml_search_dtx
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_enable,
-  input  logic [4:0]        count,
+  input  logic [5:0]        count,
   input  rb_desc_t          desc,
   input  logic              saturated,
   input  logic [11:0]       uncovered,
@@ -51,12 +51,12 @@ module ml_search_dtx
   logic       noise_phase;
   logic       word_phase;
 
-  assign noise_tap = 4'(count - 5'd1);
-  assign ratio_user = 3'(count - 5'(RATIO_FIRST));
-  assign share_user = 3'(count - 5'(SHARE_FIRST));
-  assign word_user = 3'(count - 5'(WORD_FIRST));
-  assign noise_phase = count >= 5'd1 && count <= 5'(NOISE_LAST);
-  assign word_phase = count >= 5'(WORD_FIRST) && count <= 5'(WORD_FIRST + 5);
+  assign noise_tap = 4'(count - 6'd1);
+  assign ratio_user = 3'(count - 6'(RATIO_FIRST));
+  assign share_user = 3'(count - 6'(SHARE_FIRST));
+  assign word_user = 3'(count - 6'(WORD_FIRST));
+  assign noise_phase = count >= 6'd1 && count <= 6'(NOISE_LAST);
+  assign word_phase = count >= 6'(WORD_FIRST) && count <= 6'(WORD_FIRST + 5);
 
   // Tap readers
   // Reader 0 walks the uncovered shifts for the noise sum before the share
@@ -137,18 +137,18 @@ module ml_search_dtx
 
   clock_gate u_noise_gate (
     .clk         (clk),
-    .enable      (noise_phase || count == 5'(BASE_COUNT)),
+    .enable      (noise_phase || count == 6'(BASE_COUNT)),
     .test_enable (test_enable),
     .gated_clk   (noise_clock)
   );
 
   always_ff @(posedge noise_clock) begin
-    if (count == 5'd1) begin
+    if (count == 6'd1) begin
       noise_sum <= 36'(tap_energy[0]);
     end else if (noise_phase) begin
       noise_sum <= noise_sum + 36'(tap_energy[0]);
     end
-    if (count == 5'(BASE_COUNT)) begin
+    if (count == 6'(BASE_COUNT)) begin
       base <= uncovered_count != '0 ? noise_sum : 36'(desc.noise_floor);
     end
   end
@@ -160,7 +160,7 @@ module ml_search_dtx
 
   clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (count >= 5'(RATIO_FIRST) && count <= 5'(PIPE_LAST)),
+    .enable      (count >= 6'(RATIO_FIRST) && count <= 6'(PIPE_LAST)),
     .test_enable (test_enable),
     .gated_clk   (pipe_clock)
   );
@@ -170,14 +170,12 @@ module ml_search_dtx
   logic [39:0] ratio_high;
   logic [43:0] ratio_one;
   logic [43:0] ratio_one_late;
-  logic [45:0] ratio_three;
 
   always_ff @(posedge pipe_clock) begin
     ratio_low <= base * threshold[3:0];
     ratio_high <= base * threshold[7:4];
     ratio_one <= 44'(ratio_low) + {ratio_high, 4'b0};
     ratio_one_late <= ratio_one;
-    ratio_three <= 46'(ratio_one) + {ratio_one, 1'b0};
   end
 
   // Own share
@@ -217,7 +215,7 @@ module ml_search_dtx
     case (own_count)
       2'd1: threshold_side <= 46'(ratio_one_late);
       2'd2: threshold_side <= {1'b0, ratio_one_late, 1'b0};
-      2'd3: threshold_side <= ratio_three;
+      2'd3: threshold_side <= 46'(ratio_one_late) + {1'b0, ratio_one_late, 1'b0};
       default: threshold_side <= '0;
     endcase
     share_field <= share_sum[33:4];

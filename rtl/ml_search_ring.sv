@@ -6,7 +6,7 @@ module ml_search_ring
   input  logic                 clk,
   input  logic                 test_enable,
   input  logic                 start,
-  input  logic [4:0]           count,
+  input  logic [5:0]           count,
   input  logic [2:0]           user_count,
   input  logic [1:0]           width,
   input  logic [5:0][3:0][3:0] candidate_shift,
@@ -18,11 +18,18 @@ module ml_search_ring
 );
 
   // Schedule in counts after the last metric word
-  localparam int INIT_COUNT = 1;
-  localparam int FIRST_ADD = 3;
+  // Chains 0 and 1 run in pass A and chains 2 and 3 in pass B, PASS_COUNTS
+  // later, through the same step plan, adders and compare-selects.
+  localparam int INIT_COUNT = 3;
+  localparam int PASS_COUNTS = 12;
   localparam int LAST_STEP = 5;
-  localparam int LAST_ADD = FIRST_ADD + 2 * LAST_STEP + 1;
-  localparam int DECIDE_COUNT = LAST_ADD + 2;
+  localparam int PLAN_LAST = 2 * LAST_STEP + 2;
+  localparam int FIRST_ADD = INIT_COUNT + 2;
+  localparam int SECOND_FIRST_ADD = FIRST_ADD + PASS_COUNTS;
+  localparam int LAST_ADD = FIRST_ADD + 2 * PASS_COUNTS - 1;
+  localparam int FIRST_DONE = FIRST_ADD + PASS_COUNTS;
+  localparam int SECOND_DONE = SECOND_FIRST_ADD + PASS_COUNTS;
+  localparam int DECIDE_COUNT = SECOND_DONE + 1;
 
   function automatic logic in_window(input logic [3:0] center, input logic [3:0] tap, input logic [1:0] width_taps);
     logic [4:0] distance;
@@ -34,9 +41,14 @@ module ml_search_ring
   endfunction
 
   // Step plan
-  // Step n joins user n+1 for n below LAST_STEP, and steps past the last user
-  // pass every chain state through unchanged. Step LAST_STEP closes the ring
-  // onto user 0.
+  // The plan counts 1 to PLAN_LAST in each pass. Step n joins user n+1 for n
+  // below LAST_STEP, and steps past the last user pass every chain state
+  // through unchanged. Step LAST_STEP closes the ring onto user 0, which
+  // leaves user 0 in the step register for the start of pass B.
+  logic            plan_second;
+  logic            plan_active;
+  logic [3:0]      plan;
+  logic            plan_init;
   logic            step_load;
   logic [2:0]      step_number;
   logic [2:0]      step_user;
@@ -46,9 +58,13 @@ module ml_search_ring
   logic            step_close;
   logic            step_penalty;
 
-  assign step_number = count[3:1];
+  assign plan_second = count >= 6'(INIT_COUNT + PASS_COUNTS);
+  assign plan_active = count >= 6'(INIT_COUNT) && count < 6'(INIT_COUNT + 2 * PASS_COUNTS);
+  assign plan = plan_second ? 4'(count - 6'(INIT_COUNT + PASS_COUNTS - 1)) : 4'(count - 6'(INIT_COUNT - 1));
+  assign plan_init = plan_active && plan == 4'd1;
+  assign step_number = plan[3:1];
   assign step_user = step_number + 3'd1;
-  assign step_load = start || (count[0] && count <= 5'(2 * LAST_STEP + 1));
+  assign step_load = start || (plan_active && plan[0] && plan <= 4'(PLAN_LAST - 1));
 
   logic [3:0][3:0] user_shift;
   logic [2:0]      user_candidates;
@@ -94,6 +110,7 @@ module ml_search_ring
   end
 
   // Previous user
+  // Pass B reloads user 0 after pass A's closure transition is stored.
   logic             step_store;
   logic             previous_clock;
   logic             previous_load;
@@ -101,8 +118,8 @@ module ml_search_ring
   logic [3:0][31:0] previous_energy;
   logic [2:0]       previous_count;
 
-  assign step_store = !count[0] && count >= 5'(FIRST_ADD - 1) && count <= 5'(LAST_ADD - 2);
-  assign previous_load = count == 5'(INIT_COUNT) || (step_store && step_real);
+  assign step_store = plan_active && !plan[0] && plan <= 4'(PLAN_LAST);
+  assign previous_load = plan_init || (step_store && step_real);
 
   clock_gate u_previous_gate (
     .clk         (clk),
@@ -124,12 +141,14 @@ module ml_search_ring
   // every pair: the candidate's own energy when it lies in the earlier window,
   // and the earlier candidate's energy when that lies in its window. Both apply
   // only to equal shifts, which the slot check rejects, so the first is taken.
+  // A step value is a window metric less at most one energy, so it fits the
+  // metric width, and the adders sign-extend it to the score width.
   logic [3:0][3:0]                  covers_current;
   logic [3:0][3:0]                  covers_previous;
-  logic [3:0][ML_SCORE_WIDTH-1:0]   base_value;
-  logic [3:0][ML_SCORE_WIDTH-1:0]   own_value;
-  logic [3:0][ML_SCORE_WIDTH-1:0]   earlier_value;
-  logic [3:0][3:0][ML_SCORE_WIDTH-1:0] step_value;
+  logic [3:0][ML_METRIC_WIDTH-1:0]  base_value;
+  logic [3:0][ML_METRIC_WIDTH-1:0]  own_value;
+  logic [3:0][ML_METRIC_WIDTH-1:0]  earlier_value;
+  logic [3:0][3:0][ML_METRIC_WIDTH-1:0] step_value;
   logic [3:0][3:0]                  step_allowed;
 
   always_comb begin
@@ -149,7 +168,7 @@ module ml_search_ring
         end
       end
       own_energy = energy_current[c];
-      base_value[c] = ML_SCORE_WIDTH'(signed'(metric_current[c]));
+      base_value[c] = metric_current[c];
       if (step_close) begin
         base_value[c] = '0;
         if (!step_penalty) begin
@@ -158,8 +177,8 @@ module ml_search_ring
         end
       end
 
-      own_value[c] = base_value[c] - ML_SCORE_WIDTH'(own_energy);
-      earlier_value[c] = base_value[c] - ML_SCORE_WIDTH'(earlier_energy);
+      own_value[c] = base_value[c] - ML_METRIC_WIDTH'(own_energy);
+      earlier_value[c] = base_value[c] - ML_METRIC_WIDTH'(earlier_energy);
     end
   end
 
@@ -188,9 +207,9 @@ module ml_search_ring
   end
 
   // Step registers
-  logic                             step_clock;
-  logic [3:0][3:0][ML_SCORE_WIDTH-1:0] transition;
-  logic [3:0][3:0]                  transition_allowed;
+  logic                                 step_clock;
+  logic [3:0][3:0][ML_METRIC_WIDTH-1:0] transition;
+  logic [3:0][3:0]                     transition_allowed;
 
   clock_gate u_step_gate (
     .clk         (clk),
@@ -204,23 +223,72 @@ module ml_search_ring
     transition_allowed <= step_allowed;
   end
 
+  // Start values
+  // Each pass holds the first user's metrics of its two chains' candidates,
+  // candidates 0 and 1 in pass A and 2 and 3 in pass B.
+  logic                           start_clock;
+  logic [1:0][ML_METRIC_WIDTH-1:0] start_metric;
+  logic [1:0]                     start_valid;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (plan_init),
+    .test_enable (test_enable),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      start_metric[slot] <= metric_current[{plan_second, 1'(slot)}];
+      start_valid[slot] <= 3'({plan_second, 1'(slot)}) < step_count;
+    end
+  end
+
   // Chain bank
-  // The two chain groups take turns in the adders and compare-selects, one
-  // cycle apart: chains 0 and 1 add on odd counts, chains 2 and 3 on even. The
-  // compare stage writes exactly the group that the add stage reads next, so
-  // one bank holds the scores of both groups.
-  logic [1:0][3:0][ML_SCORE_WIDTH-1:0] bank_score;
-  logic [1:0][3:0]                     bank_valid;
-  logic [1:0][3:0][5:0][1:0]           bank_path;
+  // The two chains of a pass take turns in the adders and compare-selects,
+  // one count apart. The compare stage writes exactly the chain that the add
+  // stage reads next, so one bank holds the scores of both.
+  logic [3:0][ML_SCORE_WIDTH-1:0] bank_score;
+  logic [3:0]                     bank_valid;
+  logic [3:0][5:0][1:0]           bank_path;
 
   // Add stage
-  logic                                      add_active;
-  logic                                      sum_clock;
-  logic [1:0][3:0][3:0][ML_SCORE_WIDTH-1:0] sum;
-  logic [1:0][3:0][3:0]                      sum_valid;
-  logic [1:0][3:0][5:0][1:0]                 sum_path;
+  // A chain's first step reads the start registers in place of the bank: the
+  // chain's candidate metric, with state k alone valid and k in path entry 0.
+  logic                           add_active;
+  logic                           add_second;
+  logic                           add_first_step;
+  logic                           add_slot;
+  logic [1:0]                     add_chain;
+  logic [3:0][ML_SCORE_WIDTH-1:0] operand_score;
+  logic [3:0]                     operand_valid;
+  logic [3:0][5:0][1:0]           operand_path;
 
-  assign add_active = count >= 5'(FIRST_ADD) && count <= 5'(LAST_ADD);
+  assign add_active = count >= 6'(FIRST_ADD) && count <= 6'(LAST_ADD);
+  assign add_second = count >= 6'(SECOND_FIRST_ADD);
+  assign add_first_step = count == 6'(FIRST_ADD) || count == 6'(FIRST_ADD + 1)
+                          || count == 6'(SECOND_FIRST_ADD) || count == 6'(SECOND_FIRST_ADD + 1);
+  assign add_slot = count[0] != 1'(FIRST_ADD % 2);
+  assign add_chain = {add_second, add_slot};
+
+  always_comb begin
+    for (int prior = 0; prior < 4; prior++) begin
+      if (add_first_step) begin
+        operand_score[prior] = ML_SCORE_WIDTH'(signed'(start_metric[add_slot]));
+        operand_valid[prior] = 2'(prior) == add_chain && start_valid[add_slot];
+        operand_path[prior] = 12'(prior);
+      end else begin
+        operand_score[prior] = bank_score[prior];
+        operand_valid[prior] = bank_valid[prior];
+        operand_path[prior] = bank_path[prior];
+      end
+    end
+  end
+
+  logic                                sum_clock;
+  logic [3:0][3:0][ML_SCORE_WIDTH-1:0] sum;
+  logic [3:0][3:0]                     sum_valid;
+  logic [3:0][5:0][1:0]                sum_path;
 
   clock_gate u_sum_gate (
     .clk         (clk),
@@ -230,199 +298,132 @@ module ml_search_ring
   );
 
   always_ff @(posedge sum_clock) begin
-    for (int h = 0; h < 2; h++) begin
-      for (int prior = 0; prior < 4; prior++) begin
-        for (int c = 0; c < 4; c++) begin
-          sum[h][prior][c] <= bank_score[h][prior] + transition[prior][c];
-          sum_valid[h][prior][c] <= bank_valid[h][prior] && transition_allowed[prior][c];
-        end
+    for (int prior = 0; prior < 4; prior++) begin
+      for (int c = 0; c < 4; c++) begin
+        sum[prior][c] <= operand_score[prior] + ML_SCORE_WIDTH'(signed'(transition[prior][c]));
+        sum_valid[prior][c] <= operand_valid[prior] && transition_allowed[prior][c];
       end
     end
-    sum_path <= bank_path;
+    sum_path <= operand_path;
   end
 
   // Compare stage
   logic       compare_active;
+  logic [5:0] compare_offset;
   logic [2:0] compare_step;
   logic [2:0] compare_entry;
 
-  assign compare_active = count >= 5'(FIRST_ADD + 1) && count <= 5'(LAST_ADD + 1);
-  assign compare_step = 3'((count - 5'(FIRST_ADD + 1)) >> 1);
+  assign compare_active = count >= 6'(FIRST_ADD + 1) && count <= 6'(LAST_ADD + 1);
+  assign compare_offset = count - 6'(count > 6'(SECOND_FIRST_ADD) ? SECOND_FIRST_ADD + 1 : FIRST_ADD + 1);
+  assign compare_step = 3'(compare_offset >> 1);
 
   // Write the step's user in the path, and user 0 again at the closure
   // Keep the entry inside the path at every count, because a write past the end
   // of a packed array was seen to corrupt other variables in simulation.
   assign compare_entry = compare_step < 3'(LAST_STEP) ? compare_step + 3'd1 : 3'd0;
 
-  logic [1:0][3:0]                     best_found;
-  logic [1:0][3:0][ML_SCORE_WIDTH-1:0] best_score;
-  logic [1:0][3:0][5:0][1:0]           best_path;
+  logic [3:0]                     best_found;
+  logic [3:0][ML_SCORE_WIDTH-1:0] best_score;
+  logic [3:0][5:0][1:0]           best_path;
 
-  for (genvar h = 0; h < 2; h++) begin : g_lane
-    for (genvar c = 0; c < 4; c++) begin : g_state
-      logic [3:0][ML_SCORE_WIDTH-1:0] candidates;
-      logic [3:0]                     candidates_valid;
-      logic [3:0]                     winner;
+  for (genvar c = 0; c < 4; c++) begin : g_state
+    logic [3:0][ML_SCORE_WIDTH-1:0] candidates;
+    logic [3:0]                     candidates_valid;
+    logic [3:0]                     winner;
 
-      always_comb begin
-        for (int prior = 0; prior < 4; prior++) begin
-          candidates[prior] = sum[h][prior][c];
-          candidates_valid[prior] = sum_valid[h][prior][c];
-        end
+    always_comb begin
+      for (int prior = 0; prior < 4; prior++) begin
+        candidates[prior] = sum[prior][c];
+        candidates_valid[prior] = sum_valid[prior][c];
       end
+    end
 
-      ml_search_pick u_pick (
-        .value  (candidates),
-        .valid  (candidates_valid),
-        .winner (winner)
-      );
+    ml_search_pick u_pick (
+      .value  (candidates),
+      .valid  (candidates_valid),
+      .winner (winner)
+    );
 
-      // Take the winner's score and extend its path
-      always_comb begin
-        best_found[h][c] = |candidates_valid;
-        best_score[h][c] = '0;
-        best_path[h][c] = '0;
-        for (int prior = 0; prior < 4; prior++) begin
-          best_score[h][c] = best_score[h][c] | ({ML_SCORE_WIDTH{winner[prior]}} & candidates[prior]);
-          best_path[h][c] = best_path[h][c] | ({12{winner[prior]}} & sum_path[h][prior]);
-        end
-        best_path[h][c][compare_entry] = 2'(c);
+    // Take the winner's score and extend its path
+    always_comb begin
+      best_found[c] = |candidates_valid;
+      best_score[c] = '0;
+      best_path[c] = '0;
+      for (int prior = 0; prior < 4; prior++) begin
+        best_score[c] = best_score[c] | ({ML_SCORE_WIDTH{winner[prior]}} & candidates[prior]);
+        best_path[c] = best_path[c] | ({12{winner[prior]}} & sum_path[prior]);
       end
+      best_path[c][compare_entry] = 2'(c);
     end
   end
 
-  // Start values
-  // Chain k starts in state k with user 0's metric. Chains 2 and 3 start two
-  // counts after chains 0 and 1, when the readers hold the next user, so their
-  // metrics wait in a register.
-  logic                                start_clock;
-  logic [1:0][ML_SCORE_WIDTH-1:0]      start_metric;
-  logic [1:0]                          start_valid;
-  logic [1:0][3:0][ML_SCORE_WIDTH-1:0] start_score;
-  logic [1:0][3:0]                     start_state;
-
-  clock_gate u_start_gate (
-    .clk         (clk),
-    .enable      (count == 5'(INIT_COUNT)),
-    .test_enable (test_enable),
-    .gated_clk   (start_clock)
-  );
-
-  always_ff @(posedge start_clock) begin
-    for (int h = 0; h < 2; h++) begin
-      start_metric[h] <= ML_SCORE_WIDTH'(signed'(metric_current[2 + h]));
-      start_valid[h] <= 3'(2 + h) < step_count;
-    end
-  end
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (count == 5'(INIT_COUNT)) begin
-          start_score[h][c] = ML_SCORE_WIDTH'(signed'(metric_current[c]));
-          start_state[h][c] = c == h && 3'(c) < step_count;
-        end else begin
-          start_score[h][c] = start_metric[h];
-          start_state[h][c] = c == 2 + h && start_valid[h];
-        end
-      end
-    end
-  end
-
-  // Bank registers
   logic bank_clock;
-  logic bank_start;
-
-  assign bank_start = count == 5'(INIT_COUNT) || count == 5'(INIT_COUNT + 2);
 
   clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (bank_start || compare_active),
+    .enable      (compare_active),
     .test_enable (test_enable),
     .gated_clk   (bank_clock)
   );
 
   always_ff @(posedge bank_clock) begin
-    if (bank_start) begin
-      bank_score <= start_score;
-      bank_valid <= start_state;
-      for (int h = 0; h < 2; h++) begin
-        for (int c = 0; c < 4; c++) begin
-          bank_path[h][c] <= 12'(c);
-        end
-      end
-    end else begin
-      bank_score <= best_score;
-      bank_valid <= best_found;
-      bank_path <= best_path;
-    end
+    bank_score <= best_score;
+    bank_valid <= best_found;
+    bank_path <= best_path;
   end
 
-  // Keep chains 0 and 1 after the closure
-  logic                                first_clock;
-  logic [1:0][ML_SCORE_WIDTH-1:0]      first_score;
-  logic [1:0]                          first_valid;
-  logic [1:0][5:0][1:0]                first_path;
+  // Running best over the chains
+  // Chain k ends in state k of the bank once its closure is in. Chain 0 is
+  // taken first and a later chain replaces it only when strictly greater, so a
+  // tie goes to the lower chain.
+  logic [1:0]                 done_chain;
+  logic                       done_first;
+  logic [ML_SCORE_WIDTH-1:0]  done_score;
+  logic                       done_valid;
+  logic [5:0][1:0]            done_path;
+  logic                       done_wins;
+  logic                       chain_clock;
+  logic [ML_SCORE_WIDTH-1:0]  chain_score;
+  logic                       chain_valid;
+  logic [5:0][1:0]            chain_path;
+  logic [5:0][1:0]            final_path;
 
-  clock_gate u_first_gate (
+  assign done_first = count == 6'(FIRST_DONE);
+  assign done_chain = {count >= 6'(SECOND_DONE), count != 6'(FIRST_DONE) && count != 6'(SECOND_DONE)};
+  assign done_score = bank_score[done_chain];
+  assign done_valid = bank_valid[done_chain];
+  assign done_path = bank_path[done_chain];
+  assign done_wins = done_valid && (done_first || !chain_valid || $signed(done_score) > $signed(chain_score));
+  assign final_path = done_wins ? done_path : (done_first ? '0 : chain_path);
+
+  clock_gate u_chain_gate (
     .clk         (clk),
-    .enable      (count == 5'(LAST_ADD + 1)),
+    .enable      (count == 6'(FIRST_DONE) || count == 6'(FIRST_DONE + 1) || count == 6'(SECOND_DONE)),
     .test_enable (test_enable),
-    .gated_clk   (first_clock)
+    .gated_clk   (chain_clock)
   );
 
-  always_ff @(posedge first_clock) begin
-    for (int h = 0; h < 2; h++) begin
-      first_score[h] <= bank_score[h][h];
-      first_valid[h] <= bank_valid[h][h];
-      first_path[h] <= bank_path[h][h];
+  always_ff @(posedge chain_clock) begin
+    if (done_wins || done_first) begin
+      chain_score <= done_score;
+      chain_valid <= done_valid;
     end
-  end
-
-  // Final compare across chains
-  logic [3:0][ML_SCORE_WIDTH-1:0] chain_score;
-  logic [3:0]                     chain_valid;
-  logic [3:0][5:0][1:0]           chain_paths;
-  logic [3:0]                     chain_winner;
-  logic [5:0][1:0]                chain_path;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      chain_score[h] = first_score[h];
-      chain_valid[h] = first_valid[h];
-      chain_paths[h] = first_path[h];
-      chain_score[2 + h] = bank_score[h][2 + h];
-      chain_valid[2 + h] = bank_valid[h][2 + h];
-      chain_paths[2 + h] = bank_path[h][2 + h];
-    end
-  end
-
-  ml_search_pick u_chain_pick (
-    .value  (chain_score),
-    .valid  (chain_valid),
-    .winner (chain_winner)
-  );
-
-  always_comb begin
-    chain_path = '0;
-    for (int k = 0; k < 4; k++) begin
-      chain_path = chain_path | ({12{chain_winner[k]}} & chain_paths[k]);
-    end
+    chain_path <= final_path;
   end
 
   logic decide_clock;
 
   clock_gate u_decide_gate (
     .clk         (clk),
-    .enable      (count == 5'(DECIDE_COUNT)),
+    .enable      (count == 6'(DECIDE_COUNT)),
     .test_enable (test_enable),
     .gated_clk   (decide_clock)
   );
 
   always_ff @(posedge decide_clock) begin
-    choice <= chain_path;
+    choice <= final_path;
     for (int u = 0; u < 6; u++) begin
-      chosen_shift[u] <= candidate_shift[u][chain_path[u]];
+      chosen_shift[u] <= candidate_shift[u][final_path[u]];
     end
   end
 

@@ -13,7 +13,7 @@ package pucch_pkg;
   localparam int SLICE_LATENCY = 19 + LAGS;
 
   // search input register (shift 11) to output register (first decision word)
-  localparam int ML_LATENCY = 20;
+  localparam int ML_LATENCY = 34;
 
   // Search widths
   // With two lags a window metric lies within -3 x 2^32 to 6 x 2^32 and a ring
