@@ -245,12 +245,13 @@ module metric_queue
   end
 
   sram_256x64 u_energy_ram (
-    .clk        (clk),
-    .enable     (energy_enable),
-    .write      (energy_write),
-    .address    (energy_address),
-    .write_data (energy_write_data),
-    .read_data  (energy_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (energy_enable),
+    .write       (energy_write),
+    .address     (energy_address),
+    .write_data  (energy_write_data),
+    .read_data   (energy_read_data)
   );
 
   // Cross-term SRAM inputs, lag 2 written one cycle after lag 1
@@ -317,12 +318,13 @@ module metric_queue
   end
 
   sram_256x64 u_cross_ram (
-    .clk        (clk),
-    .enable     (cross_enable),
-    .write      (cross_write),
-    .address    (cross_address),
-    .write_data (cross_write_data),
-    .read_data  (cross_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (cross_enable),
+    .write       (cross_write),
+    .address     (cross_address),
+    .write_data  (cross_write_data),
+    .read_data   (cross_read_data)
   );
 
   // Register read data in the cycle after each access
