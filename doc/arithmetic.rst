@@ -123,8 +123,9 @@ its taps with alternating signs::
         = sum over i < W of E[c-i]
           + 2 x sum over i < j < W of (-1)^(j-i) C_(j-i)[c-j]
 
-For W = 2 this is E[c] + E[c-1] - 2 C_1[c-1]. M is a 40-bit signed value and is
-not clamped.
+For W = 2 this is E[c] + E[c-1] - 2 C_1[c-1]. M is not clamped. With
+``LAGS`` = 2 it lies within -3 x 2^32 to 6 x 2^32, so it fits ``ML_METRIC_WIDTH``
+(34 + ``LAGS``) signed bits.
 
 Ownership and the score
 -----------------------
@@ -150,8 +151,12 @@ With U users the final score of a chain is J_U(cU) - P(cU, c1) for U of 3 or
 more, and J_U(cU) for U of 1 or 2, since with two users their pair is already
 counted once. The hypothesis with the highest final score wins. Every compare
 keeps the lower index on a tie: c' in candidate order, then chains in order
-of c1, then cU in candidate order. Traceback gives each user's candidate. Sums
-are 44-bit signed.
+of c1, then cU in candidate order. Traceback gives each user's candidate.
+A step's M_u(c) - P(c', c), and the closure's -P(cU, c1), is a metric less at
+most one energy, because two distinct shifts never lie in each other's
+windows, so it fits ``ML_METRIC_WIDTH`` signed bits too. Sums fit
+``ML_SCORE_WIDTH`` (37 + ``LAGS``) signed bits. The model asserts all three
+widths.
 
 The approximate bit is set when some pair of users that are not ring
 neighbours (possible only with four or more users) has candidates a and b with

@@ -189,3 +189,179 @@ words with ``LAGS`` = 2, of 256), the slice outline and the stacking of its
 SRAMs, the slice pin count, the SRAM's 218 ps clock-to-output against the
 period, the recursion step in two cycles, and table writes between
 RB-symbols.
+
+Review of the spine's area recovery
+-----------------------------------
+
+Before the RTL of release 1.2 was written, the changed sections of the
+specification (Search schedule, Latency, Clocking and Sizes) were reviewed in
+the same way, in five readings, each by working concrete cases through the
+text and, where the text allowed, through a small model of the schedule
+against the reference model. The readings covered a recursion step within two
+cycles, an RB with six users and the most candidates the entry check allows,
+back-to-back RB-symbols every 192 cycles, a hopped pair whose first hop waits
+in the queue, a reset in mid-search with an access in the first cycle after
+it, and the HARQ budget in its worst case. The runs in the last column are
+runs of the top-level testbench on the RTL of this release unless the entry
+names another check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The output blanking after a reset counts ``DECISION_DELAY`` + 3
+       cycles in a 6-bit counter. At 63 the counter was full, and one stage
+       more would have wrapped it to 0, so the words of an RB whose last tone
+       came before the reset would have left after it.
+     - medium
+     - The counter is sized from the figure it counts, 7 bits at 65.
+     - Run ``reset`` (resets with decisions in flight at ``DECISION_DELAY``
+       - 1 and + 2 cycles after the last tone)
+   * - DR-19
+     - The search's count was 5 bits wide in three units and must reach 38,
+       so with only the latency constant changed the search would have
+       stopped at count 6 and built no decision word.
+     - medium
+     - The count is 6 bits wide in ``ml_search``, ``ml_search_ring`` and
+       ``ml_search_dtx``.
+     - Every run (each decision word at ``DECISION_DELAY`` + j)
+   * - DR-20
+     - The table gave the start registers' count without saying at which end
+       of it they load. Loaded at the end of count 0, user 0 at m0 = 11 would
+       have started with the previous RB-symbol's metric, because the stores
+       of shifts 11, 0 and 1 are written at that edge or later.
+     - medium
+     - The start registers read the metric store at the end of counts 3 and
+       15, when the step register holds user 0 and the wrapped metrics are in
+       the store.
+     - Runs ``ring`` and ``workload``
+   * - DR-21
+     - A chain's first step was said to take its start score, but not its
+       valid bits and path, from the start registers. With the valid bits from
+       the bank, chain 2 would have started from all four states of chain 0's
+       closure (113 wrong decisions in 2,000 random RBs of the reviewer's
+       model).
+     - medium
+     - The first step takes score, valid bit (state k alone) and path (k in
+       entry 0) from the start registers.
+     - Run ``ring``
+   * - DR-22
+     - Chain k's final score was not said to be state k of the bank; the best
+       of the four states breaks the ring (834 wrong in 2,000).
+     - low
+     - Stated in the table and in the running-best paragraph.
+     - Run ``ring``
+   * - DR-23
+     - The latency table was one cycle early from the search input register
+       on (the search input holds shift 11 at cycle 27, not 28).
+     - low
+     - Corrected rows, first decision word at 62 and sixth at 67.
+     - ``harq_latency`` of 67 from the runs, and the word edges of every run
+   * - DR-24
+     - Text in Sizes and in the results table still described the two lanes,
+       and the cases still carried the old decision edges.
+     - low
+     - Text brought to the new design, every case regenerated from the
+       model.
+     - ``make check-cases`` against release 1.1's cases
+   * - DR-25
+     - The step and path entry of pass B were not given, and reusing pass A's
+       formula writes path entry 0 in pass B's first step.
+     - low
+     - Formulas for both passes.
+     - Run ``ring``
+   * - DR-26
+     - The text named only the stores as read late. The descriptor and the
+       saturation flag are read to count 38, the candidates to count 30.
+     - low
+     - All of them listed. The next RB-symbol's first word comes at count 181
+       or later, and the metric queue's descriptor register, which the search
+       now reads, loads at least 192 cycles apart.
+     - Run ``workload`` (an RB-symbol every 192 cycles)
+   * - DR-27
+     - For the wrapped shifts completed through the stream window, the text
+       did not give the source of shift 1's tap 1; reading it from the
+       input or the wrong store gives every shift-1 metric wrong at width 1.
+       The extra history step was also stated for any ``LAGS``.
+     - high
+     - Shift s is completed at count s + 1 with tap s from the energy store,
+       and the history takes word 0 again at count 1, for the shifts below
+       ``LAGS`` only.
+     - Runs ``dtx``, ``margins`` and ``workload`` at widths 1 to 3
+   * - DR-28
+     - Adding the candidate's metric after the compare-select would put a
+       39-bit add behind the four-way compare in one cycle, about 1,010 to
+       1,050 ps of logic at SS against about 750 ps.
+     - high
+     - Not made. The ring keeps its transition register and 16 adders.
+     - Synthesis and layout timing of the ring as built
+   * - DR-29
+     - Computing the transition values in the cycle of the addition would put
+       the store readers, a subtraction, the select and the addition in one
+       cycle, about twice the period at SS.
+     - high
+     - Not made.
+     - Synthesis and layout timing of the ring as built
+   * - DR-30
+     - The ICG in front of each spine SRAM is too weak for the macro's 25 fF
+       clock pin (about 148 ps and 313 ps of slew at SS), the clock tree
+       script no longer found the SRAM pins on ``clk``, and hanging the ICG
+       where the pin was would have clocked the SRAM about 50 ps late at FF,
+       so every SRAM input would have missed hold.
+     - medium
+     - The layout puts a buffer between the ICG and the pin, feeds the ICG
+       from a buffer of its own on the spine's root net, aims the SRAM pin
+       ahead of the registers as before and leaves the two gates out of the
+       gated-branch steps.
+     - ``make check-clock-skew`` (SRAM line), sign-off hold at FF and the
+       electrical check
+   * - DR-31
+     - Status words wait 14 cycles longer after a reset than in release 1.1,
+       not 12, and the interface did not say when output resumes.
+     - low
+     - Figure corrected; the interface gives the edges, derived from the
+       drain counter and the reset's one input register.
+     - Run ``reset`` for the decisions; the resumption of status words was
+       read from the RTL, since the testbench does not time status words
+   * - DR-32
+     - With the SRAM clock gated, the project's SRAM model no longer sees an
+       edge without an access, so it cannot show a read taken after an idle
+       cycle. In scan shift the gate is open and the SRAM takes random writes,
+       as in release 1.1.
+     - low
+     - Every read datum is taken in the cycle after its access, which the
+       reviewer checked by reading the metric queue. No check of it runs; this
+       is listed as a weakness.
+     - None
+   * - DR-33
+     - The text said the queue's descriptor loads at the last tone; it loads
+       two cycles after it.
+     - low
+     - Wording corrected; the margins stand (needed to cycle 66, next load at
+       194 or later).
+     - Run ``workload``
+   * - DR-34
+     - The 36-bit transition register rests on the range of the window
+       metric and of the energies, which nothing checked, and the arithmetic
+       specification gave looser widths (40 and 44 bits) than the RTL.
+     - low
+     - The model asserts every metric, step value and closure value within
+       ``ML_METRIC_WIDTH`` and every chain score within ``ML_SCORE_WIDTH``,
+       and the arithmetic specification gives those widths.
+     - ``make cases`` over all cases (an assertion fails at 33 bits)
+
+The readings found these parts sound: two chains taking turns in one lane with
+each step in two cycles, the running best with a strictly greater compare and
+its tie order, the closure with its penalty from three users, user counts of 1
+and 2, the hopped pair (the first hop never reaches the search, and its record
+is read ahead before the search input), a reset in pass B (every register the
+search leaves stale is rewritten before its next use), the HARQ budget (62 to
+67 of 75), the search reading the metric queue's descriptor, the candidates
+derived without registers, and the threshold side formed without its own
+register.

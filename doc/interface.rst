@@ -292,6 +292,9 @@ of a slot with no users give no decision words.
 
 With ``rst_n`` sampled low at edge r, words registered at edges up to r + 1
 leave normally and none leaves from edge r + 2 until the reset has drained.
+With ``rst_n`` low at edges r to r + L - 1, status words can leave again from
+edge r + L + ``DECISION_DELAY`` and decision words from edge r + L +
+``DECISION_DELAY`` + 4.
 Status words raised before the reset and not yet sent are lost. An RB-symbol
 that a reset cuts gives no status word. The order of status words raised within
 32 cycles of each other is free.

@@ -65,60 +65,118 @@ Sizes
 
 The plan gave each level a cell count before any RTL existed. The table
 below replaces it with the measured count of each unit, from synthesis at SS
-with every unit kept and optimised across its borders (``make sizes``, run
-r07). The unit counts add up to within 0.02% of each level's own synthesis.
-Nested units are indented, and their cells are part of the unit above them.
+with every unit kept and optimised across its borders (``make sizes``). The
+unit counts add up to within 0.02% of each level's own synthesis. Nested
+units are indented, and their cells are part of the unit above them. The
+slice is as in release 1.1 (run r07). The spine's columns give release 1.1
+(run r10) and this release (run r11).
 
-=========================== ======= ========== ==================================================
-Unit                        Cells   Registers  Why it has this size
-=========================== ======= ========== ==================================================
-``pucch_slice``             20,322  5,376      Four per design
-  ``metric_acc``            8,016   2,038      12 x (1 + ``LAGS``) = 36 full-width accumulators
-                                               fed by two-stage multipliers for the energy and
-                                               both lags
-  ``dft12``                 6,698   1,145      12 complex accumulators with constant
-                                               coefficients and the 12-bin holding register
-  ``slice_ingress``         3,228   1,675      Input registers and the slice part of the 20-slot
-                                               table (phases, offsets and scale), held in flops
-  ``tap_store``             1,283   353        SRAM wrappers, read-ahead register and tap adders
-  ``slice_egress``          621     101        Scale, saturation and output registers
-  ``seq_strip``             308     64         Rotation by multiples of 45 degrees, by additions
-``pucch_spine``             40,228  10,063     One per design
-  ``ml_search``             26,563  4,639      Candidate metrics, traceback and the two units
-                                               below
-    ``ml_search_ring``      17,712  2,821      Four chains of up to four candidates over six
-                                               users, in two groups that take turns in shared
-                                               adders and four-way compare-selects
-    ``ml_search_dtx``       3,410   513        DTX test on each user's share of its window,
-                                               and the decision words
-  ``alloc_table``           6,597   3,171      The 2,560-bit spine part of the 20-slot table in
-                                               flops, its read multiplexers and the entry check
-  ``metric_queue``          2,552   873        Two SRAM wrappers, the first-hop read-ahead and
-                                               its adders
-  ``dec_egress``            1,714   344        Eight-word status queue and output registers
-  ``metric_sum``            1,615   531        Capture registers for four slices and the
-                                               saturating four-slice sum
-  ``tone_fanout``           573     296        Two register stages for each slice
-  ``spine_ingress``         314     182        Input registers and the lockstep check
-=========================== ======= ========== ==================================================
+=========================== ======= ======= ========== ==============================================
+Unit                        Cells   Cells   Registers  What the cells serve
+                            1.1     1.2     1.2
+=========================== ======= ======= ========== ==============================================
+``pucch_slice``             20,322          5,376      Four per design
+  ``metric_acc``            8,016           2,038      12 x (1 + ``LAGS``) = 36 full-width
+                                                       accumulators fed by two-stage multipliers
+  ``dft12``                 6,698           1,145      12 complex accumulators with constant
+                                                       coefficients and the 12-bin register
+  ``slice_ingress``         3,228           1,675      Input registers and the slice part of the
+                                                       20-slot table, held in flops
+  ``tap_store``             1,283           353        SRAM wrappers, read-ahead register, adders
+  ``slice_egress``          621             101        Scale, saturation and output registers
+  ``seq_strip``             308             64         Rotation by multiples of 45 degrees
+``pucch_spine``             40,228  32,427  8,806      One per design
+  ``ml_search``             26,563  18,757  3,381      Metric and energy stores, the stream window
+                                                       and the two units below
+    ``ml_search_ring``      17,712  11,683  1,819      Four chains through one lane of 16 adders
+                                                       and four four-way compare-selects
+    ``ml_search_dtx``       3,410   3,424   467        DTX test on each user's own taps, three
+                                                       energy readers, the decision words
+  ``alloc_table``           6,597   6,608   3,171      The 2,560-bit spine part of the table in
+                                                       flops, its read multiplexers and the entry
+                                                       check (862 cells)
+  ``metric_queue``          2,552   2,560   873        Two SRAM wrappers with their clock gates,
+                                                       the first-hop read-ahead and its adders
+  ``dec_egress``            1,714   1,697   345        Eight-word status queue, output registers
+  ``metric_sum``            1,615   1,616   531        Capture registers for four slices and the
+                                                       saturating four-slice sum
+  ``tone_fanout``           573     575     296        Two register stages for each slice
+  ``spine_ingress``         314     316     182        Input registers and the lockstep check
+=========================== ======= ======= ========== ==============================================
 
-The slice is about 19% under its planned 25,000 cells, and the spine 2.4
-times its planned 17,000. The search alone is larger than the whole planned
-spine. Its ring runs four chains side by side so that a decision leaves 20
-cycles after the last metric word. One chain through one set of adders would
-save about 7,000 to 8,000 cells and raise the search latency to about 32
-cycles, which still meets the HARQ latency of 75 cycles but leaves less
-margin for timing closure. The allocation table is large because the plan
-did not count its 2,560 bits of configuration, which are kept in flops.
-Nothing was added to the slice to reach its plan.
+The level's own synthesis gives 40,448 cells for release 1.1 and 32,647 for
+this release, against a target of 32,000 and a plan of 17,000.
 
-After layout (release run r09) a slice has 24,418 cells and the top level
-50,988 cells outside the slices, so the design has 4 x 24,418 + 50,988 =
-148,660 placed cells against the about 117,000 that the plan expected (r08
-had 147,347, before the slice's budgets and scan outputs changed). The growth
-from synthesis comes from taps, the clock trees, hold buffers and timing
-repair. Scan swaps each flop for its scan twin and adds only the buffers of
-``scan_en``.
+Study of the spine
+~~~~~~~~~~~~~~~~~~
+
+This study was made on release 1.1 (run r10) before the RTL changed. It
+takes each spine unit of more than 1,000 cells, says what its cells serve,
+and what a smaller structure would cost. The figures after each change are
+from synthesis of the changed RTL (run r11), each measured with the changes
+before it in place.
+
+The search ring (17,712 cells, 2,821 registers) ran the four chains in two
+lanes, each with 16 adders, 16 sum registers of 39 bits, four four-way
+compare-selects (414 to 442 cells each) and a bank of four scores, so that a
+decision left 20 cycles after the last metric word. One lane for all four
+chains, in two passes, needs 12 more cycles, and the HARQ latency then has 10
+cycles left of its 75. It keeps the step at two cycles and each stage's logic
+as it was, so it costs no timing, and its risk lies in the schedule, which the
+design review worked through (DR-18 to DR-26). The ring fell to 11,714 cells
+and the level to 34,726 (-5,722), the first change made.
+
+The search outside the ring (5,441 cells) holds the metric and energy stores
+(816 registers) and three window units of 853 to 929 cells each. Two windows
+served only shifts 0 and 1, whose windows wrap round to the last words. The
+stream window can complete them after the last word, at the cost of two
+cycles of latency and a multiplexer on one window input and the window's
+history. That was the second change: 33,315 cells (-1,411).
+
+The search also copied the metric queue's descriptor (129 registers) and
+registered the candidates derived from it (114), though both stay still while
+the search reads them. Its transition values were 39 bits wide where 36 hold
+every value, and the DTX kept three times its threshold product in a register
+of its own. Removing these copies and bits was the third change, with no
+effect on latency: 33,066 cells with the descriptor, 32,647 with the rest.
+
+The allocation table (6,597 cells) is 2,560 bits of configuration in flops,
+161 clock gates, a read multiplexer that takes every bit of the slot's entry
+at the RB-symbol's first word (about 2,000 cells), and the entry check (847
+cells). A multiplexer grows with the bits it selects from, so reading the
+entry a user at a time over several cycles saves nothing. Only a memory would
+shrink the table. The energy queue's SRAM has 136 free words, but the table
+must be read at every RB-symbol start, and starts can follow each other on
+every cycle when RB-symbols are cut short, each still owed its role and entry
+check status. Any configuration word that lands while an entry is being read
+would also change it. A table in the SRAM would therefore change what the
+block reports, so the table stays in flops.
+
+The DTX unit (3,410 cells) reads one energy a cycle for its noise sum while
+the ring reads the stores, and three for each user's own taps after the ring
+has finished. Taking the last three through the ring's readers would save two
+readers, about 400 cells, for a cycle of latency and a schedule shared by the
+two units, and was not made. The metric queue (2,552 cells)
+holds its records and write data in registers beside the two SRAMs, as their
+timing requires. The status queue (1,714 cells) and the four-slice sum (1,615
+cells) hold what their interfaces require. None of these offers a saving of
+more than a few percent without changing the timing at the SRAMs or the
+order of the status words.
+
+Two further changes to the ring were worked through in the design review and
+not made, because each would put about twice the logic into one cycle at SS
+(DR-28 and DR-29): adding the candidate's metric after the compare-select, which
+would have saved about 900 cells, and computing the transition values in the
+cycle of the addition, which would have saved the 576-bit transition register.
+
+The level's own synthesis therefore ends at 32,647 cells, 647 over the target
+of 32,000. What remains is mostly registers that hold state the interfaces
+require (8,806 in the spine, 2,560 of them the table) and the ring's one lane.
+
+The spine's SRAMs were also clocked on every cycle, and their Liberty view
+charges each clock edge, access or not. A clock gate in each SRAM wrapper,
+opened by the registered access enable, leaves their power to the accesses
+(see Power).
 
 Configuration and descriptors
 -----------------------------
@@ -221,12 +279,123 @@ subtracted once. Users are taken in ascending m0 as a ring, the last next to
 the first. The recursion runs one chain for each candidate of the first user
 (up to four) and closes the ring before the final compare. Each user step takes
 two cycles (the additions, then the four-way compare-select), with registers
-between them, so no multicycle path is needed.
+between them, so no multicycle path is needed. One set of 16 adders and four
+compare-selects serves all four chains, as the next section describes.
 
 The score is exact when only ring neighbours can have windows that meet. The
 spine finds RBs where other users could meet and sets the approximate bit in
 their decision words. DTX is judged on each user's share of its window, the
 taps that no other chosen shift owns, against the noise estimate.
+
+Search schedule
+~~~~~~~~~~~~~~~
+
+The search counts cycles from the cycle after its input register holds shift
+11 (count 1). The count is 6 bits wide in ``ml_search``, ``ml_search_ring``
+and ``ml_search_dtx``, runs to ``ML_LATENCY`` + 4 (38) and then stops at 0.
+
+The stream window computes each shift's metric as its word arrives. The
+metrics of the shifts below ``LAGS`` (0 and 1) reach back to words 10 and
+11, so they are completed after the last word through the same window, shift
+s at count s + 1, and written into the metric store at the end of that count.
+The window's entry 0 (tap s) then comes from the energy store. At count 1 its
+history still holds words 11 and 10, which shift 0 needs. At the end of count
+1 the history takes word 0 once more, its energy from the energy store and
+its cross terms from the head register, so at count 2 shift 1 sees tap 0 in
+entry 1, tap 11 in entry 2, word 0's cross terms in cross entry 1 and word
+11's in cross entry 2. The width comes from the descriptor throughout.
+Release 1.1 had two more windows for these shifts and completed both at the
+last word. The ring therefore starts at count 3.
+
+The ring has one lane: a step register that holds one user's candidate
+shifts and count, a previous-user register that holds the user before it with
+its candidates' energies, a transition register that holds the step's 16
+transition values (the candidate's metric less the energy that its window
+shares with the prior state's), 16 adders that add them to the four state
+scores of one chain, 16 sum registers, four four-way compare-selects and a
+bank of four state scores with their paths. Two chains take turns in the
+lane, one count apart, so the adders and the compare-selects work on every
+count. Chains 0 and 1 run first (pass A) and chains 2 and 3 follow (pass B),
+12 counts later. A transition value is a window metric (within -3 x 2^32 to
+6 x 2^32) less at most one energy (below 2^32), or zero less one energy at the
+closure, so it fits ``ML_METRIC_WIDTH`` (36) bits. The transition register and
+the subtractions before it are that wide, and the adders extend each value to
+the score width. Each event below happens at the end of the count given.
+
+======================================== ================ ================
+Event                                    Pass A           Pass B
+======================================== ================ ================
+Step register loaded with user 0         count 0          13 (closure)
+Start registers and previous user loaded 3                15
+Step register loaded with user n + 1     3 + 2n           15 + 2n
+Transition of step n stored              4 + 2n           16 + 2n
+Additions of the first chain, step n     5 + 2n           17 + 2n
+Additions of the second chain, step n    6 + 2n           18 + 2n
+Compare-selects into the bank            6 to 17          18 to 29
+Closure of the first and second chain    16 and 17        28 and 29
+======================================== ================ ================
+
+Step n (0 to 5) joins user n + 1, and step 5 closes the ring onto user 0.
+The add stage at count a belongs to step (a - 5) / 2 in pass A and (a - 17) / 2
+in pass B, rounded down, and the compare-select one count later writes path
+entry n + 1 for step n below 5 and entry 0 at the closure. Steps past the
+last user pass every state through unchanged, so the schedule does not depend
+on the user count. Pass B reads the users' candidates, metrics and energies
+again from the same stores. The previous-user register takes the step
+register's user when a real step's transition is stored, and user 0 at the
+end of counts 3 and 15. So at the closure it still holds the last real user,
+and pass B's reload comes after pass A's closure transition is stored at
+count 14.
+
+The two start registers read the metric store at the end of counts 3 and 15,
+while the step register holds user 0. At count 3 the metric of shift 1 has
+been in the store for one count, so a stage added to the window would move the
+ring's start with it. The first step of each chain takes its
+operands from them in place of the bank: the score (the first user's metric of the chain's
+candidate), a valid bit for state k alone, set when k is below the first
+user's candidate count, and a path whose entry 0 is k. The start registers
+hold candidates 0 and 1 in pass A and candidates 2 and 3 in pass B. So the
+bank is never loaded while a chain of pass A is still in it.
+
+A chain k that starts in state k must end there, so its final score is state
+k of the bank after its closure. The final compare keeps a running best over
+the chains in the order 0 to 3. Chain 0's state 0 is taken at count 17, and
+chains 1 and 2 replace the best at counts 18 and 29 only when valid and
+strictly greater. At count 30 chain 3 is compared in the same way, and the
+winner's path and the users' chosen shifts are registered. A tie therefore
+goes to the lower chain, as in the model. The DTX stages follow as before
+(noise sum at counts 1 to 12, base at 13, ratio from 29, share from 31, words
+from 33), so ``ML_LATENCY`` is 34 (20 with two lanes and three windows).
+
+The stores hold one RB-symbol's metrics, energies and candidates. The window
+reads the energy store, the head register and the history at counts 1 and 2,
+the ring reads the stores until count 26 and the candidates until count 30,
+and the DTX reads the energies until count 36 and the descriptor and the
+saturation flag until count 38. The next RB-symbol's first metric word
+reaches the search no sooner than count 181, because an RB-symbol takes 192
+cycles to enter.
+
+The search takes its descriptor from the metric queue's descriptor register
+and keeps no copy of its own. It derives the users' candidate shifts and
+counts from it without registers, because the descriptor does not change
+while they are read. The queue loads that register two cycles after
+the last tone of an RB-symbol that gives metrics, so it holds one
+RB-symbol's descriptor until the next such symbol is complete, at least 192
+cycles later. The search needs it from the RB-symbol's
+first metric word, about 16 cycles after the last tone, to count 38, about 66
+cycles after it.
+
+In the DTX, the threshold side for a window of three own taps (three times
+the threshold times the noise base) is formed in the stage that selects the
+side by the own-tap count, from the same registered product, in place of a
+register of its own a stage earlier. The side is the same value at the same
+count.
+
+The output blanking after a reset lasts ``DECISION_DELAY`` + 3 cycles, 65
+with the one lane, and its counter in ``dec_egress`` is sized from that
+figure, so a later stage added to the search cannot overflow it. The status
+words raised in that time wait in the status queue, as before, for 14 cycles
+longer than in release 1.1.
 
 Memories
 --------
@@ -271,14 +440,15 @@ Taps 0 to 11 leave the holding register                6 to 17
 Coherent combine, two multiplier stages, shifts final  21 and 22
 Slice output register (3 + ``SLICE_LATENCY``)          24
 Spine capture register holds shift 11                  25
-Four-slice sum and hop add                             27
-Search input register holds shift 11                   28
-Candidate metrics                                      30
-Recursion, six users at two cycles each                42
-Ring closure and final compare                         44
-DTX and word build                                     47
-First decision word (``DECISION_DELAY``)               48
-Sixth decision word                                    53
+Four-slice sum and hop add                             26
+Search input register holds shift 11                   27
+Metrics of shifts 0 and 1                              29 and 30
+Recursion of chains 0 and 1, six steps of two cycles   44 and 45
+Recursion of chains 2 and 3                            56 and 57
+Final compare                                          58
+DTX and word build                                     61
+First decision word (``DECISION_DELAY``)               62
+Sixth decision word                                    67
 ====================================================== ========
 
 The search always runs six user steps, so the first decision word leaves at
@@ -286,14 +456,15 @@ The search always runs six user steps, so the first decision word leaves at
 The last word of a six-user RB must therefore leave by cycle 75, which holds
 while ``DECISION_DELAY`` is at most 70. The table is for ``LAGS`` = 2, where
 the cross terms of lag 2 take one cycle more in the slice (``SLICE_LATENCY`` =
-19 + ``LAGS``). The remaining 22 cycles are the margin for stages that timing
-closure may add, and the bench measures 53 cycles. When timing closure adds a
+19 + ``LAGS``). The remaining 8 cycles are the margin for stages that timing
+closure may add. Release 1.1 ran the chains in two lanes and gave its first
+word at cycle 48 and its sixth at 53. When timing closure adds a
 stage, the
 constants ``SLICE_LATENCY``, ``ML_LATENCY`` and ``DECISION_DELAY`` in
 ``pucch_pkg`` change with it.
 
 An RB-symbol takes 192 cycles to enter and the search takes ``ML_LATENCY``
-(20) cycles from its input register to the first word, so at most one
+(34) cycles from its input register to the first word, so at most one
 RB-symbol is in the metric path at a time.
 
 Reset
@@ -458,7 +629,15 @@ Trunks use a rule of double width and double spacing, on M5 in the slice and
 on M6 and M7 at the top.
 
 Each register bank with an enable has an ICG cell behind the ``clock_gate``
-wrapper, with its test enable on ``scan_en``. The SRAM clock pins are taken off
+wrapper, with its test enable on ``scan_en``. Each spine SRAM has an ICG cell
+of its own in its wrapper, enabled by the registered access enable that also
+drives the macro's chip enable, so the macro is clocked only in cycles with an
+access. The layout puts a buffer between the ICG and the SRAM clock pin,
+because the ICG cell is too weak for the macro's 25 fF pin, and feeds the
+ICG from a buffer of its own on the spine's root net, as the SRAM pin was fed
+before. The SRAM clock pin stays the sink that is aimed ahead of the spine's
+registers and that counts in the skew and hold budgets. These two gates are
+left out of the steps that build and even out the gated branches. The SRAM clock pins are taken off
 the macro tree that the tree builder would give them and are hung on the
 register tree, up to 20 ps early.
 
