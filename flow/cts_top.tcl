@@ -33,21 +33,32 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Find the clock sinks
+# Each spine SRAM is clocked through a gate of its own, whose output net
+# reaches only the SRAM's clock pin.
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set slice_pins {}
-set sram_pins {}
+set sram_gates {}
 foreach iterm [$clock_net getITerms] {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master getName] eq "pucch_slice"} {
     lappend slice_pins $iterm
-  } elseif {[$master isBlock]} {
-    lappend sram_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      lappend sram_gates [list $iterm [lindex $loads 0]]
+    }
   }
 }
 set slice_pins [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $slice_pins]
+set sram_gates [lsort -command {apply {{a b} {string compare [[[lindex $a 1] getInst] getName] \
+  [[[lindex $b 1] getInst] getName]}}} $sram_gates]
+set sram_gate_pins [lmap pair $sram_gates {lindex $pair 0}]
+set sram_pins [lmap pair $sram_gates {lindex $pair 1}]
+set sram_gate_cells [lmap iterm $sram_gate_pins {$iterm getInst}]
 if {[llength $slice_pins] != 4 || [llength $sram_pins] != 2} {
-  error "expected four slice and two SRAM clock pins, found [llength $slice_pins] and [llength $sram_pins]"
+  error "expected four slice clock pins and two SRAM clock gates, found [llength $slice_pins] and [llength $sram_pins]"
 }
 
 # Find the boundary registers
@@ -85,15 +96,14 @@ if {[llength $launch_registers] == 0 || [llength $capture_registers] == 0} {
   error "the slice boundary has no registers in u_spine.u_fanout or u_spine.u_sum"
 }
 
-# Place one buffer
-# The buffer is centred on the point, snapped to a site of the nearest row
-# that spans it, and takes the orientation of that row. Buffers are named
-# apart from their nets, because a parasitics reader takes the node NET:N of
-# a net for pin N of an instance of the same name.
-proc place_buffer {name master x y} {
+# Place one cell
+# The cell is centred on the point, snapped to a site of the nearest row
+# that spans it, and takes the orientation of that row.
+proc place_cell {inst x y} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set master [[ord::get_db] findMaster $master]
+  set name [$inst getName]
+  set master [$inst getMaster]
   set x [expr {round($x * $dbu) - [$master getWidth] / 2}]
   set y [expr {round($y * $dbu)}]
   set best ""
@@ -113,10 +123,17 @@ proc place_buffer {name master x y} {
   set row [lindex $best 0]
   set box [$row getBBox]
   set step [[$row getSite] getWidth]
-  set inst [odb::dbInst_create $block $master $name]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $step) * $step}] [$box yMin]
   $inst setPlacementStatus PLACED
+}
+
+# Place one buffer
+# Buffers are named apart from their nets, because a parasitics reader takes
+# the node NET:N of a net for pin N of an instance of the same name.
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  place_cell $inst $x $y
   return $inst
 }
 
@@ -178,9 +195,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "Buffers on $bare_ports bare ports"
 
-# Take the SRAMs off the clock
+# Take the SRAM gates off the clock
 # They are hung on the register tree once it is built.
-foreach iterm $sram_pins {
+foreach iterm $sram_gate_pins {
   $iterm disconnect
 }
 
@@ -269,10 +286,11 @@ foreach net [concat $clock_net [lmap inst [concat $trunk $h_root $arm_buffers] {
 # A net behind a clock gate gets a tree only if it is named. These trees are
 # built first, so that the main tree sees their delay and balances its gates
 # against its registers. Every tree is built for balance alone, because the
-# offsets between groups are set by hand below.
+# offsets between groups are set by hand below. The SRAM gates are left out,
+# because each drives its SRAM through a buffer of its own, placed below.
 set gate_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gate_cells} {
     lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -433,20 +451,29 @@ proc corner_means {group {offset 0.0}} {
 }
 
 # Hang the SRAMs on the register tree
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the root
-# net of the spine tree, so that no inner net of the tree carries the long way
-# to the pin. Their delay is set once the branches are balanced.
+# Each SRAM gate is fed by a buffer of its own from the root net of the spine
+# tree, so that no inner net of the tree carries the long way to the SRAM.
+# The gate is too weak for the SRAM's 25 fF clock pin, so a buffer beside
+# the pin drives it. The pin buffer, the gate and the feed buffer stand in
+# rows above the pin, and their delay is set once the branches are balanced.
 set spine_net [$block findNet clock_spine]
 set sram_buffers {}
-foreach iterm $sram_pins {
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+foreach gate_pin $sram_gate_pins iterm $sram_pins {
   set index [lsearch $sram_pins $iterm]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set ram_box [[$iterm getInst] getBBox]
-  set buffer_y [expr {double([$ram_box yMax]) / $dbu + $sram_buffer_gap}]
-  set buffer [place_buffer clock_sram_buffer_$index $sram_buffer [expr {double($pin_x) / $dbu}] $buffer_y]
-  lappend hand_placed $buffer
+  set x [expr {double($pin_x) / $dbu}]
+  set y [expr {double([$ram_box yMax]) / $dbu + $sram_buffer_gap}]
+  set gate [$gate_pin getInst]
+  set pin_buffer [place_buffer clock_sram_pin_buffer_$index $sram_pin_buffer $x $y]
+  [$pin_buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+  clock_net clock_sram_pin_$index $pin_buffer [list $iterm]
+  place_cell $gate $x [expr {$y + $row_height}]
+  set buffer [place_buffer clock_sram_buffer_$index $sram_buffer $x [expr {$y + 2 * $row_height}]]
+  lappend hand_placed $pin_buffer $gate $buffer
   lappend sram_buffers $buffer
-  clock_net clock_sram_$index $buffer [list $iterm]
+  clock_net clock_sram_$index $buffer [list $gate_pin]
   [$buffer findITerm A] connect $spine_net
 }
 detailed_placement
@@ -458,7 +485,8 @@ set sram_clock_pins [lmap iterm $sram_pins {get_pins [[$iterm getInst] getName]/
 # or leaf buffer whose registers come more than branch_tolerance after the
 # spine's mean moves up to the net that feeds its driver, and one whose
 # registers come that much before it gets a buffer ahead of it. A move that
-# brings the registers no nearer the mean is taken back.
+# brings the registers no nearer the mean is taken back. The SRAM gates are
+# left to the SRAM delay below.
 proc branch_mean {cell output} {
   set times [lmap pin [get_fanout -from [get_pins [$cell getName]/$output] -endpoints_only -flat] {
     expr {[get_property [get_property $pin instance] is_sequential] ? [clock_arrival $pin slow] : [continue]}
@@ -470,7 +498,9 @@ set moved 0
 set padded 0
 foreach cell [$block getInsts] {
   set name [$cell getName]
-  if {[string match ICG* [[$cell getMaster] getName]]} {
+  if {$cell in $sram_gate_cells} {
+    continue
+  } elseif {[string match ICG* [[$cell getMaster] getName]]} {
     lassign {CLK GCLK} input output
   } elseif {[string match clkbuf_leaf_*_clock_spine $name]} {
     lassign {A Y} input output

@@ -12,8 +12,11 @@ set band_min 50.0
 set band_clearance 6.0
 # share of the band that the spine's cells and SRAMs fill at the floorplan
 set band_utilization 50
-# the SRAM pair starts this far east of the die centre, where metric_sum sits
-set sram_offset 10.0
+# The SRAM pair starts this far east of the die centre, where metric_sum sits,
+# and no nearer, because the clock buffers at the centre need their rows. At
+# 10 um ml_search was split around the SRAMs, and its own wires overflowed
+# the rows below them.
+set sram_offset 4.0
 # room between the two SRAM pin edges for the queue logic
 set sram_gap 20.0
 set MACRO_ROWS_HALO_X 1.08
@@ -85,9 +88,10 @@ set delay_buffer BUFx2_ASAP7_75t_SL
 set trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # the spine's registers are aimed this much ahead of the slices, in ps, because
-# the routed spine tree comes about 10 ps later against the slices than its
-# estimate after the tree
-set spine_lead 10
+# the routed spine tree comes later against the slices than its estimate after
+# the tree: about 10 ps in the band of release 1.1, about 20 ps in the lower
+# band, where 10 left 36 spine registers up to 21 ps late at SS
+set spine_lead 14
 # the metric capture registers are clocked this much ahead of the slices, in ps,
 # inside the window that the slice's port budgets leave at both corners
 set early_offset 40
@@ -100,6 +104,9 @@ set late_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx
 # within the allowed 0 to 20 ps at both corners.
 set sram_lead 6
 set sram_buffer BUFx4_ASAP7_75t_L
+# buffer between each SRAM's clock gate and its 25 fF clock pin; a BUFx4 there
+# gave 42.5 ps of slew at TT against the 60 ps limit
+set sram_pin_buffer BUFx8_ASAP7_75t_L
 # distance of each SRAM clock buffer above its SRAM, past the row halo, in microns
 set sram_buffer_gap 1.5
 

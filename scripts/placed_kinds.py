@@ -25,7 +25,7 @@ RULES = [
     ("clock gates", "clock gates", lambda name, master: master.startswith("ICG")),
     ("clock tree", "built trees", lambda name, master: BUFFER.match(master) and re.match(r"^(clkbuf_|clkload|delaybuf_)", name)),
     ("clock tree", "trunk, H and roots", lambda name, master: BUFFER.match(master)
-        and re.match(r"^clock_(trunk|h|arm|pin|spine|early|sram)_buffer(_|$)", name)),
+        and re.match(r"^clock_(trunk|h|arm|pin|spine|early|sram|sram_pin)_buffer(_|$)", name)),
     ("clock tree", "delay buffers", lambda name, master: BUFFER.match(master)
         and re.match(r"^clock_\w*(delay|late)_buffer\d*$", name)),
     ("clock tree", "SRAM clock buffers", lambda name, master: BUFFER.match(master) and re.match(r"^sram_clock_buffer_\d+$", name)),
