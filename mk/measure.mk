@@ -37,3 +37,12 @@ sizes-kept:
 # Registers, clock gates and logic of each large spine unit
 unit-breakdown:
 	python3 scripts/unit_breakdown.py $(SIZES_DIR)/$(TOP).v --kept $(KEPT_SIZES_DIR)/$(TOP).v
+
+# Global-route congestion over the top's band
+# Each overflowed gcell edge of the congestion report is drawn in red over
+# the band with its SRAMs, the brighter the more tracks it is over.
+CONGESTION_DIR ?= $(BUILD)/$(TOP)
+.PHONY: congestion-map
+congestion-map:
+	python3 scripts/congestion_map.py --report $(CONGESTION_DIR)/reports/5_1_congestion.rpt \
+	  --def $(CONGESTION_DIR)/3_place.def --out $(CONGESTION_DIR)/5_1_congestion.png
