@@ -1,19 +1,19 @@
 name,figure,value
-pucch_rx,bench_harq_latency,53
+pucch_rx,bench_harq_latency,67
 pucch_rx,bench_rb_cycles,192
-pucch_rx,cell_area_um2,8203.38
-pucch_rx,core_area_um2,16363.9
-pucch_rx,die_area_um2,92648.3
+pucch_rx,cell_area_um2,6720.29
+pucch_rx,core_area_um2,14132.5
+pucch_rx,die_area_um2,90412
 pucch_rx,excepted_endpoints,0
 pucch_rx,exceptions,1
-pucch_rx,hold_slack_ns,0.0089
+pucch_rx,hold_slack_ns,0.009256
 pucch_rx,period_ns,0.941
-pucch_rx,power_mw,180.66
-pucch_rx,setup_slack_ns,0.034025
-pucch_rx,synth_cells,40448
-pucch_rx,timed_endpoints,51654
-pucch_rx,wire_length_um,383243
-pucch_slice,bench_harq_latency,53
+pucch_rx,power_mw,12.9837
+pucch_rx,setup_slack_ns,0.051217
+pucch_rx,synth_cells,32647
+pucch_rx,timed_endpoints,45372
+pucch_rx,wire_length_um,305145
+pucch_slice,bench_harq_latency,67
 pucch_slice,bench_rb_cycles,192
 pucch_slice,cell_area_um2,4140.43
 pucch_slice,core_area_um2,17636.7

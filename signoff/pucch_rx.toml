@@ -145,3 +145,9 @@ name = "top_mutant_sum_mismatch"
 patch = "tests/faults/mutant_sum_mismatch.patch"
 command = "make check-slice-fault"
 says = "check-slice-fault: FAIL, the forced run failed"
+
+# Outline of release 1.2: 197.208 x 458.460 um, the spine band 73.98 um high
+# at 50 % utilization of the smaller spine (the specification, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 90420
