@@ -62,3 +62,6 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
 * r10: release 1.1 measured before the spine's area recovery
   (``r10_area_study.rst``): cells by unit, the top level's placed cells by
   kind and its own power by group in the workload run at TT.
+* r11: the spine's area recovery, the release 1.2 candidate
+  (``r11_spine_recovery.rst``): the figures of this build against release
+  1.1, the further mutant draws of the top, and what was not run.

@@ -10,14 +10,41 @@ the decisions.
 
 <img src="runs/pucch_rx_small.png" alt="Routed top level: four slices around the spine band" width="120">
 
-The picture is the routed top level of the release run r09: the four slices
-as two mirrored pairs and the spine band with its two SRAMs between them.
+The picture is the routed top level of the release 1.2 candidate (run r11):
+the four slices as two mirrored pairs and the lower spine band with its two
+SRAMs between them.
 
 The design is described in `doc/`: the specification (levels, sizes,
 pipeline, latency, floorplan, clocking, power), the interface (ports and
 words), the arithmetic (bit-exact), the design review table, the clock budget
 and the integration notes. The run records are in `runs/`. The tools that run
 each step, and their versions, are listed in `tools/README.rst`.
+
+## Release 1.2 (not yet released)
+
+The spine's area recovery is on main but has not had its release run, so the
+signed-off release is still 1.1. The changes (specification, Sizes, Study of
+the spine): the search runs its four chains through one lane, the metrics of
+shifts 0 and 1 are wrapped through the stream window, copies and widths are
+removed, and each spine SRAM is clocked only in cycles with an access. Run
+r11 gives the figures of this build against release 1.1:
+
+| Figure | Release 1.1 (r09) | Release 1.2 candidate (r11) | Target |
+|---|---|---|---|
+| Top level's own cells at synthesis | 40,448 | 32,647 | 32,000, missed |
+| Top outline | 92,648.3 um2 | 197.208 x 458.460 um = 90,412 um2 | 90,000 um2, missed |
+| Top level's own power, workload at TT | 18.9 mW | 13.0 mW | 17.0 mW |
+| HARQ latency | 53 cycles | 67 cycles | 75 cycles |
+
+Open for release 1.2: the release run from a fresh clone; a whole sign-off
+run recorded into `runs/signoff.csv` (the file holds partial runs' figures,
+and its top `power_mw` leaves out the slices, so the record check of a whole
+run fails until then); a further DRC window draw with a new seed on the final
+top; the specification's Floorplan and Power, the interface's decision timing,
+the clock budget and the integration notes brought to the new run; new cases
+for the survivors of the further mutant draws, whose seed 1 draw of the top
+catches 25 of 30 (83.3 %, under the bar of 85 %). Each open item of the
+sign-off is a row in `signoff/pending`.
 
 ## Release 1.1
 
