@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The receiver ``pucch_rx`` is a hard block of the baseband chip, which carries
-four of them, one for each radio. Its die is 197.208 x 469.800 um. A spine
+four of them, one for each radio. Its die is 197.208 x 458.460 um. A spine
 band runs across the middle of the die, and a hardened slice ``pucch_slice``
 sits in each corner. Tones, ``rst_n``, ``clk`` and the scan inputs enter on
 the west edge of the band, and decisions and the scan outputs leave on its
@@ -82,25 +82,27 @@ Pins
 ----
 
 Every signal pin is on M4 and lies on the west or east edge within the spine
-band (y from 192.4 to 277.5 um).
+band (y from 192.4 to 266.1 um; release 1.1: 192.4 to 277.5 um).
 
 ================================================ ====== ===== ======= ===============
 Pins                                             Edge   Layer Count   y (um)
 ================================================ ====== ===== ======= ===============
-``clk``                                          west   M4    1       234.9
-``rst_n``                                        west   M4    1       245.0
-``tone_data[127:0]``                             west   M4    128     225.1 to 258.0
-``tone_valid``, ``tone_rb_start``,               west   M4    16      252.6 to 258.3
+``clk``                                          west   M4    1       229.2
+``rst_n``                                        west   M4    1       239.5
+``tone_data[127:0]``                             west   M4    128     229.3 to 245.9
+``tone_valid``, ``tone_rb_start``,               west   M4    16      244.0 to 246.6
 ``tone_sym_start``, ``tone_cfg`` (4 each)
-``scan_en``                                      west   M4    1       224.0
-``scan_in[39:0]``                                west   M4    40      192.4 to 277.5
-``dec_valid``                                    east   M4    1       247.8
-``dec_data[63:0]``                               east   M4    64      193.9 to 252.1
-``scan_out[39:0]``                               east   M4    40      192.4 to 277.5
+``scan_en``                                      west   M4    1       217.6
+``scan_in[39:0]``                                west   M4    40      192.4 to 266.1
+``dec_valid``                                    east   M4    1       241.5
+``dec_data[63:0]``                               east   M4    64      195.0 to 243.3
+``scan_out[39:0]``                               east   M4    40      192.4 to 266.1
 ``VDD``, ``VSS``                                 top    M9    18 each straps across the die
 ================================================ ====== ===== ======= ===============
 
-The LEF view gives the exact pin shapes.
+The LEF view gives the exact pin shapes. The positions above are read from
+the routed top of release 1.2 (run r12); the band is 11.3 um lower than in
+release 1.1, so every pin moved.
 
 Clock
 -----
@@ -246,7 +248,8 @@ chip's grid above M9 comes on top and is the chip's to budget.
 Outline and keep-outs
 ---------------------
 
-The block is a rectangle of 197.208 x 469.800 um (92,648.3 um2). Its LEF
+The block is a rectangle of 197.208 x 458.460 um (90,412 um2; release 1.1:
+197.208 x 469.800 um, 92,648.3 um2). Its LEF
 blocks M1 to M8 over the whole outline and M9 outside the power straps, so no
 chip wire may cross it. VDD and VSS also have small shapes on M6 and M7 at
 the die edge, under the blockage. Connect the supplies on the M9 straps

@@ -287,6 +287,26 @@ spine's input register samples an RB-symbol's last tone. Decision word j
 (``pucch_pkg``), whatever the user count. The HARQ latency of an RB is the edge
 of its last decision word less t, at most 75.
 
+With two lags (``SLICE_LATENCY`` = 21) and the one-lane search of release 1.2
+(``ML_LATENCY`` = 34), ``DECISION_DELAY`` = 3 + 21 + 3 + 34 + 1 = 62:
+
+========================== ============= =============
+Word                       Release 1.2   Release 1.1
+========================== ============= =============
+First decision word (j=0)  t + 62        t + 48
+Sixth decision word (j=5)  t + 67        t + 53
+HARQ latency, six users    67 cycles     53 cycles
+========================== ============= =============
+
+The project's case comparison (``make check-cases``) finds every decision
+and status word of the 13 cases unchanged against release 1.1 and every
+decision edge 14 cycles later; where a case waits for its last decision before
+its next stimulus, the later stimulus and decisions move by further steps of
+14 cycles, and each such difference is listed in ``tests/case_changes.txt``
+(specification, Latency). The bench
+measures the HARQ latency (``bench_harq_latency``, 67) and an RB-symbol every
+192 cycles.
+
 A hopped pair's first symbol, a coherent pair's first symbol and an RB-symbol
 of a slot with no users give no decision words.
 

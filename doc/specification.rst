@@ -16,14 +16,18 @@ specification. Figures marked as planned are estimates made before layout.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``364c8af``. From here a change to it is made as
-an ECO on the frozen design's database. The outlines of the two levels are:
+The RTL was frozen at commit ``364c8af`` for release 1.1. For release 1.2
+the freeze was lifted for the spine units that the area recovery changes
+(Study of the spine); the slice's RTL stays as at ``364c8af``. From here a
+change to it is made as an ECO on the frozen design's database. The outlines
+of the two levels are:
 
 ============= ====================== ============== =================================
 Level         Die                    Area           Utilization
 ============= ====================== ============== =================================
 pucch_slice   96.024 x 192.240 um    18,459.7 um2   55.4% of the core after routing
-pucch_rx      197.208 x 469.800 um   92,648.3 um2   band 85.3 um high, channels 5.16 um
+pucch_rx      197.208 x 458.460 um   90,412 um2     band 73.98 um high, channels 5.16 um
+pucch_rx 1.1  197.208 x 469.800 um   92,648.3 um2   band 85.3 um high, channels 5.16 um
 ============= ====================== ============== =================================
 
 Levels and names
@@ -589,23 +593,70 @@ u_slice3   north-east R180
 The spine is a band across the middle of the die, between the slices' pin
 edges. It is at least 50 um high, which holds the two upright
 ``fakeram_256x64`` (16.72 x 42 um) with 4 um of rows above and below them.
-The floorplan also keeps the band at most 50% full (cells, taps and SRAMs over
-the band), because the spine's own logic decides its height once it exceeds
-the plan. With the spine at 40,448 cells (run r01) the band is 85.3 um high.
-The channel between the west and east slices is at most 10 um wide. It holds
-no standard cells, because rows that short between two blocks would get no
-well taps. The die is then 2 x 95.4 + 10 = 200.8 um wide and 2 x 190.8 + 50 =
-431.7 um high at the planned sizes. Placed at two lags (run r03), the slice is
-96.0 x 192.2 um, the channel 5.16 um and the die 197.2 x 469.8 um. The channel
-is the narrowest width at which the mirrored slices' pins land on the top's
-tracks and the die is a whole number of sites wide.
+The floorplan also keeps the band at most 50% full, because the spine's own
+logic decides its height once it exceeds the plan: the script sizes the band
+so that the spine's cells, with scan flops, and its two SRAMs fill 50% of it,
+and rounds the height up to whole rows. With the spine at 40,448 cells (run
+r01) the band was 85.3 um high in release 1.1. The channel between the west
+and east slices is at most 10 um wide. It holds no standard cells, because
+rows that short between two blocks would get no well taps. The die is then
+2 x 95.4 + 10 = 200.8 um wide and 2 x 190.8 + 50 = 431.7 um high at the
+planned sizes. Placed at two lags (run r03), the slice is 96.0 x 192.2 um and
+the channel 5.16 um. The channel is the narrowest width at which the mirrored
+slices' pins land on the top's tracks and the die is a whole number of sites
+wide.
 
-In the band the data flows west to east. The input registers sit at the west
-edge, the fan-out stages at each slice's pins, ``metric_sum`` at the centre
-between the four pin groups, then ``metric_queue`` and ``ml_search``, and
-``dec_egress`` at the east edge. Tones, ``clk`` and ``scan_in`` enter on the
-west edge of the band, and decisions and ``scan_out`` leave on its east edge.
-At the planned size, cells and SRAMs fill about 38% of the band.
+Release 1.2 band
+^^^^^^^^^^^^^^^^
+
+In release 1.2 the spine is 32,647 cells at synthesis (Sizes). Its cells with
+scan flops and its SRAMs come to 7,288.8 um2, so the rule gives a band of
+73.98 um, 11.3 um lower than in release 1.1, and a die of 197.208 x 458.460 um
+(90,412 um2, against 92,648.3 um2). The band is 49.96% full from the rule's
+figures and 50.4% with the well taps that are inserted after it. The target
+of 90,000 um2 would need a band of 71.82 um (133 rows against 137), which
+the rule allows only with about 207 um2 less spine area (specification, Sizes; the open item is in the
+README).
+
+What moved in the band, and why:
+
+* The SRAM pair. The two ``fakeram_256x64`` start 4 um east of the die
+  centre (release 1.1: 10 um), at x = 102.6 and 139.3 um, with the queue
+  logic in the 20 um between their pin edges. In the lower band the rows
+  above and below the SRAMs hold less logic. With the pair 10 um east of the
+  centre the placer split ``ml_search`` around the SRAMs and its own wires
+  overflowed the rows below them; 4 um is as near as the clock buffers at the
+  centre allow, since they need the rows there. On a layout of the first
+  one-lane netlist, global routing ended 303 tracks over with the pair at 10 um
+  and 46 over at 4 um.
+* ``ml_search``. With one lane, the ring (1,826 registers) is the largest
+  group of registers after the allocation table and sits east of the SRAM pair,
+  between them and the east edge, where the decisions leave (median x of its
+  registers 171.8 um). The per-user stores lie in the gap between the SRAMs'
+  pin edges (median 130.7 um), next to the queue's read data.
+* The allocation table (``dec_egress``'s users, 3,361 registers) fills the
+  west part of the band next to the input registers (median x 27.3 um), with
+  the status queue and egress registers between it and ``metric_sum`` (median
+  57 um).
+* ``metric_sum`` stays at the centre between the four slices' metric pins
+  (median x of its registers 81.8 um, die centre 98.6 um).
+
+What was redone from the data flow and not moved by scaling: the band's
+height (the rule above, from the new spine area); the four fan-out strips,
+computed again from each slice's tone pins (14.5 um wide, 6.0 um deep, along
+each slice's pin edge, 37 registers each); the ports, placed again by the pin
+placer on the band's west (inputs, ``clk`` at the band's centre) and east
+(outputs) edges of the new band; and the clock tree (Clocking), whose spine
+branch now also drives the two SRAM clock gates. The placement regions were
+not changed: the fan-out strips are the only regions of the top, and no region
+holds the search.
+
+Judged at global route (run r11): the first routes overflowed 5,231 tracks
+on 3,384 gcell edges, and 53 tracks on 53 edges after repair. The band's
+congestion map shows the overflow that remains over the band, 34 edges and
+39 tracks, at the west SRAM's pin edge in the gap between the SRAMs. Detailed
+routing ended with no violations, and the router's final report gave +42.03 ps
+of setup slack at SS and +9.79 ps of hold slack at FF.
 
 Top-level signals use M1 to M7 and cross the slices on M6 and M7. M8 and M9
 carry only power.
