@@ -8,7 +8,7 @@ pucch_rx,excepted_endpoints,0
 pucch_rx,exceptions,1
 pucch_rx,hold_slack_ns,0.009256
 pucch_rx,period_ns,0.941
-pucch_rx,power_mw,12.9837
+pucch_rx,power_mw,174.79
 pucch_rx,setup_slack_ns,0.051217
 pucch_rx,synth_cells,32647
 pucch_rx,timed_endpoints,45372
