@@ -6,8 +6,9 @@ trunk takes it to the die centre, and four arms of equal length reach the
 clock pins of the four slices, each at the centre of its slice's spine edge.
 Inside a slice the tree starts at that pin, and the slice's SRAM clock pins
 hang on the register tree. The spine's sinks are fed from the die centre by a
-tree of SLVT buffers whose root delay aims the spine's registers 10 ps ahead
-of the slices' registers. Two groups of spine registers at the slice boundary
+tree of SLVT buffers whose root delay aims the spine's registers 14 ps ahead
+of the slices' registers (10 ps in release 1.1). Each spine SRAM's clock
+passes a clock gate of its own, which opens only in cycles with an access. Two groups of spine registers at the slice boundary
 are clocked apart on purpose: the tone launch registers
 (``u_spine.u_fanout.slice_*``) later than the slices and the metric capture
 registers (``u_spine.u_sum.capture_*``) earlier.
@@ -18,80 +19,82 @@ specification's Clocking section. You can reproduce the insertion and budget
 figures with ``make check-clock-skew``, which reads both levels' final
 netlists with their sign-off extraction, propagates the clock through both
 levels and reports arrival times without derate. The figures below come from
-that check in the release run r09 of release 1.1. Every clock net of both
-levels has an extracted record, and the 472 drivers without one are unloaded
-outputs.
+that check in run r12, the whole recorded sign-off of release 1.2 (release
+1.1's figures, from its release run r09, are given where they moved). Every
+clock net of both levels has an extracted record, and the 148 drivers without
+one are unloaded outputs.
 
 Insertion by group
 ------------------
 
 The top tree's share of a slice sink is the arrival at the slice's clock pin.
-The level's share is the rest. At SS (0.63 V, 100 C), run r09:
+The level's share is the rest. At SS (0.63 V, 100 C), run r12:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            170 to 171 ps  180 to 193 ps 350 to 364 ps 21,504
-Slice SRAM clock pins      170 to 171 ps  168 to 175 ps 338 to 346 ps 16
-Slice clock gates          170 to 171 ps  79 to 135 ps  249 to 306 ps 516
-Spine ordinary registers   none                         349 to 375 ps 9,511
-Tone launch registers      none                         379 to 388 ps 148
-Metric capture registers   none                         325 to 328 ps 404
-Spine SRAM clock pins      none                         353 to 354 ps 2
-Spine clock gates          none                         194 to 328 ps 197
+Slice registers            165 to 169 ps  180 to 193 ps 345 to 362 ps 21,504
+Slice SRAM clock pins      165 to 169 ps  168 to 175 ps 333 to 344 ps 16
+Slice clock gates          165 to 169 ps  79 to 135 ps  245 to 303 ps 516
+Spine ordinary registers   none                         345 to 366 ps 8,254
+Tone launch registers      none                         375 to 382 ps 148
+Metric capture registers   none                         321 to 325 ps 404
+Spine SRAM clock pins      none                         351 ps        2
+Spine clock gates          none                         210 to 302 ps 198
 ========================== ============== ============= ============= ======
 
-At FF, run r09:
+At FF, run r12:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            109 to 110 ps  114 to 126 ps 223 to 237 ps 21,504
-Slice SRAM clock pins      109 to 110 ps  103 to 115 ps 213 to 225 ps 16
-Slice clock gates          109 to 110 ps  55 to 91 ps   164 to 201 ps 516
-Spine ordinary registers   none                         215 to 239 ps 9,511
-Tone launch registers      none                         238 to 245 ps 148
-Metric capture registers   none                         198 to 201 ps 404
-Spine SRAM clock pins      none                         211 to 212 ps 2
-Spine clock gates          none                         119 to 208 ps 197
+Slice registers            106 to 109 ps  114 to 126 ps 220 to 235 ps 21,504
+Slice SRAM clock pins      106 to 109 ps  103 to 115 ps 209 to 223 ps 16
+Slice clock gates          106 to 109 ps  55 to 91 ps   161 to 200 ps 516
+Spine ordinary registers   none                         212 to 229 ps 8,254
+Tone launch registers      none                         236 to 239 ps 148
+Metric capture registers   none                         196 to 199 ps 404
+Spine SRAM clock pins      none                         211 ps        2
+Spine clock gates          none                         128 to 190 ps 198
 ========================== ============== ============= ============= ======
 
-The four arms differ by up to 1 ps at both corners. Run r09:
+The four arms differ by up to 4 ps at SS and 3 ps at FF (1 ps in release
+1.1). Run r12:
 
 =========== ======== ========
 Slice       SS       FF
 =========== ======== ========
-u_slice0    171 ps   110 ps
-u_slice1    170 ps   110 ps
-u_slice2    170 ps   109 ps
-u_slice3    171 ps   110 ps
+u_slice0    168 ps   108 ps
+u_slice1    167 ps   107 ps
+u_slice2    165 ps   106 ps
+u_slice3    169 ps   109 ps
 =========== ======== ========
 
-The slices' mean register clock is 356.0 ps at SS and 231.2 ps at FF (run
-r09). Offsets below are taken against it. Clock gates sit inside the trees
+The slices' mean register clock is 353.0 ps at SS and 228.9 ps at FF (run
+r12; 356.0 and 231.2 ps in run r09). Offsets below are taken against it. Clock gates sit inside the trees
 ahead of their registers, so they count for insertion but not for skew.
 
 Against the budget
 ------------------
 
 Below each slice's pin the four slices give the same figures, so each slice
-line stands for all four. Run r09:
+line stands for all four. Run r12:
 
 =================================================== ============== ================= ============== =================
 Item                                                Budget at SS   SS                Budget at FF   FF
 =================================================== ============== ================= ============== =================
-Clock port to each slice's clock pin                300 ps         170 to 171 ps     300 ps         109 to 110 ps
+Clock port to each slice's clock pin                300 ps         165 to 169 ps     300 ps         106 to 109 ps
 Slice clock pin to its registers and SRAMs          230 ps         168 to 193 ps     230 ps         103 to 126 ps
 Spread of the registers within a slice              25 ps          13 ps             25 ps          12 ps
-Spread between the four slices' means               10 ps          1 ps              10 ps          1 ps
+Spread between the four slices' means               10 ps          3 ps              10 ps          3 ps
 Slice SRAM clock pins early against their registers 20 ps          18 ps             20 ps          18 ps
-Spine ordinary registers against the slices' mean   -20 to +20 ps  -6.6 to +18.8 ps  -20 to +20 ps  -16.4 to +7.9 ps
-Tone launch registers against the slices' mean      -34 to +286 ps +23.5 to +31.9 ps -4 to +346 ps  +6.5 to +14.0 ps
-Metric capture registers against the slices' mean   -233 to -15 ps -31.2 to -28.1 ps -347 to -7 ps  -33.5 to -29.9 ps
-Spine SRAM clock pins early against the spine's     20 ps          10 ps             20 ps          17 ps
+Spine ordinary registers against the slices' mean   -20 to +20 ps  -7.6 to +13.1 ps  -20 to +20 ps  -16.8 to -0.4 ps
+Tone launch registers against the slices' mean      -34 to +286 ps +22.1 to +28.8 ps -4 to +346 ps  +7.0 to +10.6 ps
+Metric capture registers against the slices' mean   -233 to -15 ps -32.0 to -28.3 ps -347 to -7 ps  -33.2 to -29.8 ps
+Spine SRAM clock pins early against the spine's     20 ps          3 ps              20 ps          9 ps
 mean register
-Skew over every register and SRAM clock pin         100 ps         63 ps             100 ps         48 ps
-Insertion with the late derate                      595 ps         407 ps            595 ps         257 ps
+Skew over every register and SRAM clock pin         100 ps         61 ps             100 ps         44 ps
+Insertion with the late derate                      595 ps         401 ps            595 ps         251 ps
 =================================================== ============== ================= ============== =================
 
 The spread within a slice counts its registers, because its SRAM clock pins
@@ -100,22 +103,40 @@ pins, each slice spreads 25.2 ps at SS and 22.9 ps at FF (23 and 22 ps in run
 r07), which the check prints for information.
 
 Every line holds at both corners, so ``make check-clock-skew`` passes in run
-r09. Its verdict lines are:
+r12. Its verdict lines are:
 
 .. code-block:: text
 
-   CLOCK SKEW PASS: SS, skew 63 ps over 31585 registers and SRAMs (limit 100 ps), insertion 388 ps, 407 ps with late derate (limit 595 ps)
-   CLOCK SKEW PASS: FF, skew 48 ps over 31585 registers and SRAMs (limit 100 ps), insertion 245 ps, 257 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: SS, skew 61 ps over 30328 registers and SRAMs (limit 100 ps), insertion 382 ps, 401 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: FF, skew 44 ps over 30328 registers and SRAMs (limit 100 ps), insertion 239 ps, 251 ps with late derate (limit 595 ps)
 
 The boundary windows are those of the specification's Slice boundary, worked
 out from the slice budgets of release 1.1. Of the boundary groups, the metric
-capture group comes nearest an edge, since its latest register lies 13.1 ps
-inside the hold edge at SS and 22.9 ps inside it at FF. The tone launch group
-stays 10.5 ps inside its near edge at FF.
+capture group comes nearest an edge, since its latest register lies 13.3 ps
+inside the hold edge at SS and 22.8 ps inside it at FF. The tone launch group
+stays 11.0 ps inside its near edge at FF.
 
-The spine's SRAM clock pins lead the spine's mean register by 10 ps at SS and
-17 ps at FF, within the 20 ps of their line. In run r07 they came 3 ps after
-it at SS.
+The spine's SRAM clock pins lead the spine's mean register by 3 ps at SS and
+9 ps at FF, within the 0 to 20 ps of their line (10 and 17 ps in run r09). In
+release 1.2 each SRAM clock pin sits behind its clock gate and a ``BUFx8``
+beside the SRAM, which take some of the 6 ps lead that the tree aims for. In
+run r07 they came 3 ps after it at SS.
+
+Changes for release 1.2
+-----------------------
+
+The slice was not built again, so every slice line below the slice's clock
+pin is release 1.1's. At the top, the band is 11.3 um lower, so the trunk
+from the west port and the arms to the slices are shorter, and the slices'
+clock pins come 2 to 5 ps earlier. The spine has 1,257 fewer registers. The
+tree script feeds each spine SRAM's clock gate from a buffer of its own on
+the spine's root net and drives the SRAM's 25 fF clock pin through a
+``BUFx8`` beside it (a ``BUFx4`` there gave 42.5 ps of slew at TT against the
+60 ps limit), and leaves both gates out of the gated-tree and branch-evening
+steps. The spine is aimed 14 ps ahead of the slices in place of 10 ps,
+because in the lower band the routed spine tree came about 20 ps late against
+its estimate, and with 10 ps 36 spine registers missed their line by up to
+1.2 ps at SS.
 
 Changes for release 1.1
 -----------------------
@@ -147,15 +168,15 @@ Flat timing
 -----------
 
 ``make check-flat-timing`` times both levels flat on the sign-off extraction
-and passes in every mode at both corners in run r09. In ``func`` the worst
-setup slack is 33.4 ps at SS and the worst hold slack 8.5 ps at FF. The worst
-paths through the slice boundary are:
+and passes in every mode at both corners in run r12. In ``func`` the worst
+setup slack is 41.6 ps at SS and the worst hold slack 8.5 ps at FF (33.4 and
+8.5 ps in run r09). The worst paths through the slice boundary are:
 
 =============================== ============ ============
 Paths                           Setup at SS  Hold at FF
 =============================== ============ ============
-Tone and reset into the slices  635.2 ps     26.5 ps
-Partial metrics out of them     583.6 ps     39.9 ps
+Tone and reset into the slices  641.0 ps     25.2 ps
+Partial metrics out of them     588.5 ps     40.7 ps
 =============================== ============ ============
 
 The top's own timing with the slices as their views gives the same paths
@@ -174,13 +195,13 @@ hold, and holds each path to the specification's four conditions at its own
 register's offset. The part of a tone path is the fan-out register's
 clock-to-output, its QN inverter and the wire to the slice pin, and the part
 of a metric path is the wire and any repair buffers from the slice pin to the
-capture register. Run r09:
+capture register. Run r12:
 
 =========== ====================== ====================== ================================
 Corner      Tone part (148 paths)  Metric part (404)      Least margin (setup, hold)
 =========== ====================== ====================== ================================
-SS          82.0 to 109.9 ps            0.1 to 118.5 ps          271.3 ps, 2.6 ps (metric)
-FF          41.6 to 55.4 ps            0.1 to 60.7 ps          360.8 ps (metric), 14.0 ps (tone)
+SS          82.1 to 100.3 ps       0.1 to 102.5 ps        288.7 ps, 3.3 ps (metric)
+FF          41.6 to 50.1 ps        0.1 to 53.1 ps         369.0 ps (metric), 12.9 ps (tone)
 =========== ====================== ====================== ================================
 
 Every path fits its budget at both corners. Under the budgets of release
@@ -202,16 +223,16 @@ follow in parentheses.
 ``make check-clock-skew-fault`` shows the check failing on a bad input. It
 puts eight ``BUFx2`` buffers ahead of ``u_slice0``'s clock pin in a copy of
 the top, routes the copy again and runs the check at SS on its extracted
-parasitics. That slice's pin then comes at 321 ps. The check's log ends with
-these lines (run r09), and the target prints its own verdict last:
+parasitics. That slice's pin then comes at 318 ps. The check's log ends with
+these lines (run r12), and the target prints its own verdict last:
 
 .. code-block:: text
 
-   Missed at SS: Top tree to u_slice0 clock pin, 321 ps against at most 300 ps
-   Missed at SS: Spread between the slices' means, 157 ps against at most 10 ps
-   Missed at SS: Spine ordinary registers against the slices' mean, -42.8 to -17.1 ps against -20 to +20 ps, 9489 of 9511 sinks outside, furthest u_spine.u_fanout.near_sym_start[1]$_DFF_P_/CLK at -42.8 ps
-   Missed at SS: Skew over every register and SRAM, 192 ps against at most 100 ps
-   CLOCK SKEW FAIL: SS, skew 192 ps over 31585 registers and SRAMs (limit 100 ps), insertion 518 ps, 544 ps with late derate (limit 595 ps) (4 budget lines missed)
+   Missed at SS: Top tree to u_slice0 clock pin, 318 ps against at most 300 ps
+   Missed at SS: Spread between the slices' means, 158 ps against at most 10 ps
+   Missed at SS: Spine ordinary registers against the slices' mean, -44.3 to -23.2 ps against -20 to +20 ps, 8254 of 8254 sinks outside, furthest u_spine.u_search.u_ring.sum[226]$_DFF_P_/CLK at -44.3 ps
+   Missed at SS: Skew over every register and SRAM, 193 ps against at most 100 ps
+   CLOCK SKEW FAIL: SS, skew 193 ps over 30328 registers and SRAMs (limit 100 ps), insertion 515 ps, 540 ps with late derate (limit 595 ps) (4 budget lines missed)
    check-clock-skew-fault: PASS, the check failed on the slow slice clock
 
 The sign-off command checks each level's own sinks and its port registers,
