@@ -61,12 +61,12 @@ constraints that its views were written from, and compares the setup and
 hold of every input (``tone_*`` and ``rst_n``), the maximum and minimum
 clock-to-output of every functional output (``pm_*`` and ``dec_*``) and of
 the slice's scan outputs, and the minimum period. It fails where a view
-differs by more than 1 ps (release run r09):
+differs by more than 1 ps (run r12):
 
 =============== ====================================== =========================
 Level           Arcs compared at each corner           Largest difference
 =============== ====================================== =========================
-``pucch_rx``    420 port arcs and the minimum period   0.76 ps (``dec_data[20]``,
+``pucch_rx``    420 port arcs and the minimum period   0.88 ps (``dec_data[5]``,
                                                        SS)
 ``pucch_slice`` 292 port arcs and the minimum period   0.51 ps (``pm_data[65]``,
                                                        SS)
@@ -117,15 +117,15 @@ not from the clock port. The chip must balance the registers that talk to the
 block's ports to that mean arrival, within 25 ps, at every corner. The
 neighbours are the fronthaul extraction block, which launches the tones and
 ``rst_n``, and the L1 control processor, which captures the decisions. The
-sign-off command's timing runs of the top in the release run r09 give the
-mean arrival:
+sign-off command's timing runs of the top in run r12 give the mean arrival
+(release 1.1, run r09: 353, 268 and 222 ps):
 
 ========= ======================================= ===========
 Corner    Mean clock arrival at the registers     Tolerance
 ========= ======================================= ===========
-SS        353 ps                                  25 ps
-TT        268 ps                                  25 ps
-FF        222 ps                                  25 ps
+SS        345 ps                                  25 ps
+TT        261 ps                                  25 ps
+FF        215 ps                                  25 ps
 ========= ======================================= ===========
 
 The port budgets have a minimum delay of 0, so they do not cover a neighbour
@@ -207,18 +207,21 @@ The block has 40 scan chains and full scan with clock gating. Shift runs at
 100 MHz with ``scan_en`` at 1, and the clock gates are transparent during
 shift. Each scan flop (SDFH) gives its data inverted, so a chain of odd length
 delivers its data inverted. ``make check-scan`` shifted a pattern through
-every chain of the routed netlists (run r09).
+every chain of the routed netlists (run r12).
 
 ============= ============ =========== ================ ===========
 Chains        Level        Length      Ports            Output
 ============= ============ =========== ================ ===========
-0 to 6        spine        1,258       ``scan_in[k]``,  as shifted in
-                                       ``scan_out[k]``
-7             spine        1,257                        inverted
+0 to 2, 4 to  spine        1,101       ``scan_in[k]``,  inverted
+6                                      ``scan_out[k]``
+3, 7          spine        1,100                        as shifted in
 8+8k to 15+8k slice k      672                          as shifted in
 ============= ============ =========== ================ ===========
 
-The 40 chains hold all 31,567 flops of the block.
+The 40 chains hold all 30,310 flops of the block. In release 1.1 the spine's
+chains were 1,258 long (chains 0 to 6, as shifted in) and 1,257 (chain 7,
+inverted); test programs written for release 1.1 must take the new lengths
+and inversions.
 
 Power
 -----
@@ -232,16 +235,18 @@ the top level's grid and 0.8% inside each slice.
 ================================= ============= ============= ===========
 Share of the drop                 Budget        Measured      Run
 ================================= ============= ============= ===========
-Top-level grid, from the M9 pins  1.2%          0.93% (VDD),  r09
+Top-level grid, from the M9 pins  1.2%          0.94% (VDD),  r12
                                                 0.95% (VSS)
-Inside each slice                 0.8%          0.40% (VDD),  r09
+Inside each slice                 0.8%          0.40% (VDD),  r12
                                                 0.41% (VSS)
-Whole block, each rail            2%            1.33% (VDD),  r09
+Whole block, each rail            2%            1.34% (VDD),  r12
                                                 1.36% (VSS)
 ================================= ============= ============= ===========
 
-The block draws 180.7 mW in the workload run at TT (run r09): 40.5 mW in each
-slice, SRAMs included, and the rest in the spine and its two SRAMs. The SRAM
+The block draws 174.8 mW in the workload run at TT (run r12; 180.7 mW in
+release 1.1): 40.5 mW in each slice, SRAMs included, and 13.0 mW in the spine
+and its two SRAMs (18.9 mW in release 1.1). The specification's Power section
+splits the spine's share by group. The SRAM
 figures come from their typical views and are estimates. The drop in the
 chip's grid above M9 comes on top and is the chip's to budget.
 
@@ -299,18 +304,20 @@ SDC, and the top reads exactly these views.
 The top must bring the slice's clock pin to the same arrival for all four
 placements, and place the spine registers that talk to the slice so that the
 slice's budgets hold. Assume these latencies at the slice's clock pin and
-inside the slice (release run r09, extracted, without derate):
+inside the slice (run r12, extracted, without derate):
 
 ========= ============================ =====================================
 Corner    Clock port to the slice pin  Slice pin to the mean slice register
 ========= ============================ =====================================
-SS        170 to 171 ps                198 ps
-TT        132 to 133 ps                152 ps
-FF        109 to 110 ps                127 ps
+SS        165 to 169 ps                198 ps
+TT        see below                    152 ps
+FF        106 to 109 ps                127 ps
 ========= ============================ =====================================
 
-The TT figures come from the skew check's script run once at TT on the same
-build. The clock budget gives the offset windows of the spine's boundary
+The TT figure inside the slice is the slice's mean register clock of its own
+sign-off run. The skew check's script was not run at TT on the release 1.2
+top; on release 1.1 it gave 132 to 133 ps from the clock port to the slice
+pin. The clock budget gives the offset windows of the spine's boundary
 registers, which are defined at SS and FF.
 
 Timing against the abstracts
@@ -326,7 +333,7 @@ extraction instead and put that setup path 10.5 ps lower (run record r09).
 
 What is left is the abstraction itself: the view's arcs at a 5 fF load and an
 ideal input transition against the real spine wiring. Through the slice pins
-the two agree within 0.8 ps (release run r09: ``make check-boundary``
+the two agree within 1.0 ps (run r12: ``make check-boundary``
 against flat timing, worst setup and hold through the tone and metric pins at
 SS and FF), and each arc of a view agrees with its level within 1 ps. Keep
 2 ps of margin on every path that crosses a slice pin when you time the chip
