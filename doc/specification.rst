@@ -967,13 +967,60 @@ M8, M9      1.6 um straps, 10.8 um pitch     the same
 Each rail's pitch is the one given, and the two rails alternate. The band
 keeps its sparser M6 and M7 for signal routing. With the band's grid over the
 slices too and M8 and M9 at 21.6 um, the top's drop was 2.40% (r05).
-Each ``fakeram_256x128`` draws 3 mW and each ``fakeram_256x64`` 2 mW, so the
-SRAMs draw 52 mW in all. The power of the cells will be measured from the
-workload run on the final netlists.
+The plan allowed each ``fakeram_256x128`` 3 mW and each ``fakeram_256x64``
+2 mW, 52 mW in all. The sign-off's power analysis adds these figures to what
+the SRAMs' Liberty views give (the limits' macro allowance).
 
 Strap widths and via arrays are also to be checked for current density from
 the current files of the sign-off drop analysis. The kit's technology LEF gives
 no current limits, so the limits for that check are still to be chosen.
+
+Measured power
+~~~~~~~~~~~~~~
+
+The power of each level was measured in the workload run at TT on the routed
+netlists with the sign-off extraction, and split by group with
+``make power-groups`` (run r12, the whole recorded sign-off of release 1.2).
+Each flop's clock-pin power counts as sequential; the clock group holds the
+tree's buffers and the clock gates. In mW:
+
+================= ======= ========= ========== ========= ========
+Slice group       Cells   Internal  Switching  Leakage   Total
+================= ======= ========= ========== ========= ========
+Clock             497     1.171     1.465      0.024     2.661
+Sequential        5,376   6.180     0.720      0.015     6.916
+Combinational     20,671  2.922     3.937      0.043     6.902
+Macro (4 SRAMs)   4       11.438    0.020      0.516     11.974
+Instances         26,548  21.711    6.143      0.598     28.452
+SRAM allowance                                           12.000
+Slice                                                    40.452
+================= ======= ========= ========== ========= ========
+
+The top's ``power_mw`` is 174.790 mW, the four slices at 40.452 mW each
+included, so the top level's own power is 174.790 - 4 x 40.452 = 12.984 mW
+(18.854 mW in release 1.1, run r10; the target is 17.0 mW):
+
+================= ======= ========= ========== ========= ======== ==========
+Top level's own   Cells   Internal  Switching  Leakage   Total    Release 1.1
+================= ======= ========= ========== ========= ======== ==========
+Clock             1,105   1.337     1.333      0.055     2.725    2.962
+Sequential        8,806   3.820     0.217      0.025     4.062    4.042
+Combinational     31,765  0.728     1.053      0.105     1.886    1.873
+Macro (2 SRAMs)   2       0.053     0.001      0.258     0.312    5.977
+Instances         41,678  5.937     2.604      0.443     8.984    14.854
+SRAM allowance                                           4.000    4.000
+Top level                                                12.984   18.854
+================= ======= ========= ========== ========= ======== ==========
+
+Almost all of the saving is in the spine's SRAMs. Their Liberty views charge
+1.345 pJ to the clock pin on every edge, and release 1.1 clocked them in
+every cycle; release 1.2 clocks each SRAM only in cycles with an access
+(Clocking), which takes their internal power from 5.718 to 0.053 mW. The
+sequential group stays at 4.06 mW with 1,257 fewer flops (why was not
+analysed further), and the clock group is 0.24 mW smaller. Of the
+whole receiver's 174.8 mW, the four slices take 161.8 mW and their 16 SRAMs,
+with the allowance, 95.9 mW of that. The SRAM figures rest on typical-only
+views and the plan's allowance, so they are estimates.
 
 Scan
 ----
