@@ -742,10 +742,10 @@ cell delay does. A tree balanced at SS therefore moves by about 12 ps at FF,
 and the spare covers that.
 
 The SRAM line limits how early an SRAM clock pin may come and sets no lower
-bound, so a late SRAM clock pin also passes it. In run r09 each slice's SRAM
+bound, so a late SRAM clock pin also passes it. In run r12 each slice's SRAM
 clock pins lead its mean register by 18 ps at both corners, and the spine's
-two SRAM clock pins lead the spine's mean register by 10 ps at SS and 17 ps
-at FF. In run r07 the spine's came 3 ps after it at SS. Their inputs' hold is
+two SRAM clock pins, each now behind its own clock gate, lead the spine's mean
+register by 3 ps at SS and 9 ps at FF (10 and 17 ps in run r09). In run r07 the spine's came 3 ps after it at SS. Their inputs' hold is
 closed by the hold buffers (see SRAM hold).
 
 The clock budget by sink group is:
@@ -753,13 +753,13 @@ The clock budget by sink group is:
 ============================== ============== ============== ============== ============
 Sink group                     Top tree adds  Level adds     Planned        Measured
 ============================== ============== ============== ============== ============
-Slice registers                300 ps         230 ps         530 ps         350 to 364 ps
-Slice SRAM clock pins          300 ps         210 to 230 ps  510 to 530 ps  338 to 346 ps
-Spine registers                510 to 550 ps                 510 to 550 ps  325 to 388 ps
-Spine SRAM clock pins          510 to 530 ps                 510 to 530 ps  353 to 354 ps
+Slice registers                300 ps         230 ps         530 ps         345 to 362 ps
+Slice SRAM clock pins          300 ps         210 to 230 ps  510 to 530 ps  333 to 344 ps
+Spine registers                510 to 550 ps                 510 to 550 ps  321 to 382 ps
+Spine SRAM clock pins          510 to 530 ps                 510 to 530 ps  351 ps
 ============================== ============== ============== ============== ============
 
-The last column is the extracted arrival at SS without derate from run r09.
+The last column is the extracted arrival at SS without derate from run r12.
 The trees came out shorter than planned (the top adds 170 to 171 ps to a
 slice's pin, and a slice adds 168 to 193 ps). The spine registers' range
 includes the two boundary groups below. The Clock budget gives both corners
@@ -896,25 +896,29 @@ own D, setup and hold. It times the routed top with the slices as their
 timing views, as the top's own sign-off run does, on the sign-off
 extraction, and takes m and c from the routed slice (the reference register
 of the slice's budgets, and the largest common-path credit on ``pm_*``).
-Release 1.1 (run r09) gives:
+Release 1.2 (run r12) gives, with release 1.1 (run r09) below it:
 
 ============ =============== =============== =============== ===============
 Corner       Tone setup      Tone hold       Metric setup    Metric hold
 ============ =============== =============== =============== ===============
-SS           307.9 ps        62.1 ps         271.3 ps        2.6 ps
-FF           383.2 ps        14.0 ps         360.8 ps        20.2 ps
+SS           323.1 ps        60.0 ps         288.7 ps        3.3 ps
+FF           393.5 ps        12.9 ps         369.0 ps        20.6 ps
+SS, r09      307.9 ps        62.1 ps         271.3 ps        2.6 ps
+FF, r09      383.2 ps        14.0 ps         360.8 ps        20.2 ps
 ============ =============== =============== =============== ===============
 
 Each figure is the least margin over the 148 tone or 404 metric paths, that
 is, how far the tightest path lies inside its condition. The spine's part
-with the late derate is 82.0 to 109.9 ps on the tone paths and up to
-118.5 ps on the metric paths at SS. The metric hold at SS is the tightest,
+with the late derate is 82.1 to 100.3 ps on the tone paths and up to
+102.5 ps on the metric paths at SS (run r12; 82.0 to 109.9 and 118.5 ps in
+run r09). The metric hold at SS is the tightest,
 because the arm's derate and the slice's credit (8.5 ps) both count against
-it, while at FF, where hold binds in every timing run, it has 20.2 ps.
+it, while at FF, where hold binds in every timing run, it has 20.6 ps.
 
 No boundary path relies on flat timing to fit its budget. The check fails on
-the budgets of release 1.0 (``make check-boundary-fault``), under which 114
-metric paths of the new layout miss the setup condition at SS.
+the budgets of release 1.0 (``make check-boundary-fault``), under which 77
+metric paths of the release 1.2 layout miss the setup condition at SS (114 of
+release 1.1's), and the check counts 274 paths outside their budget.
 
 The window also leaves out the timer's own spread between early and late
 clock arrival, up to 20 ps at the slice registers and 21 ps at the tone launch
@@ -924,8 +928,8 @@ SRAM hold
 ~~~~~~~~~
 
 The fakeram needs 50 ps of hold at all corners. An early SRAM clock helps, but
-at FF its lead in run r09 is only 18 ps at the slices' SRAMs and 17 ps at the
-spine's, so the SRAM inputs still miss hold without buffers. This is the
+at FF its lead in run r12 is only 18 ps at the slices' SRAMs and 9 ps at the
+spine's (17 ps in run r09), so the SRAM inputs still miss hold without buffers. This is the
 reason for the two buffers an input and the strip beside each pin edge in the
 floorplan.
 
@@ -1243,26 +1247,26 @@ Targets and results
 ============================== ======================== ==================== ===============================
 Target                         Limit                    Planned              Measured
 ============================== ======================== ==================== ===============================
-Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r09)
-Setup slack at SS, routed      0                                             slice +42.0 ps, top +34.0 ps (r09)
-Hold slack at FF, routed       0                                             slice +8.5 ps, top +8.9 ps (r09)
-Flat timing, SS and FF         no violation                                  none, setup +33.4 ps, hold +8.5 ps
-                                                                             (r09)
-Boundary paths                 within the slice budgets                      all 552, least margin 2.6 ps (r09)
-Skew over all sinks            100 ps                   75 ps                63 ps SS, 48 ps FF (r09)
-Insertion from the clock port  595 ps                   560 ps               407 ps SS, 257 ps FF, late derate
-                                                                             included (r09)
-Hold buffer area               10% of cell area         about 2.2%           slice 4.95%, top 3.36% (r09)
-SLVT cells                     25% of cells             limited in synthesis 13.7% of the design: slice 12.7%,
-                                                                             top 15.7% (r09)
-Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 55.7% routed (r09)
-Channel between slices         10 um                    10 um                5.16 um (r09)
-Static IR, slice               0.8%                     0.8%                 0.41% (r09)
-Static IR, top                 1.2%                     1.2%                 0.93% VDD, 0.95% VSS (r09)
-Static IR, per rail in all     2%                       2%                   1.33% VDD, 1.36% VSS (r09)
-HARQ latency                   75 cycles                53 cycles            53 (bench)
+Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r12)
+Setup slack at SS, routed      0                                             slice +42.0 ps, top +51.2 ps (r12)
+Hold slack at FF, routed       0                                             slice +8.5 ps, top +9.3 ps (r12)
+Flat timing, SS and FF         no violation                                  none, setup +41.6 ps, hold +8.5 ps
+                                                                             (r12)
+Boundary paths                 within the slice budgets                      all 552, least margin 3.3 ps (r12)
+Skew over all sinks            100 ps                   75 ps                61 ps SS, 44 ps FF (r12)
+Insertion from the clock port  595 ps                   560 ps               401 ps SS, 251 ps FF, late derate
+                                                                             included (r12)
+Hold buffer area               10% of cell area         about 2.2%           slice 4.95%, top 3.89% (r12)
+SLVT cells                     25% of cells             limited in synthesis 14.1% of the design: slice 12.7%,
+                                                                             top 17.5% (r12)
+Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 55.7% routed (r12)
+Channel between slices         10 um                    10 um                5.16 um (r12)
+Static IR, slice               0.8%                     0.8%                 0.41% (r12)
+Static IR, top                 1.2%                     1.2%                 0.94% VDD, 0.95% VSS (r12)
+Static IR, per rail in all     2%                       2%                   1.34% VDD, 1.36% VSS (r12)
+HARQ latency                   75 cycles                53 cycles            67 (bench; 53 in release 1.1)
 RB-symbol interval per slice   192 cycles               192 cycles           192 (bench)
-Placed cells                                            about 117,000        148,660 (r09)
+Placed cells                                            about 117,000        137,379 (r12; 148,660 in r09)
 ============================== ======================== ==================== ===============================
 
 Setup and hold are checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
