@@ -65,3 +65,7 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
 * r11: the spine's area recovery, the release 1.2 candidate
   (``r11_spine_recovery.rst``): the figures of this build against release
   1.1, the further mutant draws of the top, and what was not run.
+* r12: the whole recorded sign-off of release 1.2 (``r12_signoff.rst``):
+  both levels' whole runs with ``--record``, the own checks and the hand-off
+  arcs on them, the power by group, and a DRC window draw with seed 4 on the
+  final top, with its windows and markers by rule.

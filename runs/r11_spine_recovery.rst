@@ -67,3 +67,6 @@ What was not run
 * A whole sign-off run with ``--record``.
 * A further DRC window draw with a new seed on the final top layout.
 * New cases for the survivors of the further draws.
+
+Run r12 later made the whole sign-off with ``--record`` and the DRC window
+draw with seed 4 on this layout.
