@@ -69,3 +69,7 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   both levels' whole runs with ``--record``, the own checks and the hand-off
   arcs on them, the power by group, and a DRC window draw with seed 4 on the
   final top, with its windows and markers by rule.
+* r13: the release run of release 1.2 from a fresh clone of ``980cadc``
+  (``r13_release.rst``): times and verdicts of every step, the rebuilt files
+  against run r12 and release 1.1, the sign-off figures, the own checks, the
+  worst paths and the hand-off manifest.

@@ -149,6 +149,16 @@ strips of the slices' pin edges) are drawn far more often than the other
 rows; the sign-off command chooses the windows, and how it weights them was
 not read.
 
+Mutant draw with seed 2, again
+------------------------------
+
+``signoff run -j 3 signoff/pucch_rx.toml --only mutants --seed 2`` on the
+same commit (19:40 to 19:53) repeated run r11's draw: 28 of 30 caught, with
+the same survivors 2 (``u_slice3.u_ingress.position_next[3]`` stuck at 0 in
+``slot_ahead``) and 16 (in ``dec_egress``'s queue write, bit 0 of the
+constant k inverted in ``4'(k) < taken``), and five mutants proved
+equivalent and replaced.
+
 What was not run
 ----------------
 

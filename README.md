@@ -10,9 +10,9 @@ the decisions.
 
 <img src="runs/pucch_rx_small.png" alt="Routed top level: four slices around the spine band" width="120">
 
-The picture is the routed top level of the release 1.2 candidate (run r11):
-the four slices as two mirrored pairs and the lower spine band with its two
-SRAMs between them.
+The picture is the routed top level of release 1.2 (run r11, the same layout
+as run r12): the four slices as two mirrored pairs and the lower spine band
+with its two SRAMs between them.
 
 The design is described in `doc/`: the specification (levels, sizes,
 pipeline, latency, floorplan, clocking, power), the interface (ports and
@@ -20,31 +20,63 @@ words), the arithmetic (bit-exact), the design review table, the clock budget
 and the integration notes. The run records are in `runs/`. The tools that run
 each step, and their versions, are listed in `tools/README.rst`.
 
-## Release 1.2 (not yet released)
+## Release 1.2
 
-The spine's area recovery is on main but has not had its release run, so the
-signed-off release is still 1.1. The changes (specification, Sizes, Study of
-the spine): the search runs its four chains through one lane, the metrics of
+Release 1.2 is commit `980cadc`. Its release run r13 started from a fresh
+clone of that commit with an empty build folder and ran `make release`
+(`make signoff`, `make handoff`, `make handoff-arcs` and its fault, then
+`signoff run --release` at each level with its own output folder), from 18:58
+to 20:52 UTC on 2026-12-22 (114 min), with the locked testbench, and passed
+every step:
+
+| Step | Verdict |
+|---|---|
+| Whole sign-off, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
+| Whole sign-off, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
+| Own checks (`make check-all`) | 15 of 15 passed |
+| Hand-off views (`make handoff`) | 18 views, manifest in the run record |
+| View arcs (`make handoff-arcs`) | 2,142 arcs, none over 1 ps (largest 0.88 ps) |
+| Release bars, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
+| Release bars, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
+
+`runs/r13_release.rst` gives the times, the figures, the manifest's checksums
+and the worst paths; `runs/r12_signoff.rst` is the whole recorded sign-off of
+the same commit that the documents' figures come from. The slice was not
+re-implemented: its RTL is as at `364c8af` and its netlist, final DEF and
+views are release 1.1's (run r11).
+
+Release 1.2 recovers area in the spine (specification, Sizes, Study of the
+spine): the search runs its four chains through one lane, the metrics of
 shifts 0 and 1 are wrapped through the stream window, copies and widths are
-removed, and each spine SRAM is clocked only in cycles with an access. Run
-r11 gives the figures of this build against release 1.1:
+removed, and each spine SRAM is clocked only in cycles with an access. The
+band is sized again by the floorplan's rule and is 11.3 um lower, with the
+SRAM pair 4 um east of the die centre (specification, Floorplan). Before and
+after:
 
-| Figure | Release 1.1 (r09) | Release 1.2 candidate (r11) | Target |
+| Figure | Release 1.1 (r09, r10) | Release 1.2 (r12) | Target |
 |---|---|---|---|
 | Top level's own cells at synthesis | 40,448 | 32,647 | 32,000, missed |
-| Top outline | 92,648.3 um2 | 197.208 x 458.460 um = 90,412 um2 | 90,000 um2, missed |
-| Top level's own power, workload at TT | 18.9 mW | 13.0 mW | 17.0 mW |
-| HARQ latency | 53 cycles | 67 cycles | 75 cycles |
+| Top level's placed cells | 50,988 | 39,707 | |
+| Top outline | 197.208 x 469.800 um = 92,648.3 um2 | 197.208 x 458.460 um = 90,412 um2 | 90,000 um2, missed |
+| Top level's own power, workload at TT | 18.9 mW (180.66 - 4 x 40.45) | 13.0 mW (174.79 - 4 x 40.45) | 17.0 mW, met |
+| HARQ latency | 53 cycles | 67 cycles | 75 cycles, met |
+| RB-symbol interval | 192 cycles | 192 cycles | 192 cycles, met |
 
-Open for release 1.2: the release run from a fresh clone; a whole sign-off
-run recorded into `runs/signoff.csv` (the file holds partial runs' figures,
-and its top `power_mw` leaves out the slices, so the record check of a whole
-run fails until then); a further DRC window draw with a new seed on the final
-top; the specification's Floorplan and Power, the interface's decision timing,
-the clock budget and the integration notes brought to the new run; new cases
-for the survivors of the further mutant draws, whose seed 1 draw of the top
-catches 25 of 30 (83.3 %, under the bar of 85 %). Each open item of the
-sign-off is a row in `signoff/pending`.
+Each recursion step of the search (add, four-way compare, select) takes two
+cycles. Every decision comes 14 cycles later than in release 1.1; `make
+check-cases` finds every decision and status word of the 13 cases unchanged
+and lists the 6 differences in case timing that follow from the longer
+delay (`tests/case_changes.txt`). Scan test programs must take the spine's new
+chain lengths and inversions (integration notes, Scan).
+
+Two targets were missed after three attempts each and stay open in
+`signoff/pending`: the top level's own cells (32,647; 8,806 of them are state
+registers, 2,560 the allocation table) and the outline (90,412 um2; the band
+rule at 50% needs a spine of at most 7,082 um2, and synthesis gives 7,289 um2).
+
+To build release 1.1 or 1.0 again, clone the repository, `git checkout
+ed291d7` (1.1) or `git checkout 7108ded` (1.0), link `build` to an empty
+folder and run `make release`. Neither was built again for release 1.2.
 
 ## Release 1.1
 
@@ -84,63 +116,91 @@ Release 1.1 changed:
   shares at the DTX threshold and exact candidate ties; `make model` replays
   the slice-fault case with its fault.
 
-Release 1.0 is commit `7108ded` (run r08) and can be built again from a fresh
-clone: `git checkout 7108ded`, link `build` to an empty folder and run `make
-release`. It was not built again for release 1.1.
+Release 1.0 is commit `7108ded` (run r08). It was not built again for
+release 1.1.
 
 ## Targets
 
-Every target of the requirements, with the figure measured in the release run
-r09 unless the run column says otherwise. The RTL is frozen at `364c8af`.
+Every target of the requirements and of release 1.2, with the figure
+measured in run r12, the whole recorded sign-off of the release commit
+`980cadc`, unless the run column says otherwise. The release run r13 rebuilt
+the same netlists and layouts (same sha256) and gave the same figures. The RTL of the slice is frozen at `364c8af`; the
+spine's was changed for release 1.2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r09 |
-| Scan shift | 100 MHz | met at both levels and flat | r09 |
-| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r09 |
-| Slice setup / hold slack, routed | 0 | +42.0 ps (SS) / +8.5 ps (FF) | r09 |
-| Top setup / hold slack, routed | 0 | +34.0 ps (SS) / +8.9 ps (FF) | r09 |
-| Flat timing across both levels, extracted | no violation at SS and FF | setup +33.4 ps (SS), hold +8.5 ps (FF), both modes | r09 |
-| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 2.6 ps (metric hold, SS) | r09 |
-| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r09 |
-| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 63 ps (SS), 48 ps (FF) | r09 |
-| Insertion from the west clock port | 595 ps | 407 ps (SS), 257 ps (FF), late derate included | r09 |
-| Clock budget by sink group | every line met | met at SS and FF | r09 |
-| Hold buffers | under 10% of cell area | slice 4.95%, top 3.36% | r09 |
-| SLVT share | at most 25% of cells | 13.7% of the design (slice 12.7%, top 15.7%) | r09 |
-| Slice outline | 2:1 at 53% | 96.024 x 192.240 um, 55.7% after routing | r09 |
-| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r09 |
-| Channels between slices | at most 10 um | 5.16 um | r09 |
-| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r09 |
-| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.33% VDD, 1.36% VSS (slice 0.40/0.41%, top 0.93/0.95%) | r09 |
-| HARQ latency | 75 cycles | 53 cycles | bench |
+| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r12 |
+| Scan shift | 100 MHz | met at both levels and flat | r12 |
+| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r12 |
+| Slice setup / hold slack, routed | 0 | +42.0 ps (SS) / +8.5 ps (FF) | r12 |
+| Top setup / hold slack, routed | 0 | +51.2 ps (SS) / +9.3 ps (FF) | r12 |
+| Flat timing across both levels, extracted | no violation at SS and FF | setup +41.6 ps (SS), hold +8.5 ps (FF), both modes | r12 |
+| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 3.3 ps (metric hold, SS) | r12 |
+| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r12 |
+| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 61 ps (SS), 44 ps (FF) | r12 |
+| Insertion from the west clock port | 595 ps | 401 ps (SS), 251 ps (FF), late derate included | r12 |
+| Clock budget by sink group | every line met | met at SS and FF | r12 |
+| Hold buffers | under 10% of cell area | slice 4.95%, top 3.89% | r12 |
+| SLVT share | at most 25% of cells | 14.1% of the design (slice 12.7%, top 17.5%) | r12 |
+| Slice outline | 2:1 at 53% | 96.024 x 192.240 um, 55.7% after routing | r12 |
+| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r12 |
+| Channels between slices | at most 10 um | 5.16 um | r12 |
+| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r12 |
+| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.34% VDD, 1.36% VSS (slice 0.40/0.41%, top 0.94/0.95%) | r12 |
+| HARQ latency | 75 cycles | 67 cycles (53 in release 1.1) | bench |
 | RB-symbol interval per slice | 192 cycles | 192 cycles | bench |
-| Outline goals | slice 18,460 um2, top 92,650 um2 | 18,459.7 um2, 92,648.3 um2 | r09 |
-| Design cells | about 117,000 | 121,053 at synthesis, 148,660 placed (4 x 24,418 + 50,988) | r09 |
-| Slice cells (plan 25,000) | 50,000 at synthesis | 20,180 at synthesis, 24,418 placed | r09 |
-| Spine and top cells (plan 17,000) | 51,000 at synthesis | 40,448 at synthesis, 50,988 placed | r09 |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31) | r09 |
-| DRC, LVS | clean | clean at both levels (sampled DRC windows) | r09 |
-| Mutants caught, top / slice | 85% | 96.7% / 96.7% (default draw) | r09 |
+| Recursion step (add, four-way compare, select) | two cycles | two cycles | specification, Search schedule |
+| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,459.7 um2, 90,412 um2 | r12 |
+| Top level's own cells at synthesis | 32,000 | 32,647, missed (40,448 in release 1.1) | r12 |
+| Top outline | 90,000 um2 | 90,412 um2, missed (92,648.3 in release 1.1) | r12 |
+| Top level's own power, workload at TT | 17.0 mW | 12.98 mW (18.85 in release 1.1) | r12 |
+| Design cells | about 117,000 | 113,317 at synthesis, 137,379 placed (4 x 24,418 + 39,707) | r12 |
+| Slice cells (plan 25,000) | 50,000 at synthesis | 20,180 at synthesis, 24,418 placed | r12 |
+| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31), and the release bars | r13 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows; a further draw with seed 4 on the top clean) | r12 |
+| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw 83.3%, open | r12, r11 |
+| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.88 ps | r12 |
 
-Every row's figure comes from the release commit `ed291d7`, built from a fresh clone in run r09, except the
-bench rows (the testbench's FIGURE lines in the same run).
+The bench rows come from the testbench's FIGURE lines in the same runs.
 
 ## What is open
 
-- Mutant survivors: the three of the default draws and every survivor of the
-  further draws with seeds 1 and 2 are argued unobservable at the ports by
-  reading the RTL (specification, Verification; run record r07), which no
-  tool has proved. The new cases of release 1.1 did not kill the top's seed 1
-  survivors 95 and 101 or its seed 2 survivor 5. All are in `signoff/pending`.
-- The two top-level survivors of the default draw are killed only by fault
-  injection at the slice boundary (`make check-slice-fault`), which the
-  sign-off bench may not hold, because it rejects a bench that reaches
-  inside the design. The faults check of the top's whole run plants both as
-  patches against that check.
-- DRC runs on sampled 10 um windows: 188 of the top's 940 windows and 40 of
-  the slice's 200 in each sign-off run. Further draws were made on the
-  layouts of release 1.0 (r07), not on those of release 1.1.
+- Targets of release 1.2 missed after three attempts, with their best
+  figures (`signoff/pending`, `targets:`): the top level's own cells at
+  synthesis, 32,647 against 32,000, held by 8,806 state registers, 2,560 of
+  them the allocation table; the top outline, 90,412 against 90,000 um2,
+  because the band rule at 50% needs a spine of at most 7,082 um2 and
+  synthesis gives 7,289 um2.
+- Further mutant draws of the release 1.2 top (run r11): seed 1 catches 25
+  of 30 (83.3%, under the bar of 85%; control 19 of 20) and seed 2 28 of 30.
+  No new case was written for their survivors; each is a row in
+  `signoff/pending` with what is known of it (a stream count wrap that no
+  case reaches, a status queue write that needs eight status words within a
+  few cycles while decisions leave, and others argued but not proved
+  unobservable). A case for the queue write killed that mutant in a trial
+  outside the repository, but the model's status burst guard (at most six
+  status words in 96 cycles) rejects such a case, and the bench already has
+  the sign-off's most of 12 runs, so it was not added. The default
+  draw of the sign-off run catches 30 of 30, and 19 of 20 in control.
+- Mutant survivors of the slice's further draws (seeds 1 and 2) are argued
+  unobservable at the ports by reading the RTL (specification, Verification;
+  run record r07), which no tool has proved.
+- The top's control survivor of the default draw (`sum_mismatch` stuck at 0)
+  is killed only by fault injection at the slice boundary (`make
+  check-slice-fault`), which the sign-off bench may not hold, because it
+  rejects a bench that reaches inside the design. The faults check of the
+  top's whole run plants such faults as patches against that check.
+- Design review weakness DR-32: with the spine SRAM clocks gated, the
+  project's SRAM model no longer sees an edge without an access, so no check
+  shows a read taken after an idle cycle.
+- `make check-floorplan-top` fails its `supply_pins` item: besides the M9
+  straps, the top's VDD and VSS have small pin shapes on M6 and M7 at the
+  die edge (integration notes, Outline and keep-outs), as in release 1.1. The
+  target is not part of `make check-all` or CI; the sign-off's own checks of
+  the grid and pins pass.
+- DRC runs on sampled 10 um windows: 184 of the top's 920 windows and 40 of
+  the slice's 200 in each sign-off run. A further draw with seed 4 on the
+  final top (run r12) checked 184 more, 116 of them also in the default draw.
 - The SRAMs have no layout and are taken as their LEF pins; their power and
   timing come from their typical-only views, derated by 10%.
 - LVS traces metal and vias to the cells' pins without device extraction,
@@ -151,9 +211,9 @@ bench rows (the testbench's FIGURE lines in the same run).
   (13 ps at SS), as the skew budget adds the SRAM clock pins' lead (18 ps)
   as a line of its own. Counted with its SRAM pins, a slice spreads 25.2 ps
   at SS, just over the 25 ps of that line (clock budget).
-- The metric hold condition at SS has 2.6 ps to spare on its tightest path
-  (specification, Slice boundary); at FF it has 20.2 ps.
-- Release 1.0 was not built again for release 1.1.
+- The metric hold condition at SS has 3.3 ps to spare on its tightest path
+  (specification, Slice boundary); at FF it has 20.6 ps.
+- Releases 1.0 and 1.1 were not built again for release 1.2.
 
 ## Hand-off views
 
