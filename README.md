@@ -180,7 +180,7 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   unobservable). A case for the queue write killed that mutant in a trial
   outside the repository, but the model's status burst guard (at most six
   status words in 96 cycles) rejects such a case, and the bench already has
-  the sign-off's most of 12 runs, so it was not added. The default
+  12 runs, the most that the sign-off allows, so it was not added. The default
   draw of the sign-off run catches 30 of 30, and 19 of 20 in control.
 - Mutant survivors of the slice's further draws (seeds 1 and 2) are argued
   unobservable at the ports by reading the RTL (specification, Verification;
