@@ -680,15 +680,18 @@ Trunks use a rule of double width and double spacing, on M5 in the slice and
 on M6 and M7 at the top.
 
 Each register bank with an enable has an ICG cell behind the ``clock_gate``
-wrapper, with its test enable on ``scan_en``. Each spine SRAM has an ICG cell
-of its own in its wrapper, enabled by the registered access enable that also
-drives the macro's chip enable, so the macro is clocked only in cycles with an
-access. The layout puts a buffer between the ICG and the SRAM clock pin,
-because the ICG cell is too weak for the macro's 25 fF pin, and feeds the
-ICG from a buffer of its own on the spine's root net, as the SRAM pin was fed
-before. The SRAM clock pin stays the sink that is aimed ahead of the spine's
-registers and that counts in the skew and hold budgets. These two gates are
-left out of the steps that build and even out the gated branches. The SRAM clock pins are taken off
+wrapper, with its test enable on ``scan_en``. Each SRAM, the spine's two
+since release 1.2 and the slice's four since release 1.3, has an ICG cell of
+its own in its wrapper, enabled by the access enable that also drives the
+macro's chip enable, so the macro is clocked only in cycles with an access.
+The layout puts a buffer between the ICG and the SRAM clock pin, because the
+ICG cell is too weak for the macro's 25 fF pin, and feeds the ICG from a
+buffer of its own, on the spine's root net at the top and on the slice's
+SRAM branch in the slice, as the SRAM pin was fed before. The ICG and the
+pin buffer are placed from the SRAM's clock pin. The SRAM clock pin stays the
+sink that is aimed ahead of its level's registers and that counts in the skew
+and hold budgets. These SRAM gates are left out of the steps that build and
+even out the gated branches. The SRAM clock pins are taken off
 the macro tree that the tree builder would give them and are hung on the
 register tree, up to 20 ps early.
 
@@ -1025,6 +1028,69 @@ analysed further), and the clock group is 0.24 mW smaller. Of the
 whole receiver's 174.8 mW, the four slices take 161.8 mW and their 16 SRAMs,
 with the allowance, 95.9 mW of that. The SRAM figures rest on typical-only
 views and the plan's allowance, so they are estimates.
+
+Slice power study
+~~~~~~~~~~~~~~~~~
+
+In the workload run at TT (run r12) a slice draws 28.452 mW in its instances
+plus the 12 mW SRAM allowance. The workload keeps the slice's data path busy:
+a tap reaches ``metric_acc`` in 98.3% of cycles, so gating on the valid bits
+alone saves little. Three figures of the run decide what can be saved:
+
+* Each ``fakeram_256x128`` is clocked in every cycle and draws 2.86 mW of
+  internal power (1.345 pJ on each clock edge), 11.438 mW for the four. Each
+  of them has an access (``ce_in`` high) in 1.84% of cycles: the words of the
+  first symbol of a coherent pair are written, and a second symbol reads them
+  back three words an antenna.
+* Taps whose metrics are not sent (the first symbol of a coherent pair, whose
+  taps are only stored) are 15.6% of the taps. ``metric_acc`` still multiplies
+  and accumulates them. Its two accumulator chains (1,392 flops) draw
+  2.776 mW, and its six multipliers switch with every new tap.
+* 776 flops clocked in every cycle change in fewer than one cycle in four
+  and draw 1.10 mW. Most are pipeline registers without an enable (tags,
+  scales and reset lines) or the upper bits of the energy chain, whose words
+  rotate every cycle. Only the first taps held for the cross terms
+  (``held_i``, ``held_q``, 68 flops, 0.089 mW) load under a rare enable, in
+  one cycle in twelve.
+
+================================================ ============ ===================================
+Candidate                                        Saves (est.) Cost
+================================================ ============ ===================================
+Clock each tap-store SRAM only in cycles with    11.2 mW      4 ICG cells and 4 pin buffers;
+an access                                                     the SRAM clock pin gets a gate
+                                                              and a buffer in its path
+Hold ``tap_store``'s sum and ``metric_acc``'s    0.4 to 0.8   1 ICG cell, 2 gate enables widened
+accumulators through taps whose metrics are not  mW           by one bit; no new data path
+sent
+Gate ``held_i`` and ``held_q`` by their enables  0.07 mW      2 ICG cells, 68 fewer enable muxes
+Hold the multipliers' operands while             below 0.1 mW 1 ICG cell; idle taps are 1.7% of
+``metric_acc`` has no tap                                     cycles in the workload
+Gate the other rarely changing registers         below 0.3 mW a new enable for each group, most of
+                                                              them pipeline stages without one
+================================================ ============ ===================================
+
+The first three are made. The SRAM gate is the same as the spine's (Clocking):
+an ICG cell in ``sram_256x128``, enabled by the access enable that also drives
+the chip enable, with its test enable on ``scan_en``. The enable comes from
+the store's registered requests through one OR and one compare, well inside
+the ICG's setup at SS. The layout drives the SRAM clock pin through a buffer
+beside it and aims the pin inside the same lead window as before, so the
+hold buffers at the SRAM inputs keep their budget at FF.
+
+Holding the sum and the accumulators rests on the tag: the send bit is one
+value for every antenna and tap of a symbol, a sent symbol starts with its
+first antenna, whose taps overwrite each accumulator with its rounding term,
+and the accumulator chains have no fixed position (a shift's sum is written
+at the tail and comes back to the head twelve taps later). A symbol that is
+not sent then leaves the chains, the sum and the multipliers' operands as
+they were, and no metric that leaves the slice changes. The tap line, the
+held taps and the valid and tag pipeline stay clocked in every cycle, because
+they carry the next symbol's first taps.
+
+The estimate for the slice is 40.45 - 11.2 - 0.5 to 0.9 = 28.3 to 28.7 mW
+against the target of 29.0 mW. Multiplying idle taps and the other rare
+registers are left as they are, because their savings in the workload are
+below the accuracy of the estimate.
 
 Scan
 ----
