@@ -46,3 +46,12 @@ CONGESTION_DIR ?= $(BUILD)/$(TOP)
 congestion-map:
 	python3 scripts/congestion_map.py --report $(CONGESTION_DIR)/reports/5_1_congestion.rpt \
 	  --def $(CONGESTION_DIR)/3_place.def --out $(CONGESTION_DIR)/5_1_congestion.png
+
+# Power of the slice by unit and group
+# POWER_RUN is one whole sign-off run folder of the slice, read with the
+# final netlist that it signed off.
+POWER_RUN ?= $(BUILD)/signoff/$(SLICE)
+POWER_NETLIST ?= $(BUILD)/$(SLICE)/6_final.v
+.PHONY: slice-power
+slice-power:
+	python3 scripts/slice_power.py --run $(POWER_RUN) --netlist $(POWER_NETLIST)

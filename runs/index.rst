@@ -73,3 +73,7 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   (``r13_release.rst``): times and verdicts of every step, the rebuilt files
   against run r12 and release 1.1, the sign-off figures, the own checks, the
   worst paths and the hand-off manifest.
+* r14: where the slice's power goes in release 1.2 (``r14_slice_power.rst``),
+  from run r12's whole sign-off: power by unit and by group in the workload at
+  TT, the SRAMs' access shares and the registers that change rarely on
+  ungated clocks.
