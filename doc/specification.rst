@@ -1046,12 +1046,13 @@ alone saves little. Three figures of the run decide what can be saved:
   taps are only stored) are 15.6% of the taps. ``metric_acc`` still multiplies
   and accumulates them. Its two accumulator chains (1,392 flops) draw
   2.776 mW, and its six multipliers switch with every new tap.
-* 776 flops clocked in every cycle change in fewer than one cycle in four
-  and draw 1.10 mW. Most are pipeline registers without an enable (tags,
-  scales and reset lines) or the upper bits of the energy chain, whose words
-  rotate every cycle. Only the first taps held for the cross terms
-  (``held_i``, ``held_q``, 68 flops, 0.089 mW) load under a rare enable, in
-  one cycle in twelve.
+* 436 flops on ungated clocks change in fewer than one cycle in four and draw
+  0.596 mW (``make slice-power``, run record r14). Most are pipeline
+  registers without an enable (tags, scales and reset lines). Only the first
+  taps held for the cross terms (``held_i``, ``held_q``, 68 flops, 0.089 mW)
+  load under a rare enable, in one cycle in twelve. The upper bits of the
+  energy chain change as rarely, but the chain's words rotate in every cycle
+  with a tap.
 
 ================================================ ============ ===================================
 Candidate                                        Saves (est.) Cost
@@ -1065,7 +1066,7 @@ sent
 Gate ``held_i`` and ``held_q`` by their enables  0.07 mW      2 ICG cells, 68 fewer enable muxes
 Hold the multipliers' operands while             below 0.1 mW 1 ICG cell; idle taps are 1.7% of
 ``metric_acc`` has no tap                                     cycles in the workload
-Gate the other rarely changing registers         below 0.3 mW a new enable for each group, most of
+Gate the other rarely changing registers         below 0.2 mW a new enable for each group, most of
                                                               them pipeline stages without one
 ================================================ ============ ===================================
 
