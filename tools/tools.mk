@@ -26,6 +26,12 @@ export_netlist = DATABASE=$(1) NETLIST_OUT=$(2) $(PNR_EXE) -exit -no_splash \
 # Simulation of one bench run: $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --threads 1 $(3) > $(4) 2>&1
 
+# The same with the simulator's build threads capped. Uncapped, one bench run
+# compiled on about five cores. A capped run takes BUILD_THREADS threads and
+# one more that simulates.
+# $(call simulate_capped,FILE_LIST,TOP,PLUSARGS,LOG,BUILD_THREADS)
+simulate_capped = $(SIM_EXE) sim -f $(1) --top $(2) --threads 1 --build-threads $(5) $(3) > $(4) 2>&1
+
 # Equivalence of a netlist to the RTL
 # tools/equiv.sh writes the reference and the job, then runs the checker.
 PROVE = tools/equiv.sh
