@@ -365,3 +365,202 @@ search leaves stale is rewritten before its next use), the HARQ budget (62 to
 67 of 75), the search reading the metric queue's descriptor, the candidates
 derived without registers, and the threshold side formed without its own
 register.
+
+Review of the slice's SRAM clock gates and held sums
+----------------------------------------------------
+
+Before the RTL of release 1.3 is written, the changed sections of the
+specification (Clocking, Tree, on the SRAM clock gates, and Power, Slice
+power study) were reviewed in the same way. The cases were worked through the
+text, the RTL of release 1.2 and the kit's Liberty tables. The three changes
+were also made as the text describes them in a copy of the RTL, which ran
+every case of the testbench and the RTL reset check of both levels. All
+36,864 partial-metric words of the four slices in the 13 cases came out in
+the same cycle with the same value as with the RTL of release 1.2, the 12
+bench runs passed, and the reset check passed on both levels. In the rows
+below, t is the cycle in which an antenna's tone 11 leaves the slice's
+ingress. The runs in the last column are runs of the top-level testbench
+unless the entry names another check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The text feeds each slice SRAM gate "as the SRAM pin was fed before",
+       which is one buffer from the nearest leaf net of the register tree,
+       because the slice has no SRAM branch. By the kit's tables the feed
+       buffer, the ICG and the pin buffer take about 72 to 88 ps at SS and
+       42 to 49 ps at FF. The ``BUFx6f`` that drives two of the four pins
+       now takes about 35 and 20 ps. Those pins lead the registers by 18 ps
+       in run r12 and would trail them by 19 to 35 ps at SS and 4 to 11 ps
+       at FF. The SRAM line has no lower bound, so
+       ``make check-clock-skew`` would pass, but each input of those SRAMs
+       would need 22 to 29 ps more hold delay at FF, about two hold buffers
+       more than the two an input of DR-9. "The same lead window" does not keep
+       the hold budget either. The tree stage measures the lead at SS only
+       and only warns outside 2 to 20 ps, while DR-9's two buffers an input
+       rest on a lead of at least 12 ps at FF. The same change took the
+       spine's lead at FF from 17 to 9 ps. The slice's tree script of
+       release 1.2 also stops, because it expects each SRAM clock pin on
+       ``clk``.
+     - medium
+     - Feed each gate from a net 40 to 50 ps (SS) ahead of the leaves, or
+       from the slice's root net with delay buffers as at the top. Aim each
+       SRAM pin at both corners to lead the mean register by 12 to 20 ps at
+       FF and at most 20 ps at SS, and make the tree stage stop outside that
+       window. The text says where the feed is taken.
+     - The tree stage's lead lines at SS and FF, ``make check-clock-skew``
+       (SRAM line), sign-off hold at FF, and the hold-buffer area script
+       with a count of the hold buffers at the SRAM inputs, which must be
+       added
+   * - DR-36
+     - The text says only that the send bit is pipelined alongside. With
+       ``LAGS`` = 2 it gates three accumulators (``u_energy_gate`` and both
+       ``u_cross_gate``), not two as the cost column says, and each lag's
+       product stage holds a tap that entered the tap line lag + 1 cycles
+       earlier. A copy that gave each cross gate the bit of the next tap in
+       the line closed it on antenna 15's last product at every sent
+       RB-symbol followed at once by one not sent. Shift 11's cross terms
+       then changed in 4 of 720 words of ``pairs``, 8 of 864 of ``basic``, 4 of
+       384 of ``fullscale``, 104 of 9,792 of ``workload`` and 112 of 7,968
+       of ``slots``. Only ``workload`` and ``slots`` failed, because the
+       bench checks decisions alone.
+     - medium
+     - Each cross gate takes the send bit of the tap whose product it adds,
+       ``align_send[lag - 1]`` (``total_send`` for lag 1), which needs no
+       new register. The cost column counts three gates.
+     - Runs ``workload`` and ``slots``, and a check of every slice's
+       ``pm_*`` words against the reference model, which must be added
+       because ``pairs``, ``basic`` and ``fullscale`` pass with the fault
+   * - DR-37
+     - The study's own ranges give 40.45 - 11.2 - (0.5 to 0.9) = 28.35 to
+       28.75 mW, which rounds to 28.4 to 28.8 mW, not 28.3 to 28.7. The
+       ``workload`` case has 6,912 of 46,080 taps not sent (15.0%, its 36
+       first symbols), not 15.6%, so the accumulators save 2.776 x 0.150 =
+       0.42 mW. The upper 0.8 mW needs about 0.38 mW from the multipliers,
+       which the study does not split out (the rest of ``metric_acc`` is
+       3.66 mW in run r14). At the measured rates the slice comes to
+       40.452 - 11.227 - 0.416 - 0.07 = 28.74 mW. The SRAM gates alone
+       leave 29.23 mW, so the 29.0 mW target rests on the two small
+       changes, with 0.26 mW to spare before the power of the 7 new gates
+       and 4 pin buffers. That is about the size of the savings that the
+       study calls below its accuracy. The 29.0 mW target is not given in
+       Targets and results.
+     - low
+     - Correct the figures, and give the slice's power target and its
+       source in Targets and results. Claim the target from the measured
+       workload run, and list a miss as pending with its figure.
+     - ``make slice-power`` and ``make power-groups`` on the workload
+       sign-off run of the rebuilt slice (SRAM clock toggles and access
+       duty)
+   * - DR-38
+     - A coherent pair's first symbol is cut short two tones into antenna 4
+       and followed at once by a second symbol of another slot whose flag is
+       set. With t taken at antenna 3, that antenna writes SRAM 0 at t + 7,
+       t + 11 and t + 15, and the second symbol's antenna 0 reads SRAM 0 at
+       t + 15. The read takes the
+       port, the write is dropped, and ``reading || writing`` opens the gate
+       once. The cut slot's flag stays clear, so the lost word is never
+       read. This passes, but no case reaches it. The copy counted no read
+       meeting a write in any of the 13 cases.
+     - passes
+     - None needed.
+     - A case with this cut, which must be added to ``framing`` or
+       ``pairs``
+   * - DR-39
+     - A symbol not sent freezes the sum, so the held taps and the tap line
+       take its stale value. Each held tap is reloaded at tap 0 or 1 of
+       every antenna before the wrap products of taps 10 and 11 of that
+       antenna use it. Every partner is a tap of the same antenna, because
+       the transform emits whole antennas only (an antenna without its tone
+       11 gives no taps). A stale sum therefore reaches only products of the
+       symbol that is not sent, whose gates are closed. From not sent to
+       sent, antenna 0 overwrites every accumulator with its rounding term.
+       A sent symbol cut short never reaches its last antenna and sends
+       nothing. This passes, and the copy gave every word unchanged.
+       ``workload`` has 24 boundaries from not sent to sent and 26 the other
+       way without an idle cycle. A sent symbol cut short is followed by one
+       not sent only after a reset (``pairreset``).
+     - passes
+     - None needed. The text should say that the held taps load on every
+       tap 0 and 1, sent or not, since the third change gates their clock.
+     - Runs ``workload``, ``slots``, ``pairs``, ``pairreset`` and
+       ``framing``, a case with a sent RB-symbol cut short and followed at
+       once by a first symbol, which must be added, and the check of
+       DR-36
+   * - DR-40
+     - The ICG's latch is open while its clock is low and closes on the
+       rising edge at its own clock pin. That pin comes about 55 to 65 ps
+       before the SRAM pin (ICG and pin buffer), so about 80 ps before the
+       slice's mean register at SS. The enable leaves ``read_request``,
+       ``read_ram``, ``write_request`` and ``write_ram`` one cycle earlier
+       and passes two 2-bit compares, two ANDs, an OR and the wire to the
+       pin edge. About 780 ps remain after the early clock, the 30 ps
+       uncertainty and the ICG's setup of 45 to 52 ps, so the path has more
+       than 500 ps to spare. Hold at the ICG gains the clock's lead. The
+       sum, held and accumulator gates take their enables from registers
+       through one AND or a 4-bit compare, as the other 129 gates do. This
+       passes.
+     - passes
+     - None needed.
+     - Sign-off setup at SS and hold at FF of the slice, which time the
+       gating checks of the four ``u_ram_gate`` cells
+   * - DR-41
+     - The store's requests are cleared synchronously 10 cycles after the
+       ingress output takes the reset, so the gate's enable is known and
+       low in the first cycle after that. The gate holds no state for reset
+       to clear, since its latch follows the enable in every low phase.
+       After a one-cycle reset, taps of the antenna from before it may
+       still write up to four cycles after the requests leave reset, into a
+       slot whose flag the reset cleared. ``pairreset`` makes two such
+       writes in the second cycle after the requests leave reset. This
+       passes.
+     - passes
+     - None needed.
+     - Runs ``reset`` and ``pairreset``, and ``make check-reset-x``
+   * - DR-42
+     - In shift each SRAM gate is open through ``scan_en``, and ``ce_in``,
+       ``we_in``, the address and the data come from flops that shift, so
+       every SRAM takes random reads and writes in every shift cycle, as it
+       did with a free clock. Its read data reach only ``stored_word``,
+       whose scan input is selected. In capture each gate takes its enable
+       from the loaded state. An SRAM is then clocked only if the loaded
+       request bits select it, and ``stored_word`` takes its output only if
+       the loaded ``return_valid`` is set, as an unknown value for pattern
+       generation, as in release 1.2. The sum, held and accumulator gates
+       load in capture exactly when their loaded enables say, as the enable
+       muxes did. Shift leaves random first-symbol flags and SRAM words, so
+       traffic after a scan test needs a reset, which Scan does not say.
+     - low
+     - Scan says that a reset must come between a scan test and traffic.
+     - ``make check-scan`` on the rebuilt slice, and the gate-level runs
+       from random start states
+   * - DR-43
+     - With its clock gated, the SRAM model sees no edge without an access,
+       so it no longer drives X after an idle cycle and cannot show read
+       data taken late. ``stored_word`` loads only under ``return_valid``,
+       one cycle after ``read_request``, so every word is taken in time,
+       and the copy ran every case with the gated model.
+     - low
+     - A bound assertion in the testbench that each load of
+       ``stored_word`` follows an access of the SRAM that ``return_ram``
+       selects in the cycle before.
+     - None yet. It must be added, as for the spine (DR-32).
+
+The review found these parts sound: a first symbol writing each of the four
+SRAMs (12 words each, at t + 7, t + 11 and t + 15 of its four antennas, with
+each word complete in its write cycle), the second symbol's read-ahead (reads
+at t + 1, t + 5 and t + 9, each word in ``stored_word`` from the cycle of its
+first tap, and the SRAM clocked only in those cycles), the energy gate taking
+``energy_send`` at its own stage, the study's SRAM figures (98.3% of cycles
+with a tap and 1.84% with an access to each SRAM, as in the ``workload``
+case, and 11.2 mW saved), the held taps' 0.07 mW, and the clock budget's
+insertion and skew lines. The SRAM pins stay the sinks that are aimed, and
+the gates' clock pins, about 270 to 290 ps at SS, fall among the slice's
+gates (245 to 303 ps), which count for insertion only.
