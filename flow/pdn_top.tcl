@@ -52,4 +52,31 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo [list $MACRO_ROWS_HALO_X $MACRO_ROWS_HALO_Y]
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# Keep the slice straps off the die edge
+# The slices sit flush with the die edge and their grid follows their
+# outline, so pdngen would run its M6 and M7 straps onto the edge and make
+# supply pins of their ends. Blockages on those layers in the core margin end
+# the straps inside it while pdngen runs, and leave the pins on M9 alone.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+lassign [lmap margin $CORE_MARGIN {expr {round($margin * $dbu)}}] edge_x edge_y
+set edge_strips [list \
+  [list [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_x}] [$die yMax]] \
+  [list [expr {[$die xMax] - $edge_x}] [$die yMin] [$die xMax] [$die yMax]] \
+  [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_y}]] \
+  [list [$die xMin] [expr {[$die yMax] - $edge_y}] [$die xMax] [$die yMax]]]
+set edge_blockages {}
+foreach layer {M6 M7} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  foreach strip $edge_strips {
+    lappend edge_blockages [odb::dbObstruction_create $block $tech_layer {*}$strip]
+  }
+}
+
 pdngen
+
+# Free the margin for signal routing
+foreach blockage $edge_blockages {
+  odb::dbObstruction_destroy $blockage
+}
