@@ -137,12 +137,13 @@ module tap_store
     assign address = reading ? read_address : write_address;
 
     sram_256x128 u_sram (
-      .clk        (clk),
-      .enable     (reading || writing),
-      .write      (writing && !reading),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (read_data[ram])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (reading || writing),
+      .write       (writing && !reading),
+      .address     (address),
+      .write_data  (write_data),
+      .read_data   (read_data[ram])
     );
   end
 
