@@ -124,7 +124,9 @@ module metric_acc
 
   // Energy accumulators
   // The twelve shifts rotate through a chain, and the sum is written at its
-  // tail, so an antenna's tap s always meets shift s at the head.
+  // tail, so an antenna's tap s always meets shift s at the head. Taps whose
+  // metrics are not sent come in whole symbols and leave the chain as it was,
+  // and the next sent symbol starts from the rounding term.
   logic               energy_clk;
   logic [37:0]        energy_chain [12];
   logic [37:0]        energy_base;
@@ -132,7 +134,7 @@ module metric_acc
 
   clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (energy_valid),
+    .enable      (energy_valid && energy_send),
     .test_enable (test_enable),
     .gated_clk   (energy_clk)
   );
@@ -169,6 +171,17 @@ module metric_acc
     total_send  <= energy_send;
     total_scale <= energy_scale;
   end
+
+  // Energy terms in step with the cross products
+  // Each term waits for the slowest cross term below, and stage l - 1 of this
+  // line holds the tap of the lag-l product.
+  logic        align_rst_n  [LAGS+1];
+  logic        align_valid  [LAGS+1];
+  logic [3:0]  align_index  [LAGS+1];
+  logic        align_last   [LAGS+1];
+  logic        align_send   [LAGS+1];
+  logic [3:0]  align_scale  [LAGS+1];
+  logic [37:0] align_energy [LAGS+1];
 
   // Cross terms, one accumulator chain per lag
   logic [38:0] cross_total [1:LAGS];
@@ -227,9 +240,11 @@ module metric_acc
     logic [38:0] cross_base;
     logic [38:0] cross_sum;
 
+    // The product's own tap is as old as the energy term of align stage
+    // lag - 1, whose send bit therefore gates the product.
     clock_gate u_cross_gate (
       .clk         (clk),
-      .enable      (product_valid),
+      .enable      (product_valid && align_send[lag-1]),
       .test_enable (test_enable),
       .gated_clk   (cross_clk)
     );
@@ -252,14 +267,6 @@ module metric_acc
   // Align every term with the last lag
   // Energy of shift s is final LAGS cycles before the cross term of the last
   // lag, so each term waits for the slowest one.
-  logic        align_rst_n  [LAGS+1];
-  logic        align_valid  [LAGS+1];
-  logic [3:0]  align_index  [LAGS+1];
-  logic        align_last   [LAGS+1];
-  logic        align_send   [LAGS+1];
-  logic [3:0]  align_scale  [LAGS+1];
-  logic [37:0] align_energy [LAGS+1];
-
   assign align_rst_n[0]  = total_rst_n;
   assign align_valid[0]  = total_valid;
   assign align_index[0]  = total_index;

@@ -188,9 +188,23 @@ module tap_store
       sum_valid <= tap_valid;
     end
     sum_index <= tap_index;
-    sum_i     <= 17'(tap_i) + 17'(stored_i);
-    sum_q     <= 17'(tap_q) + 17'(stored_q);
     sum_info  <= tap_info;
+  end
+
+  // Hold the sum through taps whose metrics are not sent
+  // The sum feeds only the metric multipliers, which then stay still.
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (tap_valid && tap_info[2]),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= 17'(tap_i) + 17'(stored_i);
+    sum_q <= 17'(tap_q) + 17'(stored_q);
   end
 
 endmodule
