@@ -83,12 +83,25 @@ module metric_acc
   logic signed [16:0] held_q [LAGS];
 
   for (genvar index = 0; index < LAGS; index++) begin : g_held
-    always_ff @(posedge clk) begin
-      if (tap_valid && tap_index == 4'(index)) begin
-        held_i[index] <= tap_i;
-        held_q[index] <= tap_q;
-      end
+    logic held_clk;
+
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (tap_valid && tap_index == 4'(index)),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk)
+    );
+
+    logic signed [16:0] first_i;
+    logic signed [16:0] first_q;
+
+    always_ff @(posedge held_clk) begin
+      first_i <= tap_i;
+      first_q <= tap_q;
     end
+
+    assign held_i[index] = first_i;
+    assign held_q[index] = first_q;
   end
 
   // Energy products
