@@ -61,21 +61,32 @@ detailed_placement
 set_dont_touch $port_buffers
 puts "Buffered [llength $port_buffers] bare ports"
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would give them a macro tree of their own, clocked far
-# from the registers. They are hung on the register tree once it is built.
+# Take the SRAM clock gates off the clock net
+# Each SRAM is clocked through a gate of its own, whose output net reaches only
+# the SRAM's clock pin. The tree builder would clock the gates from a macro
+# tree far from the registers, so they are hung on the register tree once it
+# is built.
 set sram_clocks {}
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm $sram_clock_pin]
-    if {[$iterm getNet] ne $clock_net} {
-      error "[$inst getName]/$sram_clock_pin is not on the clock net"
+    set gate_net [$iterm getNet]
+    set driver [expr {$gate_net eq "NULL" ? "NULL" : [$gate_net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$sram_clock_pin is not driven by a clock gate"
     }
-    $iterm disconnect
+    set gate_pin [[$driver getInst] findITerm CLK]
+    set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[$gate_pin getNet] ne $clock_net || [llength $loads] != 1} {
+      error "the gate of [$inst getName] is not fed by the clock net or drives more than its SRAM"
+    }
+    $gate_pin disconnect
     lappend sram_clocks $iterm
+    lappend sram_gate_pins $gate_pin
   }
 }
-puts "Took [llength $sram_clocks] SRAM clock pins off [$clock_net getName]"
+puts "Took [llength $sram_gate_pins] SRAM clock gates off [$clock_net getName]"
 
 # Build the tree
 # Clock wires are estimated on the layer that the tree is routed on, not at
@@ -149,8 +160,8 @@ puts "Trunk rule on [llength $trunk] of [dict size $tree] ungated tree nets"
 # mean_clock_arrival comes with the file that the SDC sources.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk slow]
-puts [format "Mean register clock at the slow corner %.1f ps" $register_mean]
+set register_means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+puts [format "Mean register clock at the slow and fast corners %.1f and %.1f ps" {*}[dict values $register_means]]
 
 # Measure one clock pin
 proc rise_arrival {pin corner} {
@@ -162,60 +173,96 @@ proc rise_arrival {pin corner} {
 }
 
 # Hang each SRAM on the register tree
-# Each SRAM clock pin gets a buffer of its own, because its 25 fF would slow
-# the registers of any tree net that it joined. Every size of that buffer is
-# tried on the nearest nets of the ungated tree, and the pair that clocks the
-# SRAM closest to the middle of the lead window is kept. An early SRAM clock
-# gives its read data more time and costs hold buffers at its inputs.
+# The gate is too weak for the SRAM's 25 fF clock pin, so a buffer beside the
+# pin drives it. The pin buffer, the gate and a feed buffer stand in a line
+# from the clock pin away from the SRAM, on the side that its pins face. Every
+# size of the feed buffer is tried on the nearest nets of each depth of the
+# ungated tree, and the pair that clocks the SRAM pin closest to the middle
+# of the lead window is kept. An early SRAM clock gives its read data more
+# time and costs hold buffers at its inputs.
+proc place_near {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc clock_net_for {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $net
+}
 lassign $sram_clock_lead lead_min lead_max
 set lead_target [expr {($lead_min + $lead_max) / 2.0}]
+set step [expr {round($sram_gate_step * $dbu)}]
+set depth_max [tcl::mathfunc::max {*}[dict values $tree]]
 set index 0
-foreach iterm $sram_clocks {
+foreach iterm $sram_clocks gate_pin $sram_gate_pins {
   set inst [$iterm getInst]
+  set gate [$gate_pin getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set ram_box [$inst getBBox]
+  set side [expr {$pin_x - [$ram_box xMin] < [$ram_box xMax] - $pin_x ? -1 : 1}]
+  set edge_x [expr {$side < 0 ? [$ram_box xMin] : [$ram_box xMax]}]
+
+  # Place the pin buffer and the gate from the clock pin
+  set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_pin_buffer] sram_pin_buffer_$index]
+  set gate_net [$iterm getNet]
+  $iterm disconnect
+  [$pin_buffer findITerm A] connect $gate_net
+  clock_net_for sram_pin_clock_$index $pin_buffer [list $iterm]
+  place_near $pin_buffer [expr {$edge_x + $side * $step}] $pin_y
+  place_near $gate [expr {$edge_x + 2 * $side * $step}] $pin_y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  clock_net_for sram_clock_$index $buffer [list $gate_pin]
+  place_near $buffer [expr {$edge_x + 3 * $side * $step}] $pin_y
   incr index
 
-  set ranked {}
-  dict for {candidate depth} $tree {
-    if {$depth > 0} {
-      lassign [[$candidate getFirstOutput] getAvgXY] found x y
-      lappend ranked [list $candidate [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  # Try the feed buffer on the nearest nets of each depth
+  set candidates {}
+  for {set depth 1} {$depth <= $depth_max} {incr depth} {
+    set ranked {}
+    dict for {candidate candidate_depth} $tree {
+      if {$candidate_depth == $depth} {
+        lassign [[$candidate getFirstOutput] getAvgXY] found x y
+        lappend ranked [list $candidate [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      }
     }
+    lappend candidates {*}[lrange [lsort -integer -index 1 $ranked] 0 $sram_clock_tries-1]
   }
   set best {}
-  foreach item [lrange [lsort -integer -index 1 $ranked] 0 $sram_clock_tries-1] {
+  foreach item $candidates {
     set candidate [lindex $item 0]
     foreach master_name $sram_clock_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $master_name]
       [$buffer findITerm A] connect $candidate
       estimate_parasitics -placement
-      set lead [expr {$register_mean - [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] slow]}]
+      set leads [lmap corner_name {slow fast} {
+        expr {[dict get $register_means $corner_name] - [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] $corner_name]}
+      }]
       [$buffer findITerm A] disconnect
-      set miss [expr {abs($lead - $lead_target)}]
+      set miss [tcl::mathfunc::max {*}[lmap lead $leads {expr {abs($lead - $lead_target)}}]]
       if {$best eq "" || $miss < [lindex $best 3]} {
-        set best [list $candidate $master_name $lead $miss]
+        set best [list $candidate $master_name $leads $miss]
       }
     }
   }
-  lassign $best candidate master_name lead
+  lassign $best candidate master_name leads
   $buffer swapMaster [[ord::get_db] findMaster $master_name]
   [$buffer findITerm A] connect $candidate
-  puts [format "%s clocked from %s through %s, %.1f ps ahead of the registers" \
-    [$inst getName] [$candidate getName] $master_name $lead]
-  if {$lead < $lead_min || $lead > $lead_max} {
-    puts [format "Warning: the lead of %.1f ps is outside %s ps" $lead $sram_clock_lead]
+  puts [format "%s clocked from %s through %s, its gate and %s, %.1f ps (slow) and %.1f ps (fast) ahead of the registers" \
+    [$inst getName] [$candidate getName] $master_name $sram_pin_buffer {*}$leads]
+  foreach lead $leads {
+    if {$lead < $lead_min || $lead > $lead_max} {
+      error [format "the SRAM clock lead of %.1f ps is outside %s ps" $lead $sram_clock_lead]
+    }
   }
 }
 global_connect
 detailed_placement
-set_dont_touch [get_cells sram_clock_buffer_*]
+set_dont_touch [get_cells {sram_clock_buffer_* sram_pin_buffer_*}]
 
 # Follow the port budgets to the tree
 # The SDC sets port delays against the mean register clock, which only now
@@ -253,6 +300,27 @@ foreach inst [$block getInsts] {
 }
 puts [format "Hold buffers: %d cells, %.1f um2, %.2f %% of %.1f um2 of cells" \
   $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
+# Count the hold buffers in front of the SRAM inputs
+# Each SRAM input is followed back through the hold buffers that drive it.
+set sram_inputs 0
+set sram_hold_buffers 0
+foreach iterm $sram_clocks {
+  foreach input [[$iterm getInst] getITerms] {
+    if {![$input isInputSignal] || $input eq $iterm || [$input getNet] eq "NULL"} {
+      continue
+    }
+    incr sram_inputs
+    set driver [[$input getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} {
+      incr sram_hold_buffers
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    }
+  }
+}
+puts [format "Hold buffers in front of the SRAM inputs: %d on %d inputs, %.2f an input" \
+  $sram_hold_buffers $sram_inputs [expr {double($sram_hold_buffers) / $sram_inputs}]]
 
 # Report the tree and the slack
 estimate_parasitics -placement

@@ -43,7 +43,10 @@ set cts_max_skew 20
 set trunk_layers {M4 M5}
 set sram_clock_pin clk
 set sram_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
-set sram_clock_tries 24
+set sram_clock_tries 8
+set sram_pin_buffer BUFx6f_ASAP7_75t_SL
+# distance between the SRAM's pin edge, its pin buffer, gate and feed buffer, in um
+set sram_gate_step 1.5
 # window of the SRAM clock lead against the mean register clock, in ps
 set sram_clock_lead {2 20}
 
