@@ -1043,9 +1043,10 @@ alone saves little. Three figures of the run decide what can be saved:
   first symbol of a coherent pair are written, and a second symbol reads them
   back three words an antenna.
 * Taps whose metrics are not sent (the first symbol of a coherent pair, whose
-  taps are only stored) are 15.6% of the taps. ``metric_acc`` still multiplies
+  taps are only stored) are 15.0% of the taps (6,912 of 46,080). ``metric_acc`` still multiplies
   and accumulates them. Its two accumulator chains (1,392 flops) draw
-  2.776 mW, and its six multipliers switch with every new tap.
+  2.776 mW, and its six multipliers switch with every new tap. The unit
+  draws 6.439 mW in all (r14).
 * 436 flops on ungated clocks change in fewer than one cycle in four and draw
   0.596 mW (``make slice-power``, run record r14). Most are pipeline
   registers without an enable (tags, scales and reset lines). Only the first
@@ -1060,7 +1061,7 @@ Candidate                                        Saves (est.) Cost
 Clock each tap-store SRAM only in cycles with    11.2 mW      4 ICG cells and 4 pin buffers;
 an access                                                     the SRAM clock pin gets a gate
                                                               and a buffer in its path
-Hold ``tap_store``'s sum and ``metric_acc``'s    0.4 to 0.8   1 ICG cell, 2 gate enables widened
+Hold ``tap_store``'s sum and ``metric_acc``'s    0.4 to 0.8   1 ICG cell, 3 gate enables widened
 accumulators through taps whose metrics are not  mW           by one bit; no new data path
 sent
 Gate ``held_i`` and ``held_q`` by their enables  0.07 mW      2 ICG cells, 68 fewer enable muxes
@@ -1084,12 +1085,16 @@ first antenna, whose taps overwrite each accumulator with its rounding term,
 and the accumulator chains have no fixed position (a shift's sum is written
 at the tail and comes back to the head twelve taps later). A symbol that is
 not sent then leaves the chains, the sum and the multipliers' operands as
-they were, and no metric that leaves the slice changes. The tap line, the
-held taps and the valid and tag pipeline stay clocked in every cycle, because
-they carry the next symbol's first taps.
+they were, and no metric that leaves the slice changes. The tap line and
+the valid and tag pipeline stay clocked in every cycle, and the held taps
+load at taps 0 and 1 of every antenna, sent or not, so a sent antenna never
+meets a held tap of an earlier symbol. Each cross accumulator takes the send
+bit of its own product's tap, which stage l - 1 of the energy term's align
+line holds for lag l, so no register is added (DR-36).
 
-The estimate for the slice is 40.45 - 11.2 - 0.5 to 0.9 = 28.3 to 28.7 mW
-against the target of 29.0 mW. Multiplying idle taps and the other rare
+The estimate for the slice is 40.45 - 11.23 - 0.42 to 0.8 - 0.07 = 28.4 to
+28.8 mW against the target of 29.0 mW. The SRAM gates alone would leave
+29.2 mW, so the target rests on the two smaller changes as well (DR-37). Multiplying idle taps and the other rare
 registers are left as they are, because their savings in the workload are
 below the accuracy of the estimate.
 
@@ -1108,7 +1113,9 @@ Chains          Level      Top-level ports
 =============== ========== ====================================================
 
 SDFH has only an inverting output, so each flop inverts the data that passes
-it, and a chain of odd length delivers its data inverted. In ``shift`` the
+it, and a chain of odd length delivers its data inverted. A scan test leaves the
+first-symbol flags, the held taps and the SRAM contents random, so a reset
+must come between a scan test and traffic (DR-42). In ``shift`` the
 clock gates are transparent through their test enable. ``scan_en`` reaches
 the flops through a buffer tree. A scan shift simulation checks each chain.
 
@@ -1334,6 +1341,9 @@ Static IR, per rail in all     2%                       2%                   1.3
 HARQ latency                   75 cycles                53 cycles            67 (bench; 53 in release 1.1)
 RB-symbol interval per slice   192 cycles               192 cycles           192 (bench)
 Placed cells                                            about 117,000        137,379 (r12; 148,660 in r09)
+Slice power, workload at TT    29.0 mW                  28.4 to 28.8 mW      40.45 mW (r12)
+Block power, workload at TT    130.0 mW                                      174.79 mW (r12)
+Top level's own power          17.0 mW                                       12.98 mW (r12)
 ============================== ======================== ==================== ===============================
 
 Setup and hold are checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
