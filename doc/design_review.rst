@@ -335,10 +335,13 @@ names another check.
        cycle. In scan shift the gate is open and the SRAM takes random writes,
        as in release 1.1.
      - low
-     - Every read datum is taken in the cycle after its access, which the
-       reviewer checked by reading the metric queue. No check of it runs; this
-       is listed as a weakness.
-     - None
+     - Every read datum is taken in the cycle after its access. A bound
+       monitor in each SRAM wrapper replaces the read data with X, and in a
+       second pass with a random word, in every cycle except the one after a
+       read, and every case must still give its words.
+     - ``make check-sram-reads`` (all 13 cases, 18 gated SRAMs), and
+       ``make check-sram-reads-fault``, which fails on a copy that uses a
+       tap-store word or a metric-queue record one cycle late
    * - DR-33
      - The text said the queue's descriptor loads at the last tone; it loads
        two cycles after it.
@@ -548,10 +551,10 @@ unless the entry names another check.
        one cycle after ``read_request``, so every word is taken in time,
        and the copy ran every case with the gated model.
      - low
-     - A bound assertion in the testbench that each load of
-       ``stored_word`` follows an access of the SRAM that ``return_ram``
-       selects in the cycle before.
-     - None yet. It must be added, as for the spine (DR-32).
+     - The check of DR-32 covers the slice's SRAMs too: outside the cycle
+       after a read, each tap-store SRAM's read data are poisoned.
+     - ``make check-sram-reads`` and ``make check-sram-reads-fault``, as for
+       DR-32
 
 The review found these parts sound: a first symbol writing each of the four
 SRAMs (12 words each, at t + 7, t + 11 and t + 15 of its four antennas, with

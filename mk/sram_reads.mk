@@ -104,3 +104,6 @@ check-sram-reads-fault: check-sram-reads
 	echo "check-sram-reads-fault: $$caught caught, $$missed missed"; \
 	[[ $$missed == 0 ]] || { echo "check-sram-reads-fault: FAIL, the check passed a late read"; exit 1; }; \
 	echo "check-sram-reads-fault: PASS, the check failed on every late read"
+
+# Both run with the other own checks
+CHECK_TARGETS += check-sram-reads check-sram-reads-fault
