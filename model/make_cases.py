@@ -16,8 +16,8 @@ from pucch_model import (ANTENNAS_PER_SLICE, CANDIDATES, DECISION_DELAY, HARQ_LI
                          KIND_COHERENT, KIND_HOPPED, KIND_SINGLE, LAGS, RB_WORDS, ROLE_FIRST,
                          ROLE_SECOND, ROOT, SLICES, STRIP_FACTOR, TONES, Receiver, add_metrics,
                          antenna_taps, at_rail, candidate_shifts, decide, empty_entry,
-                         PACKAGE, entry_rejected, exact_score, full_search, ring_search,
-                         slice_metrics, status_word, unpack_decision, window, window_metric)
+                         PACKAGE, STATUS_DELAY, entry_rejected, exact_score, full_search,
+                         ring_search, slice_metrics, unpack_decision, window, window_metric)
 from stimulus import (ANTENNAS, FLOOR, Builder, floor_word, header_word, list_word,
                       sequence_words, slot_word, user_word)
 
@@ -1808,7 +1808,7 @@ def build_powerup():
 # Edges from the input register sampling an RB-symbol's last word to the cycle
 # in which the spine raises code 6 for it: the input and fan-out stages, the
 # slice and the spine's metric stages.
-MISMATCH_AFTER_LAST = PACKAGE["DECISION_DELAY"] - PACKAGE["ML_LATENCY"] - 1
+MISMATCH_AFTER_LAST = STATUS_DELAY["slice"]
 MISMATCH_SLICE = 1
 
 
@@ -1853,15 +1853,15 @@ def build_mismatch():
     return b
 
 
-def apply_slice_fault(builder, result):
-    """Drop the forced RB-symbols' decisions and add their code 6 status words."""
+def apply_slice_fault(builder, receiver):
+    """Drop the forced RB-symbols' decisions and raise their code 6 status words."""
     starts = {builder.intents[index]["start"] for index in builder.forced}
-    records = [record for record in result["records"] if record["start"] in starts]
+    records = [record for record in receiver.records if record["start"] in starts]
     dropped = {record["last"] for record in records}
-    result["decisions"] = [d for d in result["decisions"] if d["last"] not in dropped]
+    receiver.decisions = [d for d in receiver.decisions if d["last"] not in dropped]
     for record in records:
-        word = status_word(record["slot"], record["symbol"], 6, 1 << MISMATCH_SLICE)
-        result["statuses"].append({"word": word, "code": 6})
+        receiver.status(record["last"], 6, "slice", record["slot"], record["symbol"],
+                        1 << MISMATCH_SLICE)
     return len(records)
 
 
@@ -2013,8 +2013,12 @@ def statistics(builder, result):
 
 def evaluate(name):
     builder = BUILDERS[name]()
-    result = Receiver().run(builder.lines)
-    forced = apply_slice_fault(builder, result) if hasattr(builder, "forced") else None
+    receiver = Receiver()
+    result = receiver.run(builder.lines)
+    forced = None
+    if hasattr(builder, "forced"):
+        forced = apply_slice_fault(builder, receiver)
+        result = receiver.summary(len(builder.lines))
     stats = statistics(builder, result)
     problems = list(result["hazards"]) + list(getattr(builder, "problems", []))
     problems += intent_failures(builder, result)

@@ -1,6 +1,7 @@
 # Receiver reference model
 
 import ast
+import collections
 import itertools
 import os
 import re
@@ -106,8 +107,19 @@ IDLE_TAIL = 150
 
 # Status words caused this close before a reset may or may not have left
 STATUS_GUARD = 96
-# Status causes allowed in any window of that length before the queue might fill
-STATUS_BURST = 6
+
+# Status queue at the output
+# Each source raises its word this many cycles after the port cycle of its cause (the slice
+# check after the RB-symbol's last tone), and the words raised in one cycle enter the queue a
+# cycle later in source order. The queue sends in cycles without a decision word once the
+# blanking after a reset is down to STATUS_HOLD.
+STATUS_QUEUE_WORDS = 8
+STATUS_SOURCES = ("mismatch", "drop", "truncated", "ignored", "role", "reject", "slice")
+STATUS_DELAY = {"mismatch": 1, "drop": 1, "truncated": 1, "ignored": 1, "role": 2, "reject": 4,
+                "slice": DECISION_DELAY - PACKAGE["ML_LATENCY"] - 1}
+DRAIN_CYCLES = DECISION_DELAY + MAX_USERS - 3
+STATUS_HOLD = MAX_USERS - 2
+LOST_LIMIT = 255
 
 KIND_UNUSED, KIND_SINGLE, KIND_COHERENT, KIND_HOPPED = 0, 1, 2, 3
 ROLE_NONE, ROLE_FIRST, ROLE_SECOND = 0, 1, 2
@@ -423,8 +435,8 @@ def decision_word(slot, symbol, user, m0, form, result, approx, saturated, missi
     return word
 
 
-def status_word(slot, symbol, code, mask):
-    return (2 << 62) | (slot << 57) | (symbol << 53) | (code << 49) | (mask << 45)
+def status_word(slot, symbol, code, mask, lost=0):
+    return (2 << 62) | (slot << 57) | (symbol << 53) | (code << 49) | (mask << 45) | (lost << 37)
 
 
 def unpack_decision(word):
@@ -535,11 +547,13 @@ class Receiver:
                 decision["lost_at"] = edge
         self.resets.append(edge)
 
-    def status(self, edge, code, slot=31, symbol=None, mask=0):
+    def status(self, edge, code, source, slot=31, symbol=None, mask=0):
         if symbol is None:
             symbol = self.header_symbol
         self.statuses.append({"edge": edge, "code": code, "slot": slot, "symbol": symbol,
-                              "mask": mask, "word": status_word(slot, symbol, code, mask)})
+                              "mask": mask, "source": STATUS_SOURCES.index(source),
+                              "raised": edge + STATUS_DELAY[source],
+                              "word": status_word(slot, symbol, code, mask)})
 
     # One clock edge
 
@@ -561,7 +575,7 @@ class Receiver:
                 if data[k] != data[0]:
                     mask |= 1 << k
         if mask:
-            self.status(edge, CODE_MISMATCH, mask=mask)
+            self.status(edge, CODE_MISMATCH, "mismatch", mask=mask)
 
         if not valid & 1:
             return
@@ -580,7 +594,7 @@ class Receiver:
         if current is None or current["complete"]:
             return
         if not current["dropped"]:
-            self.status(edge, CODE_TRUNCATED, current["slot"], current["symbol"])
+            self.status(edge, CODE_TRUNCATED, "truncated", current["slot"], current["symbol"])
         self.current = None
 
     # Configuration words
@@ -590,7 +604,7 @@ class Receiver:
         slot = (word >> 23) & 31
         if opcode in (OPCODE_SLOT, OPCODE_SEQUENCE, OPCODE_USER, OPCODE_FLOOR):
             if slot >= SLOTS:
-                self.status(edge, CODE_IGNORED, slot)
+                self.status(edge, CODE_IGNORED, "ignored", slot)
                 return
             entry = self.table[slot]
             if opcode == OPCODE_SLOT:
@@ -612,7 +626,7 @@ class Receiver:
             elif opcode == OPCODE_USER:
                 user = (word >> 20) & 7
                 if user >= MAX_USERS:
-                    self.status(edge, CODE_IGNORED, slot)
+                    self.status(edge, CODE_IGNORED, "ignored", slot)
                     return
                 entry["m0"][user] = (word >> 16) & 15
                 entry["format"][user] = (word >> 13) & 7
@@ -628,11 +642,11 @@ class Receiver:
             position = (word >> 23) & 31
             list_slot = (word >> 18) & 31
             if position >= LIST_LENGTH or list_slot >= SLOTS:
-                self.status(edge, CODE_IGNORED, list_slot)
+                self.status(edge, CODE_IGNORED, "ignored", list_slot)
                 return
             self.positions[position] = list_slot
         else:
-            self.status(edge, CODE_IGNORED)
+            self.status(edge, CODE_IGNORED, "ignored")
 
     # RB-symbol start, tones and completion
 
@@ -649,23 +663,23 @@ class Receiver:
         self.records.append(current)
         if position >= self.header_count or position >= LIST_LENGTH:
             current["dropped"] = True
-            self.status(edge, CODE_DROPPED)
+            self.status(edge, CODE_DROPPED, "drop")
             return
         slot = self.positions[position]
         entry = copy_entry(self.table[slot])
         role = role_of(entry, self.header_symbol)
         current.update({"slot": slot, "role": role, "entry": entry, "kind": entry["kind"]})
         if role == ROLE_NONE:
-            self.status(edge, CODE_NO_ROLE, slot)
+            self.status(edge, CODE_NO_ROLE, "role", slot)
             return
         if role == ROLE_SECOND:
             current["flag"] = self.flags[slot]
             if not current["flag"]:
-                self.status(edge, CODE_MISSING_FIRST, slot)
+                self.status(edge, CODE_MISSING_FIRST, "role", slot)
         self.flags[slot] = False
         if entry_rejected(entry):
             current["rejected"] = True
-            self.status(edge, CODE_IGNORED, slot)
+            self.status(edge, CODE_IGNORED, "reject", slot)
 
     def tone(self, edge, data):
         current = self.current
@@ -753,9 +767,11 @@ class Receiver:
     def summary(self, length):
         sent = [d for d in self.decisions if d["lost_at"] is None]
         lost = [d for d in self.decisions if d["lost_at"] is not None]
+        queue = queue_statuses(self.statuses, sent, self.resets, length)
         return {"decisions": sent, "lost_decisions": lost,
-                "statuses": self.statuses, "records": self.records, "resets": self.resets,
-                "diagnostics": dict(self.diagnostics), "hazards": self.hazards(length)}
+                "statuses": queue["sent"], "queue": queue, "records": self.records,
+                "resets": self.resets, "diagnostics": dict(self.diagnostics),
+                "hazards": self.hazards(length) + queue["hazards"]}
 
     # Cases whose outcome the specification leaves to timing
 
@@ -768,29 +784,94 @@ class Receiver:
                     found.append("status code %d at edge %d is within %d cycles before reset at %d"
                                  % (status["code"], status["edge"], STATUS_GUARD, edge))
                     break
-        edges = sorted(status["edge"] for status in self.statuses)
-        for i in range(len(edges)):
-            j = i
-            while j < len(edges) and edges[j] - edges[i] < STATUS_GUARD:
-                j += 1
-            if j - i > STATUS_BURST:
-                found.append("%d status words within %d cycles from edge %d could fill the queue"
-                             % (j - i, STATUS_GUARD, edges[i]))
-                break
         for record in self.records:
             if record.get("decision") is None:
                 continue
             for decision in record["decisions"]:
                 if decision["lost_at"] is None and decision["edge"] > length + IDLE_TAIL - 10:
                     found.append("decision at edge %d comes after the idle tail" % decision["edge"])
-        for status in self.statuses:
-            if status["edge"] > length + IDLE_TAIL - STATUS_GUARD:
-                found.append("status code %d at edge %d may leave after the idle tail"
-                             % (status["code"], status["edge"]))
         for name in ("strip_overflow", "accumulator_overflow", "tap_overflow", "tie_rule_matters"):
             if self.diagnostics[name]:
                 found.append("%s: %d" % (name, self.diagnostics[name]))
         return found
+
+
+# Status queue, cycle by cycle
+
+def queue_statuses(statuses, decisions, resets, length, trace=None):
+    """Send the raised status words through the output queue as the egress does.
+
+    Cycle c lies between edges c and c + 1, and a word sent in it is on the ports at edge c + 1.
+    A word lost to a full queue is a hazard, because the interface leaves the order of status
+    words raised close together free, so which word is lost is not defined. With a trace list,
+    each cycle appends (cycle, head, waiting words, arriving words, decision sent). The cycles in
+    which arriving words fill the queue while its head waits are listed as fills.
+    """
+    decision_cycles = {decision["edge"] - 1 for decision in decisions}
+    reset_cycles = set(resets)
+    first = min(reset_cycles, default=length)
+    end = length + IDLE_TAIL - 1
+
+    # A reset clears every stage between a cause and its raised word
+    raised = collections.defaultdict(list)
+    for order, status in enumerate(statuses):
+        status["order"], status["sent_at"] = order, None
+        if status["raised"] < first or any(status["edge"] < r <= status["raised"]
+                                           for r in reset_cycles):
+            status["fate"] = "cleared by a reset"
+        else:
+            status["fate"] = "after the idle tail"
+            raised[status["raised"]].append(status)
+
+    queue = collections.deque()
+    pending = []
+    head, lost, drain = 0, 0, DRAIN_CYCLES
+    sent, found, fills = [], [], []
+    for cycle in range(first, end):
+        send_decision = cycle in decision_cycles
+        send_status = not send_decision and bool(queue) and drain <= STATUS_HOLD
+        free = STATUS_QUEUE_WORDS - len(queue)
+        taken, dropped = pending[:free], pending[free:]
+        if trace is not None:
+            trace.append((cycle, head, len(queue), len(pending), send_decision))
+
+        # Send the head with the count of words lost since the last one sent
+        if send_status:
+            status = queue.popleft()
+            status["word"] = status_word(status["slot"], status["symbol"], status["code"],
+                                         status["mask"], lost)
+            status["sent_at"], status["fate"] = cycle + 1, "sent"
+            sent.append(status)
+            head = (head + 1) % STATUS_QUEUE_WORDS
+        for status in dropped:
+            status["fate"] = "lost to a full queue"
+            found.append("status code %d raised at cycle %d is lost: %d words wait and %d arrive"
+                         % (status["code"], status["raised"], len(queue) + int(send_status),
+                            len(pending)))
+        lost = len(dropped) if send_status else min(LOST_LIMIT, lost + len(dropped))
+        if not send_status and taken and len(queue) + len(taken) == STATUS_QUEUE_WORDS:
+            fills.append({"cycle": cycle, "head": head, "waiting": len(queue),
+                          "arriving": len(pending)})
+        queue.extend(taken)
+
+        # Take this cycle's raised words in source order, or clear everything on a reset
+        pending = sorted(raised.get(cycle, []), key=lambda status: status["source"])
+        if cycle in reset_cycles:
+            for status in list(queue) + pending:
+                status["fate"] = "cleared by a reset"
+            queue.clear()
+            pending = []
+            head, lost, drain = 0, 0, DRAIN_CYCLES
+        elif drain:
+            drain -= 1
+    for status in statuses:
+        if status["fate"] == "after the idle tail":
+            found.append("status code %d raised at cycle %d leaves after the idle tail"
+                         % (status["code"], status["raised"]))
+
+    # Keep the words in the order of their causes, as the case files list them
+    sent.sort(key=lambda status: status["order"])
+    return {"sent": sent, "hazards": found, "fills": fills}
 
 
 def read_stim(path):

@@ -297,12 +297,15 @@ def case_outcome(arguments):
     # Run the model on the stored stimulus and compare with the stored words
     stim = os.path.join(directory, name + ".stim")
     if os.path.exists(stim):
-        replay = model.Receiver().run(model.read_stim(stim))
+        lines = model.read_stim(stim)
+        receiver = model.Receiver()
+        replay = receiver.run(lines)
 
         # A run with a forced slice fault expects code 6 in place of the
         # forced RB-symbols' decisions, as its generator does
         if hasattr(builder, "forced"):
-            make_cases.apply_slice_fault(builder, replay)
+            make_cases.apply_slice_fault(builder, receiver)
+            replay = receiver.summary(len(lines))
         decisions = [["%016x" % d["word"], str(d["edge"]), str(d["last"])]
                      for d in replay["decisions"]]
         statuses = sorted(["%016x" % s["word"]] for s in replay["statuses"])
