@@ -121,3 +121,6 @@ check-slice-words-fault:
 	else \
 	  echo "$@: FAIL, a run on the slipped copy gave no words to compare"; exit 1; \
 	fi
+
+# Both run with the other own checks
+CHECK_TARGETS += check-slice-words check-slice-words-fault
