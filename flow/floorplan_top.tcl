@@ -99,23 +99,38 @@ dict for {name orientation} $slice_orientations {
 
 # Place the SRAMs
 # metric_sum sits at the die centre between the four pin groups. East of it the
-# two SRAMs stand upright with their pin edges facing each other across the
-# queue logic, and ml_search and dec_egress follow towards the east edge.
+# two SRAMs stand upright with their pin edges to the west, and ml_search and
+# dec_egress follow towards the east edge. The west SRAM (cross_ram) faces the
+# queue's registers west of the pair, which drive its address and write data
+# and take its read data, and the east SRAM (energy_ram) faces the queue logic
+# between the two. Mirrored to face east, the west SRAM sent those 137 nets
+# round its corners, and global routing overflowed where they met the logic
+# below it.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 set sram_y [expr {round(($band_low + ($band - $sram_height) / 2.0) / 0.048) * 0.048}]
 set west_x [expr {round(($width / 2.0 + $sram_offset) / 0.054) * 0.054}]
 set east_sram_x [expr {$west_x + $sram_width + $sram_gap}]
-foreach inst $srams site [list [list $west_x MY] [list $east_sram_x R0]] {
-  lassign $site x orientation
-  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation -exact
+foreach inst $srams x [list $west_x $east_sram_x] {
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  puts [format "Placed %s at %.3f %.3f %s" [$inst getName] $x $sram_y $orientation]
+  puts [format "Placed %s at %.3f %.3f R0" [$inst getName] $x $sram_y]
 }
 
 # Keep room for hold buffers
 foreach inst $srams {
   keep_hold_room $inst $hold_buffers_per_input $MACRO_ROWS_HALO_X $TAP_CELL_NAME
 }
+
+# Keep the rows above and below the west SRAM free
+# The SRAM blocks M2 and M4, so the wires that pass it between the band's west
+# half and the logic east of it crowd into these rows. Soft blockages keep the
+# placer's cells out of them, because with cells there the global routes
+# overflowed at the SRAM's north-east corner.
+set free_west [expr {$west_x - $MACRO_ROWS_HALO_X}]
+set free_east [expr {$west_x + $sram_width + $MACRO_ROWS_HALO_X}]
+create_blockage -soft -region [list $free_west $band_low $free_east $sram_y]
+create_blockage -soft -region [list $free_west [expr {$sram_y + $sram_height}] $free_east $band_high]
+puts [format "Rows kept free above and below the west SRAM: %.3f to %.3f um" $free_west $free_east]
 
 # Place the ports
 # Inputs and clk enter on the west edge of the band and outputs leave on its

@@ -17,7 +17,7 @@ set band_utilization 50
 # 10 um ml_search was split around the SRAMs, and its own wires overflowed
 # the rows below them.
 set sram_offset 4.0
-# room between the two SRAM pin edges for the queue logic
+# room between the SRAMs for the queue logic at the east SRAM's pin edge
 set sram_gap 20.0
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 1.08
