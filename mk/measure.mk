@@ -40,12 +40,15 @@ unit-breakdown:
 
 # Global-route congestion over the top's band
 # Each overflowed gcell edge of the congestion report is drawn in red over
-# the band with its SRAMs, the brighter the more tracks it is over.
+# the band with its SRAMs, their pin edges in yellow and the placement
+# blockages in blue, the brighter the red the more tracks it is over.
 CONGESTION_DIR ?= $(BUILD)/$(TOP)
+CONGESTION_MAP ?= $(CONGESTION_DIR)/5_1_congestion.png
 .PHONY: congestion-map
 congestion-map:
 	python3 scripts/congestion_map.py --report $(CONGESTION_DIR)/reports/5_1_congestion.rpt \
-	  --def $(CONGESTION_DIR)/3_place.def --out $(CONGESTION_DIR)/5_1_congestion.png
+	  --def $(CONGESTION_DIR)/3_place.def --stamp $(CONGESTION_DIR)/5_1_grt.sha \
+	  --routes $(CONGESTION_DIR)/5_1_grt.def --out $(CONGESTION_MAP)
 
 # Power of the slice by unit and group
 # POWER_RUN is one whole sign-off run folder of the slice, read with the
