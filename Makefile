@@ -271,8 +271,11 @@ check-floorplan-slice: $(BUILD)/$(SLICE)/3_place.odb
 	$(call level_env,$(SLICE)) STAGE_CHECKS= \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$(SLICE)/logs/check_floorplan)
 
-check-floorplan-top: $(BUILD)/$(TOP)/3_place.odb
-	$(call level_env,$(TOP)) STAGE_CHECKS= \
+# The top's check runs among the own checks, which must not rebuild a layout,
+# so it reads the placed top as it stands.
+check-floorplan-top:
+	@[[ -f $(BUILD)/$(TOP)/3_place.odb ]] || { echo "check-floorplan-top: no placed $(TOP)"; exit 1; }
+	$(call level_env,$(TOP)) STAGE_CHECKS= LAYOUT=$(BUILD)/$(TOP)/3_place.odb \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$(TOP)/logs/check_floorplan)
 
 # Early sign-off checks

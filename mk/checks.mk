@@ -6,7 +6,7 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_TARGETS := check-scan check-scan-fault check-reset-x check-reset-x-fault check-flat-timing \
   check-flat-timing-fault check-clock-skew check-clock-skew-fault check-boundary check-boundary-fault \
-  check-targets check-targets-fault check-floorplan-fault
+  check-targets check-targets-fault check-floorplan-fault check-floorplan-top
 $(CHECK_TARGETS) check-all: THREADS = $(CHECK_THREADS)
 
 # Layouts that the checks read
