@@ -256,9 +256,7 @@ Outline and keep-outs
 The block is a rectangle of 197.208 x 458.460 um (90,412 um2; release 1.1:
 197.208 x 469.800 um, 92,648.3 um2). Its LEF
 blocks M1 to M8 over the whole outline and M9 outside the power straps, so no
-chip wire may cross it. VDD and VSS also have small shapes on M6 and M7 at
-the die edge, under the blockage. Connect the supplies on the M9 straps
-only. The pins lie on the die edge, so the
+chip wire may cross it. VDD and VSS have pin shapes on the M9 straps only. The pins lie on the die edge, so the
 chip must leave room beside the west and east edges of the band for its
 wiring to the pins. No halo is needed for the block's own cells, which stay
 inside the die.

@@ -658,6 +658,32 @@ congestion map shows the overflow that remains over the band, 34 edges and
 routing ended with no violations, and the router's final report gave +42.03 ps
 of setup slack at SS and +9.79 ps of hold slack at FF.
 
+Release 1.3 band
+~~~~~~~~~~~~~~~~
+
+The overflow had one cause. The west SRAM (``cross_ram``) stood mirrored, with
+its pin edge facing east into the gap, while all 137 of its nets run to the
+queue registers west of the pair. Its 64 read outputs wrapped round its
+south-east corner into the 16 um of rows beneath it, where the search's store
+multiplexers stand at 60 to 90% density. Both SRAMs now stand unmirrored,
+with their pins to the west, and soft blockages keep cells out of the rows
+above and below the west SRAM. The die, the band, the SRAM positions, the
+slices and the ports are unchanged. On the release 1.2 slice views (a trial
+layout up to global route):
+
+======================== ========================== ==========================
+Global route             Release 1.2 floorplan      Release 1.3
+======================== ========================== ==========================
+First routes             5,231 tracks, 3,384 edges  2,677 tracks, 1,942 edges
+End of global route      53 tracks, 53 edges        0
+Setup at SS, hold at FF  +33.99, +10.10 ps          +30.00, +10.06 ps
+======================== ========================== ==========================
+
+Turning the SRAM alone left 23 tracks over, and freeing the rows alone 8.
+Placement seeds 2 and 3 also routed with no overflow. The congestion maps of
+both layouts are in the run records (``runs/pucch_rx_congestion_before.png``
+and ``runs/pucch_rx_congestion_after.png``).
+
 Top-level signals use M1 to M7 and cross the slices on M6 and M7. M8 and M9
 carry only power.
 
