@@ -1230,7 +1230,8 @@ framing     A missing start bit on one stream, RB-symbols beyond the header's li
 workload    At least 40 RB-symbols back to back over several PUCCH symbols
 slots       All 20 slots as coherent and hopped pairs, flags cleared by each
             kind of table word between the symbols, a first symbol followed at
-            once by a second, and status words queued behind decisions
+            once by a second, and status words queued behind decisions, once
+            filling the queue from five words to eight with its head at entry 5
 margins     Near ties between hypotheses and windows at every shift, so that
             each bit of the metrics and the comparisons decides some RB
 powerup     A first reset of one cycle, six cycles after power-up, with no word

@@ -984,6 +984,32 @@ def hop_pair(b, slot, step, sym_start=0):
              label="hop one" if step == "first" else "hop two")
 
 
+# Status event whose queue head is at entry 5 when its decision words leave
+FILL_EVENT = 3
+
+
+def cutting_word(b, event):
+    word = ignored_words(event)[4]
+    b.note("ignored word that differs on stream 3 and cuts the RB-symbol")
+    b.config(word, data=[word] * 3 + [word ^ (1 << event)])
+
+
+def fill_queue(b, event, lead):
+
+    # Fill the queue from five words to eight while the last decision word leaves, with the head
+    # at entry 5 and the tail at entry 2, where no write may reach the head. The next event's
+    # first two ignored words wait here with the cut of the rejected entry, its entry check and
+    # the role check, which an idle cycle keeps apart from the three words of the cutting word.
+    b.idle(lead - 1)
+    b.note("next event's first two ignored words, to wait behind the decision words")
+    for word in ignored_words(event + 1)[:2]:
+        b.config(word)
+    b.rb(1, words=2, expect="cut", label="rejected entry")
+    b.rb(2, words=1, expect="cut", label="no role")
+    b.idle(1)
+    cutting_word(b, event)
+
+
 def build_slots():
     b = Builder("slots", 1111)
     b.pair_sends = {}
@@ -1140,28 +1166,36 @@ def build_slots():
     b.define_slot(2, KIND_SINGLE, 7, width=1, users=one_bit(2))
     for event in range(16):
         rejected = event % 2 == 1
+        lead = DECISION_DELAY - 5 + event // 2 % 2
         b.idle(100)
 
         # Move the queue's head on by an odd count after every two events
-        if event % 2 == 0 and event > 0:
+        if event % 2 == 0 and event > 0 and event != FILL_EVENT + 1:
             b.config(ignored_words(event)[0])
         b.header(6, [0, 1, 2] if rejected else [0, 2])
         b.rb(0, sym_start=1, expect="decode", label="six users")
+        if event == FILL_EVENT:
+            fill_queue(b, event, lead)
+            continue
 
         # Start the rejected entry three cycles and the slot without a role one cycle before the
         # cutting word, because the entry check, the role check and the cut then report together
-        b.idle(DECISION_DELAY - 5 + event // 2 % 2)
+        b.idle(lead)
         if rejected:
             b.idle(1)
             b.rb(1, words=2, expect="cut", label="rejected entry")
         else:
-            for word in ignored_words(event)[1:3]:
+
+            # Idle in place of the words that the filling event has sent already
+            words = ignored_words(event)[1:3]
+            if event == FILL_EVENT + 1:
+                b.idle(1)
+                words = words[1:]
+            for word in words:
                 b.config(word)
             b.idle(1)
         b.rb(2, words=1, expect="cut", label="no role")
-        word = ignored_words(event)[4]
-        b.note("ignored word that differs on stream 3 and cuts the RB-symbol")
-        b.config(word, data=[word] * 3 + [word ^ (1 << event)])
+        cutting_word(b, event)
 
     # Reset, then define one slot fully and half of the others without users or floor, and list
     # every slot. The bare slots must decide with zero user fields and the rest must be unused,
@@ -1884,7 +1918,7 @@ CLAIMS = {
     "framing": {"code1": 6, "code2": 4, "code3": 1, "code4": 2, "code8": 1},
     "workload": {"decisions": 600},
     "slots": {"decisions": 400, "missing_first": 20, "hop_saturated": 18, "code1": 120,
-              "code2": 20, "code3": 130, "code5": 20, "code8": 36},
+              "code2": 20, "code3": 130, "code5": 20, "code8": 36, "fill_at_5": 1},
     "margins": {"sensitive": 350},
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
@@ -2004,6 +2038,9 @@ def statistics(builder, result):
                              and not at_rail(r["energy"], r["cross"])),
         "latency": latency,
         "sensitive": len(getattr(builder, "sensitive", ())),
+        # Three words that fill the queue while its head, at entry 5, waits behind a decision
+        "fill_at_5": sum(1 for fill in result["queue"]["fills"]
+                         if fill["head"] == 5 and fill["arriving"] == 3),
     }
     stats["users"], stats["right"] = accuracy(builder, result)
     for code in (1, 2, 3, 4, 5, 8):
