@@ -1350,6 +1350,95 @@ stuck at 1 (seed 2, 5)          candidates, which changes no compare, because no
                                 candidate 0 and every decision word is unchanged
 =============================== ===================================================
 
+Further draws of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws with seeds 1 and 2 were repeated on the release 1.2 RTL, each with
+``signoff run --only mutants --seed N`` and an output folder of its own. At
+the top, seed 1 catches 25 of 30 over all modules and 19 of 20 in control
+logic, and seed 2 catches 28 of 30 and 20 of 20, or 29 of 30 with the
+``slots`` run described below. The slice's draws catch 28 of 30 (seed 1) and
+29 of 30 (seed 2), with 20 of 20 in control logic. The mutant numbers below
+are those of the release 1.2 RTL. After the slice's power changes
+(``fb0d633`` to ``a4d862b``) the draws with the new ``slots`` run leave the
+same survivors, numbered 1 at the top for seed 2 and 29 and 10 in the slice
+for seeds 1 and 2, and the sign-off's own draws catch 30 of 30 at the top and
+29 of 30 in the slice.
+
+One survivor could be shown at the ports: the queue write of entry 5 (top,
+seed 2, 16), which turns ``4'(k) < taken`` into ``2 < taken`` for the fourth
+word taken in a cycle. With the tail at entry 2 and three words taken, it
+writes entry 5, which holds a waiting word only when it is the head with five
+words waiting, and that word is lost only if no status word leaves in the
+cycle. During the blanking after a reset the head stays at entry 0, so a
+decision word must leave in that cycle. The ``slots`` run now reaches this
+state once, and the head leaves as a status word of code 0, so the draw with
+seed 2 catches the mutant in ``slots``. The reference model passes the status
+words through the queue in the egress's cycles and rejects a case only where a
+word would be lost to a full queue.
+
+No port sequence shows the other survivors, by the reasoning below, which was
+done on the RTL and has not been proved by a tool. The top's survivor 96 of
+seed 1, ``sum_rst_n`` of ``u_slice2``'s tap store stuck at 1, is mutant 95 of
+release 1.1, argued above.
+
+=============================== ===================================================
+Mutant                          Why no port shows it
+=============================== ===================================================
+``u_slice2`` transform          The compare never holds, so a stream of 12 taps
+``stream_count == 11``, bit 2   ends with the count at 12 in place of 0.
+stuck at 1 (top, seed 1, 2)     ``stream_active`` still falls at count 11, and the
+                                next antenna's last tone loads 0, so only
+                                ``tap_index`` differs, and only while
+                                ``tap_valid`` is low. In those cycles the held
+                                taps and the write request do not load, the
+                                combine lane ``tap_index[1:0]`` is 0 for both
+                                values, the accumulators' wrap select compares
+                                the index with 10 and 11 only, an address formed
+                                then is never written, and the index reaches
+                                ``pm_shift`` only through the gate that a valid
+                                partial metric opens
+``metric_sum``                  The run mask only gathers the slices' differences,
+``word_present`` inverted       which are zero in every cycle after the reset, as
+(top, seed 1, 10)               for ``sum_mismatch`` above. The mask stays zero, so
+                                no code 6 is raised. Before the reset reaches the
+                                sum, ``status_enable`` holds the status low
+Inverted clock on the gate of   As for entry 17 above: the gate loads the phases
+``u_slice2`` entry 11's second  half a cycle early from the same registered word,
+symbol phases 6 to 11 (top,     and they are read only on an RB start word, which
+seed 1, 14)                     never comes with a table write
+``entry_check``                 The difference is taken only for an m0 of 12 to
+``m0[u] - 4'd12``, bit 3        15, which only a USER word can write and for which
+inverted (top, seed 1, 15)      the interface defines no result. Users beyond the
+                                count are masked, and unwritten users read as 0
+Stream window's zero term,      A cross term is zeroed only where the window is
+bit 16 of the constant          too narrow for it, which depends on the RB's width
+inverted (top, seed 1, 18)      alone. Every candidate metric of an RB comes from
+                                this window at that width, so each gains the same
+                                constant. Every path adds one metric for each user
+                                and passes the steps past the last user unchanged,
+                                so both sides of every compare move alike, and the
+                                DTX uses energies, not metrics
+``u_slice3`` ingress            The compare with position 17 then also holds at
+``position_next[3]`` stuck at   position 25, where no list entry matches. The
+0 (top, seed 2, 2)              slice's position moves only on start words that
+                                reach it, and the spine holds back every
+                                RB-symbol at a position of 20 or more, so the
+                                position never passes 20
+Transform bin 10's cosine sign  The read takes bin 2's twiddle register. Tone n
+read from bin 2 (slice, seed    turns bin 10 by -2n and bin 2 by 2n twelfths, and
+1, 15)                          their cosines are equal, so both registers hold
+                                the same sign bit in every cycle
+Transform bin 2's sine half     The half term serves a cosine of magnitude
+term, bit 16 stuck at 0         sqrt(3)/2. Bin 2 turns by even twelfths only, so
+(slice, seed 1, 28)             its select bit is 0 for every tone and the term
+                                is 0 in every cycle
+Slice header count kept over a  After a reset the spine's count is 0, so it holds
+reset (slice, seed 2, 11)       back every RB-symbol until a HEADER word, which
+                                writes the slice's count as well. The slice reads
+                                the count only for a start word that reaches it
+=============================== ===================================================
+
 Targets and results
 -------------------
 
