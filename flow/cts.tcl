@@ -177,8 +177,8 @@ proc rise_arrival {pin corner} {
 # pin drives it. The pin buffer, the gate and a feed buffer stand in a line
 # from the clock pin away from the SRAM, on the side that its pins face. Every
 # size of the feed buffer is tried on the nearest nets of each depth of the
-# ungated tree, and the pair that clocks the SRAM pin closest to the aim in
-# the lead window at both corners is kept. An early SRAM clock gives its read data more
+# ungated tree, and the pair that clocks the SRAM pin closest to the middle
+# of the lead window is kept. An early SRAM clock gives its read data more
 # time and costs hold buffers at its inputs.
 proc place_near {inst x y} {
   set master [$inst getMaster]
@@ -195,7 +195,7 @@ proc clock_net_for {name driver loads} {
   return $net
 }
 lassign $sram_clock_lead lead_min lead_max
-set lead_target $sram_clock_aim
+set lead_target [expr {($lead_min + $lead_max) / 2.0}]
 set step [expr {round($sram_gate_step * $dbu)}]
 set depth_max [tcl::mathfunc::max {*}[dict values $tree]]
 set index 0

@@ -49,10 +49,6 @@ set sram_pin_buffer BUFx6f_ASAP7_75t_SL
 set sram_gate_step 1.5
 # window of the SRAM clock lead against the mean register clock, in ps
 set sram_clock_lead {2 20}
-# The aim sits low in the window, because the routed tree brings the SRAM pins
-# about 6 ps earlier than the tree stage's estimate, and a slice's spread over
-# its registers and SRAM pins must stay within its 25 ps budget line.
-set sram_clock_aim 6
 
 # Repair after the tree
 set setup_margin 10
