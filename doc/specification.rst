@@ -721,11 +721,12 @@ even out the gated branches. In the slice, the pin buffer, the gate and the
 feed buffer stand in a line from the SRAM's clock pin on the side that its
 pins face, 1.5 um apart, and the tree stage tries the feed buffer on the
 nearest nets of every depth of the register tree. It keeps the net and size
-that bring the SRAM pin closest to 6 ps ahead of the slice's mean register at
-both corners, and stops if either corner falls outside the 2 to 20 ps window.
-The aim sits low in the window, because the routed tree brings the SRAM pins
-about 6 ps earlier than the stage's estimate, and a slice's spread over its
-registers and SRAM pins must stay within its 25 ps line. The SRAM clock pins are taken off
+that bring the SRAM pin closest to the middle of the 2 to 20 ps window ahead
+of the slice's mean register at both corners, and stops if either corner
+falls outside it. The routed tree brings the SRAM pins 5 to 14 ps further
+ahead than the stage's estimate, because the register tree's wires grow
+more than the short SRAM branch. An aim of 6 ps therefore gave 22 ps at SS
+after routing, over the line, and was dropped (clock budget). The SRAM clock pins are taken off
 the macro tree that the tree builder would give them and are hung on the
 register tree, up to 20 ps early.
 
