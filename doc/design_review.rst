@@ -480,8 +480,8 @@ unless the entry names another check.
        meeting a write in any of the 13 cases.
      - passes
      - None needed.
-     - A case with this cut, which must be added to ``framing`` or
-       ``pairs``
+     - Not covered: no case has a read meeting a write, and none was
+       added in release 1.3 (listed as open in the README)
    * - DR-39
      - A symbol not sent freezes the sum, so the held taps and the tap line
        take its stale value. Each held tap is reloaded at tap 0 or 1 of
@@ -500,9 +500,10 @@ unless the entry names another check.
      - None needed. The text should say that the held taps load on every
        tap 0 and 1, sent or not, since the third change gates their clock.
      - Runs ``workload``, ``slots``, ``pairs``, ``pairreset`` and
-       ``framing``, a case with a sent RB-symbol cut short and followed at
-       once by a first symbol, which must be added, and the check of
-       DR-36
+       ``framing``, and ``make check-slice-words`` over every slice word.
+       A case with a sent RB-symbol cut short and followed at once by a
+       first symbol was not added in release 1.3 (listed as open in the
+       README)
    * - DR-40
      - The ICG's latch is open while its clock is low and closes on the
        rising edge at its own clock pin. That pin comes about 55 to 65 ps
