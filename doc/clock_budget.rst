@@ -7,8 +7,9 @@ clock pins of the four slices, each at the centre of its slice's spine edge.
 Inside a slice the tree starts at that pin, and the slice's SRAM clock pins
 hang on the register tree. The spine's sinks are fed from the die centre by a
 tree of SLVT buffers whose root delay aims the spine's registers 14 ps ahead
-of the slices' registers (10 ps in release 1.1). Each spine SRAM's clock
-passes a clock gate of its own, which opens only in cycles with an access. Two groups of spine registers at the slice boundary
+of the slices' registers (10 ps in release 1.1). Each SRAM's clock, in the
+spine since release 1.2 and in the slices since release 1.3, passes a clock
+gate of its own, which opens only in cycles with an access. Two groups of spine registers at the slice boundary
 are clocked apart on purpose: the tone launch registers
 (``u_spine.u_fanout.slice_*``) later than the slices and the metric capture
 registers (``u_spine.u_sum.capture_*``) earlier.
@@ -19,96 +20,97 @@ specification's Clocking section. You can reproduce the insertion and budget
 figures with ``make check-clock-skew``, which reads both levels' final
 netlists with their sign-off extraction, propagates the clock through both
 levels and reports arrival times without derate. The figures below come from
-that check in run r12, the whole recorded sign-off of release 1.2 (release
-1.1's figures, from its release run r09, are given where they moved). Every
-clock net of both levels has an extracted record, and the 148 drivers without
-one are unloaded outputs.
+that check in run r15, the whole recorded sign-off of release 1.3 (release
+1.2's figures, from run r12, are given where they moved). Every clock net of
+both levels has an extracted record, and the 60 drivers without one are
+unloaded outputs.
 
 Insertion by group
 ------------------
 
 The top tree's share of a slice sink is the arrival at the slice's clock pin.
-The level's share is the rest. At SS (0.63 V, 100 C), run r12:
+The level's share is the rest. At SS (0.63 V, 100 C), run r15:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            165 to 169 ps  180 to 193 ps 345 to 362 ps 21,504
-Slice SRAM clock pins      165 to 169 ps  168 to 175 ps 333 to 344 ps 16
-Slice clock gates          165 to 169 ps  79 to 135 ps  245 to 303 ps 516
-Spine ordinary registers   none                         345 to 366 ps 8,254
-Tone launch registers      none                         375 to 382 ps 148
-Metric capture registers   none                         321 to 325 ps 404
-Spine SRAM clock pins      none                         351 ps        2
-Spine clock gates          none                         210 to 302 ps 198
+Slice registers            167 to 169 ps  181 to 201 ps 348 to 369 ps 21,504
+Slice SRAM clock pins      167 to 169 ps  173 to 176 ps 340 to 345 ps 16
+Slice clock gates          167 to 169 ps  80 to 162 ps  247 to 331 ps 544
+Spine ordinary registers   none                         349 to 372 ps 8,254
+Tone launch registers      none                         378 to 389 ps 148
+Metric capture registers   none                         329 to 331 ps 404
+Spine SRAM clock pins      none                         360 to 363 ps 2
+Spine clock gates          none                         225 to 314 ps 198
 ========================== ============== ============= ============= ======
 
-At FF, run r12:
+At FF, run r15:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            106 to 109 ps  114 to 126 ps 220 to 235 ps 21,504
-Slice SRAM clock pins      106 to 109 ps  103 to 115 ps 209 to 223 ps 16
-Slice clock gates          106 to 109 ps  55 to 91 ps   161 to 200 ps 516
-Spine ordinary registers   none                         212 to 229 ps 8,254
-Tone launch registers      none                         236 to 239 ps 148
-Metric capture registers   none                         196 to 199 ps 404
-Spine SRAM clock pins      none                         211 ps        2
-Spine clock gates          none                         128 to 190 ps 198
+Slice registers            107 to 108 ps  118 to 132 ps 225 to 240 ps 21,504
+Slice SRAM clock pins      107 to 108 ps  111 to 113 ps 218 to 221 ps 16
+Slice clock gates          107 to 108 ps  57 to 111 ps  164 to 219 ps 544
+Spine ordinary registers   none                         217 to 235 ps 8,254
+Tone launch registers      none                         238 to 246 ps 148
+Metric capture registers   none                         201 to 203 ps 404
+Spine SRAM clock pins      none                         216 to 218 ps 2
+Spine clock gates          none                         139 to 200 ps 198
 ========================== ============== ============= ============= ======
 
-The four arms differ by up to 4 ps at SS and 3 ps at FF (1 ps in release
-1.1). Run r12:
+The four arms differ by up to 2 ps at SS and 1 ps at FF (4 and 3 ps in
+run r12). Run r15:
 
 =========== ======== ========
 Slice       SS       FF
 =========== ======== ========
 u_slice0    168 ps   108 ps
-u_slice1    167 ps   107 ps
-u_slice2    165 ps   106 ps
-u_slice3    169 ps   109 ps
+u_slice1    168 ps   108 ps
+u_slice2    167 ps   107 ps
+u_slice3    169 ps   108 ps
 =========== ======== ========
 
-The slices' mean register clock is 353.0 ps at SS and 228.9 ps at FF (run
-r12; 356.0 and 231.2 ps in run r09). Offsets below are taken against it. Clock gates sit inside the trees
+The slices' mean register clock is 358.7 ps at SS and 233.0 ps at FF (run
+r15; 353.0 and 228.9 ps in run r12). Offsets below are taken against it. Clock gates sit inside the trees
 ahead of their registers, so they count for insertion but not for skew.
 
 Against the budget
 ------------------
 
 Below each slice's pin the four slices give the same figures, so each slice
-line stands for all four. Run r12:
+line stands for all four. Run r15:
 
 =================================================== ============== ================= ============== =================
 Item                                                Budget at SS   SS                Budget at FF   FF
 =================================================== ============== ================= ============== =================
-Clock port to each slice's clock pin                300 ps         165 to 169 ps     300 ps         106 to 109 ps
-Slice clock pin to its registers and SRAMs          230 ps         168 to 193 ps     230 ps         103 to 126 ps
-Spread of the registers within a slice              25 ps          13 ps             25 ps          12 ps
-Spread between the four slices' means               10 ps          3 ps              10 ps          3 ps
-Slice SRAM clock pins early against their registers 20 ps          18 ps             20 ps          18 ps
-Spine ordinary registers against the slices' mean   -20 to +20 ps  -7.6 to +13.1 ps  -20 to +20 ps  -16.8 to -0.4 ps
-Tone launch registers against the slices' mean      -34 to +286 ps +22.1 to +28.8 ps -4 to +346 ps  +7.0 to +10.6 ps
-Metric capture registers against the slices' mean   -233 to -15 ps -32.0 to -28.3 ps -347 to -7 ps  -33.2 to -29.8 ps
-Spine SRAM clock pins early against the spine's     20 ps          3 ps              20 ps          9 ps
+Clock port to each slice's clock pin                300 ps         167 to 169 ps     300 ps         107 to 108 ps
+Slice clock pin to its registers and SRAMs          230 ps         173 to 201 ps     230 ps         111 to 132 ps
+Spread of the registers within a slice              25 ps          20 ps             25 ps          13 ps
+Spread between the four slices' means               10 ps          2 ps              10 ps          1 ps
+Slice SRAM clock pins early against their registers 20 ps          18 ps             20 ps          14 ps
+Spine ordinary registers against the slices' mean   -20 to +20 ps  -9.5 to +13.2 ps  -20 to +20 ps  -16.2 to +2.2 ps
+Tone launch registers against the slices' mean      -34 to +286 ps +19.7 to +30.4 ps -4 to +346 ps  +4.7 to +12.9 ps
+Metric capture registers against the slices' mean   -233 to -15 ps -30.0 to -27.7 ps -347 to -7 ps  -31.7 to -29.7 ps
+Spine SRAM clock pins early against the spine's     20 ps          3 ps              20 ps          11 ps
 mean register
-Skew over every register and SRAM clock pin         100 ps         61 ps             100 ps         44 ps
-Insertion with the late derate                      595 ps         401 ps            595 ps         251 ps
+Skew over every register and SRAM clock pin         100 ps         60 ps             100 ps         45 ps
+Insertion with the late derate                      595 ps         409 ps            595 ps         258 ps
 =================================================== ============== ================= ============== =================
 
 The spread within a slice counts its registers, because its SRAM clock pins
 have their own line and the skew budget adds the two. Counted with its SRAM
-pins, each slice spreads 25.2 ps at SS and 22.9 ps at FF (23 and 22 ps in run
-r07), which the check prints for information.
+pins, each slice spreads 27.7 ps at SS and 20.7 ps at FF (25.2 and 22.9 ps in
+run r12), which the check prints for information. At SS that is over the
+25 ps of the line (see Changes for release 1.3).
 
 Every line holds at both corners, so ``make check-clock-skew`` passes in run
-r12. Its verdict lines are:
+r15. Its verdict lines are:
 
 .. code-block:: text
 
-   CLOCK SKEW PASS: SS, skew 61 ps over 30328 registers and SRAMs (limit 100 ps), insertion 382 ps, 401 ps with late derate (limit 595 ps)
-   CLOCK SKEW PASS: FF, skew 44 ps over 30328 registers and SRAMs (limit 100 ps), insertion 239 ps, 251 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: SS, skew 60 ps over 30328 registers and SRAMs (limit 100 ps), insertion 389 ps, 409 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: FF, skew 45 ps over 30328 registers and SRAMs (limit 100 ps), insertion 246 ps, 258 ps with late derate (limit 595 ps)
 
 The boundary windows are those of the specification's Slice boundary, worked
 out from the slice budgets of release 1.1. Of the boundary groups, the metric
@@ -121,6 +123,28 @@ The spine's SRAM clock pins lead the spine's mean register by 3 ps at SS and
 release 1.2 each SRAM clock pin sits behind its clock gate and a ``BUFx8``
 beside the SRAM, which take some of the 6 ps lead that the tree aims for. In
 run r07 they came 3 ps after it at SS.
+
+Changes for release 1.3
+-----------------------
+
+Each slice SRAM now sits behind a clock gate of its own and a ``BUFx6f``
+beside its clock pin, and the tree stage places the gate, the pin buffer and
+a feed buffer in a line from the clock pin and tries the feed buffer on the
+nearest nets of every depth of the register tree (specification, Clocking).
+The stage chose leads of 10.7 to 12.9 ps at SS and 10.0 to 11.4 ps at FF
+from its estimate, aiming at the middle of the 2 to 20 ps window. After
+routing the SRAM pins lead by 18 ps at SS and 14 ps at FF, because the
+register tree's wires grew more than the short SRAM branch. Each slice also
+has 7 more clock gates (four SRAM gates, the sum gate and two held-tap
+gates), and the spread of its registers grew from 13 to 20 ps
+at SS, so a slice's spread with its SRAM pins is 27.7 ps against the 25 ps
+of its line (25.2 ps in run r12). A second layout aimed the SRAM pins 6 ps
+ahead at the tree stage: after routing they came 22 ps ahead at SS, over
+their own line, and the spread with them grew to 34.7 ps, because that
+layout's register tree grew 7 ps more. That layout was dropped, and the
+spread with the SRAM pins stays open (``signoff/pending``). At the top, the
+spine SRAMs stand unmirrored with their pins to the west, and the tree
+script is unchanged.
 
 Changes for release 1.2
 -----------------------
