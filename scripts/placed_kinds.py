@@ -28,7 +28,7 @@ RULES = [
         and re.match(r"^clock_(trunk|h|arm|pin|spine|early|sram|sram_pin)_buffer(_|$)", name)),
     ("clock tree", "delay buffers", lambda name, master: BUFFER.match(master)
         and re.match(r"^clock_\w*(delay|late)_buffer\d*$", name)),
-    ("clock tree", "SRAM clock buffers", lambda name, master: BUFFER.match(master) and re.match(r"^sram_clock_buffer_\d+$", name)),
+    ("clock tree", "SRAM clock buffers", lambda name, master: BUFFER.match(master) and re.match(r"^sram_(clock|pin)_buffer_\d+$", name)),
     ("hold buffers", "hold buffers", lambda name, master: BUFFER.match(master) and re.match(r"^hold\d+$", name)),
     ("repair buffers", "setup rebuffering", lambda name, master: BUFFER.match(master)
         and re.match(r"^(rebuffer|split)\d+$", name)),
