@@ -1133,6 +1133,50 @@ The estimate for the slice is 40.45 - 11.23 - 0.42 to 0.8 - 0.07 = 28.4 to
 registers are left as they are, because their savings in the workload are
 below the accuracy of the estimate.
 
+Measured power of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuilt slice draws 27.814 mW in the workload run at TT (run r15, the
+whole recorded sign-off of release 1.3), 15.814 mW in its instances and the
+12 mW allowance, against the 29.0 mW target and the estimate of 28.4 to
+28.8 mW. By unit (``make slice-power``, which gives each logic cell the unit
+of the registers that its output reaches), in mW:
+
+================== ========== ========== ==========================================
+Unit               r12 (r14)  r15        Change
+================== ========== ========== ==========================================
+``tap_store``      12.527     1.251      SRAM clock gates, sum held when not sent
+``metric_acc``     6.439      5.529      accumulators held, held taps gated
+``dft12``          5.295      5.242
+Clock tree         2.593      2.205      four SRAM clock pins no longer toggle
+``ingress``        1.127      1.143
+``seq_strip``      0.263      0.266
+``slice_egress``   0.197      0.168
+Other              0.011      0.010
+Instances          28.452     15.814
+Slice              40.452     27.814     with the 12 mW SRAM allowance
+================== ========== ========== ==========================================
+
+By group:
+
+================= ======= ========= ========== ========= ======== ==========
+Slice group       Cells   Internal  Switching  Leakage   Total    r12
+================= ======= ========= ========== ========= ======== ==========
+Clock             462     0.946     1.311      0.022     2.279    2.661
+Sequential        5,376   5.705     0.649      0.015     6.370    6.916
+Combinational     17,738  2.713     3.671      0.042     6.426    6.902
+Macro (4 SRAMs)   4       0.214     0.009      0.516     0.739    11.974
+Instances         23,580  9.578     5.641      0.594     15.814   28.452
+SRAM allowance                                           12.000   12.000
+Slice                                                    27.814   40.452
+================= ======= ========= ========== ========= ======== ==========
+
+Each tap-store SRAM's clock now toggles in 1.84% of cycles, and its internal
+power falls from 2.859 to 0.053 mW. The slice came out 0.6 to 1.0 mW below
+the estimate, because ``metric_acc`` saved 0.91 mW with its held operands
+and accumulators, more than the 0.42 mW of the accumulators alone, and the
+clock tree 0.39 mW, which the study did not count.
+
 Scan
 ----
 
