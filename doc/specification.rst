@@ -111,6 +111,27 @@ Unit                        Cells   Cells   Registers  What the cells serve
 The level's own synthesis gives 40,448 cells for release 1.1 and 32,647 for
 this release, against a target of 32,000 and a plan of 17,000.
 
+The slice was synthesized again for release 1.3 (``make sizes``, run r15).
+Its units' counts against release 1.1's, which release 1.2 kept:
+
+=================== ======= ======= ========== =======================================
+Slice unit          Cells   Cells   Registers  Change
+                    1.1     1.3     1.3
+=================== ======= ======= ========== =======================================
+``pucch_slice``     20,322  19,867  5,376      Flat synthesis 19,863 (20,180 in 1.1)
+``metric_acc``      8,016   7,774   2,038      Held taps behind clock gates, no
+                                               enable multiplexers
+``dft12``           6,698   6,496   1,145      Not changed
+``slice_ingress``   3,228   3,222   1,675      Not changed
+``tap_store``       1,283   1,284   353        Sum behind a clock gate
+``slice_egress``    621     608     101        Not changed
+``seq_strip``       308     315     64         Not changed
+=================== ======= ======= ========== =======================================
+
+The units that were not changed move by a few per cent between syntheses.
+The clock gate wrappers (245 cells), the SRAM wrappers (59 cells) and the
+slice's own glue (168 cells) make up the rest.
+
 Study of the spine
 ~~~~~~~~~~~~~~~~~~
 
