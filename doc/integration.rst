@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The receiver ``pucch_rx`` is a hard block of the baseband chip, which carries
-four of them, one for each radio. Its die is 197.208 x 458.460 um. A spine
+four of them, one for each radio. Its die is 196.776 x 457.920 um. A spine
 band runs across the middle of the die, and a hardened slice ``pucch_slice``
 sits in each corner. Tones, ``rst_n``, ``clk`` and the scan inputs enter on
 the west edge of the band, and decisions and the scan outputs leave on its
@@ -82,27 +82,28 @@ Pins
 ----
 
 Every signal pin is on M4 and lies on the west or east edge within the spine
-band (y from 192.4 to 266.1 um; release 1.1: 192.4 to 277.5 um).
+band (y from 191.8 to 266.1 um; release 1.2: 192.4 to 266.1 um).
 
 ================================================ ====== ===== ======= ===============
 Pins                                             Edge   Layer Count   y (um)
 ================================================ ====== ===== ======= ===============
-``clk``                                          west   M4    1       229.2
-``rst_n``                                        west   M4    1       239.5
-``tone_data[127:0]``                             west   M4    128     229.3 to 245.9
-``tone_valid``, ``tone_rb_start``,               west   M4    16      244.0 to 246.6
+``clk``                                          west   M4    1       229.0
+``rst_n``                                        west   M4    1       240.5
+``tone_data[127:0]``                             west   M4    128     231.0 to 246.3
+``tone_valid``, ``tone_rb_start``,               west   M4    16      246.3 to 248.1
 ``tone_sym_start``, ``tone_cfg`` (4 each)
-``scan_en``                                      west   M4    1       217.6
-``scan_in[39:0]``                                west   M4    40      192.4 to 266.1
-``dec_valid``                                    east   M4    1       241.5
-``dec_data[63:0]``                               east   M4    64      195.0 to 243.3
-``scan_out[39:0]``                               east   M4    40      192.4 to 266.1
+``scan_en``                                      west   M4    1       218.5
+``scan_in[39:0]``                                west   M4    40      191.8 to 266.1
+``dec_valid``                                    east   M4    1       249.4
+``dec_data[63:0]``                               east   M4    64      193.4 to 252.4
+``scan_out[39:0]``                               east   M4    40      191.8 to 266.1
 ``VDD``, ``VSS``                                 top    M9    18 each straps across the die
 ================================================ ====== ===== ======= ===============
 
 The LEF view gives the exact pin shapes. The positions above are read from
-the routed top of release 1.2 (run r12); the band is 11.3 um lower than in
-release 1.1, so every pin moved.
+the routed top of release 1.3 (run r15). The die is 0.432 um narrower and
+0.540 um lower than in release 1.2, because the slices shrank, and the pins
+were placed again, so every pin moved by up to 9 um.
 
 Clock
 -----
@@ -117,15 +118,15 @@ not from the clock port. The chip must balance the registers that talk to the
 block's ports to that mean arrival, within 25 ps, at every corner. The
 neighbours are the fronthaul extraction block, which launches the tones and
 ``rst_n``, and the L1 control processor, which captures the decisions. The
-sign-off command's timing runs of the top in run r12 give the mean arrival
-(release 1.1, run r09: 353, 268 and 222 ps):
+sign-off command's timing runs of the top in run r15 give the mean arrival
+(release 1.2, run r12: 345, 261 and 215 ps):
 
 ========= ======================================= ===========
 Corner    Mean clock arrival at the registers     Tolerance
 ========= ======================================= ===========
-SS        345 ps                                  25 ps
-TT        261 ps                                  25 ps
-FF        215 ps                                  25 ps
+SS        353 ps                                  25 ps
+TT        268 ps                                  25 ps
+FF        222 ps                                  25 ps
 ========= ======================================= ===========
 
 The port budgets have a minimum delay of 0, so they do not cover a neighbour
@@ -235,17 +236,18 @@ the top level's grid and 0.8% inside each slice.
 ================================= ============= ============= ===========
 Share of the drop                 Budget        Measured      Run
 ================================= ============= ============= ===========
-Top-level grid, from the M9 pins  1.2%          0.94% (VDD),  r12
-                                                0.95% (VSS)
-Inside each slice                 0.8%          0.40% (VDD),  r12
-                                                0.41% (VSS)
-Whole block, each rail            2%            1.34% (VDD),  r12
-                                                1.36% (VSS)
+Top-level grid, from the M9 pins  1.2%          0.83% (VDD),  r15
+                                                0.57% (VSS)
+Inside each slice                 0.8%          0.31% (VDD),  r15
+                                                0.30% (VSS)
+Whole block, each rail            2%            1.14% (VDD),  r15
+                                                0.87% (VSS)
 ================================= ============= ============= ===========
 
-The block draws 174.8 mW in the workload run at TT (run r12; 180.7 mW in
-release 1.1): 40.5 mW in each slice, SRAMs included, and 13.0 mW in the spine
-and its two SRAMs (18.9 mW in release 1.1). The specification's Power section
+The block draws 124.2 mW in the workload run at TT (run r15; 174.8 mW in
+release 1.2): 27.8 mW in each slice, SRAMs included (40.5 mW in release 1.2),
+and 13.0 mW in the spine and its two SRAMs. Each slice's SRAMs are now
+clocked only in cycles with an access. The specification's Power section
 splits the spine's share by group. The SRAM
 figures come from their typical views and are estimates. The drop in the
 chip's grid above M9 comes on top and is the chip's to budget.
@@ -253,8 +255,8 @@ chip's grid above M9 comes on top and is the chip's to budget.
 Outline and keep-outs
 ---------------------
 
-The block is a rectangle of 197.208 x 458.460 um (90,412 um2; release 1.1:
-197.208 x 469.800 um, 92,648.3 um2). Its LEF
+The block is a rectangle of 196.776 x 457.920 um (90,107.7 um2; release 1.2:
+197.208 x 458.460 um, 90,412 um2). Its LEF
 blocks M1 to M8 over the whole outline and M9 outside the power straps, so no
 chip wire may cross it. VDD and VSS have pin shapes on the M9 straps only. The pins lie on the die edge, so the
 chip must leave room beside the west and east edges of the band for its
@@ -302,18 +304,18 @@ SDC, and the top reads exactly these views.
 The top must bring the slice's clock pin to the same arrival for all four
 placements, and place the spine registers that talk to the slice so that the
 slice's budgets hold. Assume these latencies at the slice's clock pin and
-inside the slice (run r12, extracted, without derate):
+inside the slice (run r15, extracted, without derate):
 
 ========= ============================ =====================================
 Corner    Clock port to the slice pin  Slice pin to the mean slice register
 ========= ============================ =====================================
-SS        165 to 169 ps                198 ps
-TT        see below                    152 ps
-FF        106 to 109 ps                127 ps
+SS        167 to 169 ps                202 ps
+TT        see below                    155 ps
+FF        107 to 108 ps                130 ps
 ========= ============================ =====================================
 
 The TT figure inside the slice is the slice's mean register clock of its own
-sign-off run. The skew check's script was not run at TT on the release 1.2
+sign-off run. The skew check's script was not run at TT on the release 1.3
 top; on release 1.1 it gave 132 to 133 ps from the clock port to the slice
 pin. The clock budget gives the offset windows of the spine's boundary
 registers, which are defined at SS and FF.

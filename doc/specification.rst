@@ -1198,6 +1198,13 @@ the estimate, because ``metric_acc`` saved 0.91 mW with its held operands
 and accumulators, more than the 0.42 mW of the accumulators alone, and the
 clock tree 0.39 mW, which the study did not count.
 
+The block draws 124.208 mW (174.790 mW in run r12). The top level's own
+power is 124.208 - 4 x 27.814 = 12.954 mW against its 17.0 mW target, by
+group 2.758 mW clock, 4.050 mW sequential, 1.835 mW combinational and
+0.311 mW in its two SRAMs, plus their 4 mW allowance (``make power-groups``,
+run r15). The spine is not changed, so these stay within 0.04 mW of release
+1.2's.
+
 Scan
 ----
 
@@ -1316,7 +1323,16 @@ sign-off command does not measure:
 * skew and insertion over all sinks at SS and FF,
 * the hold-buffer area and the SLVT share,
 * the floorplan (utilization, outline, pin sides, macro orientation, channel
-  width, chains and routing layers).
+  width, chains and routing layers),
+* every slice word of every case against release 1.2's RTL, in value and
+  cycle (``make check-slice-words``), which catches a slice change that the
+  decisions hide,
+* the read timing of every gated SRAM (``make check-sram-reads``): a monitor
+  in each SRAM wrapper replaces the read data with X, and in a second pass
+  with a random word, in every cycle except the one after a read, and every
+  case must still give its words.
+
+Each of these has a fault target that must fail on a broken input.
 
 The sign-off command's mutant runs leave three mutants alive, one in the
 slice (29 of 30 caught over all modules, 20 of 20 in control logic) and two
@@ -1511,29 +1527,29 @@ Targets and results
 ============================== ======================== ==================== ===============================
 Target                         Limit                    Planned              Measured
 ============================== ======================== ==================== ===============================
-Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r12)
-Setup slack at SS, routed      0                                             slice +42.0 ps, top +51.2 ps (r12)
-Hold slack at FF, routed       0                                             slice +8.5 ps, top +9.3 ps (r12)
-Flat timing, SS and FF         no violation                                  none, setup +41.6 ps, hold +8.5 ps
-                                                                             (r12)
-Boundary paths                 within the slice budgets                      all 552, least margin 3.3 ps (r12)
-Skew over all sinks            100 ps                   75 ps                61 ps SS, 44 ps FF (r12)
-Insertion from the clock port  595 ps                   560 ps               401 ps SS, 251 ps FF, late derate
-                                                                             included (r12)
-Hold buffer area               10% of cell area         about 2.2%           slice 4.95%, top 3.89% (r12)
-SLVT cells                     25% of cells             limited in synthesis 14.1% of the design: slice 12.7%,
-                                                                             top 17.5% (r12)
-Slice outline                  2:1 at 53%               95.4 x 190.8 um      96.0 x 192.2 um, 55.7% routed (r12)
-Channel between slices         10 um                    10 um                5.16 um (r12)
-Static IR, slice               0.8%                     0.8%                 0.41% (r12)
-Static IR, top                 1.2%                     1.2%                 0.94% VDD, 0.95% VSS (r12)
-Static IR, per rail in all     2%                       2%                   1.34% VDD, 1.36% VSS (r12)
+Clock period (``func``)        941 ps                   941 ps               met at both levels and flat (r15)
+Setup slack at SS, routed      0                                             slice +47.0 ps, top +49.5 ps (r15)
+Hold slack at FF, routed       0                                             slice +7.8 ps, top +9.3 ps (r15)
+Flat timing, SS and FF         no violation                                  none, setup +46.9 ps, hold +7.8 ps
+                                                                             (r15)
+Boundary paths                 within the slice budgets                      all 552, least margin 5.2 ps (r15)
+Skew over all sinks            100 ps                   75 ps                60 ps SS, 45 ps FF (r15)
+Insertion from the clock port  595 ps                   560 ps               409 ps SS, 258 ps FF, late derate
+                                                                             included (r15)
+Hold buffer area               10% of cell area         about 2.2%           slice 4.58%, top 3.69% (r15)
+SLVT cells                     25% of cells             limited in synthesis 14.5% of the design: slice 12.4%,
+                                                                             top 19.5% (r15)
+Slice outline                  2:1 at 53%               95.4 x 190.8 um      95.8 x 191.7 um, 55.6% routed (r15)
+Channel between slices         10 um                    10 um                5.11 um (r15)
+Static IR, slice               0.8%                     0.8%                 0.31% (r15)
+Static IR, top                 1.2%                     1.2%                 0.83% VDD, 0.57% VSS (r15)
+Static IR, per rail in all     2%                       2%                   1.14% VDD, 0.87% VSS (r15)
 HARQ latency                   75 cycles                53 cycles            67 (bench; 53 in release 1.1)
 RB-symbol interval per slice   192 cycles               192 cycles           192 (bench)
-Placed cells                                            about 117,000        137,379 (r12; 148,660 in r09)
-Slice power, workload at TT    29.0 mW                  28.4 to 28.8 mW      40.45 mW (r12)
-Block power, workload at TT    130.0 mW                                      174.79 mW (r12)
-Top level's own power          17.0 mW                                       12.98 mW (r12)
+Placed cells                                            about 117,000        134,309 (r15; 137,379 in r12)
+Slice power, workload at TT    29.0 mW                  28.4 to 28.8 mW      27.81 mW (r15; 40.45 in r12)
+Block power, workload at TT    130.0 mW                                      124.21 mW (r15; 174.79 in r12)
+Top level's own power          17.0 mW                                       12.95 mW (r15; 12.98 in r12)
 ============================== ======================== ==================== ===============================
 
 Setup and hold are checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,

@@ -77,3 +77,7 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   from run r12's whole sign-off: power by unit and by group in the workload at
   TT, the SRAMs' access shares and the registers that change rarely on
   ungated clocks.
+* r15: the gated slice and the whole recorded sign-off of release 1.3
+  (``r15_power_recovery.rst``): both levels' whole runs with ``--record``,
+  the power by unit and group against r14, the clock, global route, own
+  checks, DRC window draws with seed 5 on both levels and the mutant draws.

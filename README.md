@@ -10,9 +10,9 @@ the decisions.
 
 <img src="runs/pucch_rx_small.png" alt="Routed top level: four slices around the spine band" width="120">
 
-The picture is the routed top level of release 1.2 (run r11, the same layout
-as run r12): the four slices as two mirrored pairs and the lower spine band
-with its two SRAMs between them.
+The picture is the routed top level of release 1.3 (run r15): the four
+slices as two mirrored pairs and the spine band with its two SRAMs between
+them.
 
 The design is described in `doc/`: the specification (levels, sizes,
 pipeline, latency, floorplan, clocking, power), the interface (ports and
@@ -74,9 +74,8 @@ Two targets were missed after three attempts each and stay open in
 registers, 2,560 the allocation table) and the outline (90,412 um2; the band
 rule at 50% needs a spine of at most 7,082 um2, and synthesis gives 7,289 um2).
 
-To build release 1.1 or 1.0 again, clone the repository, `git checkout
-ed291d7` (1.1) or `git checkout 7108ded` (1.0), link `build` to an empty
-folder and run `make release`. Neither was built again for release 1.2.
+Release 1.1 is commit `ed291d7` and release 1.0 `7108ded`; neither was built
+again for release 1.2.
 
 ## Release 1.1
 
@@ -121,99 +120,95 @@ release 1.1.
 
 ## Targets
 
-Every target of the requirements and of release 1.2, with the figure
-measured in run r12, the whole recorded sign-off of the release commit
-`980cadc`, unless the run column says otherwise. The release run r13 rebuilt
-the same netlists and layouts (same sha256) and gave the same figures. The RTL of the slice is frozen at `364c8af`; the
-spine's was changed for release 1.2.
+Every target of the requirements and of releases 1.2 and 1.3, with the figure
+measured in run r15, the whole recorded sign-off of release 1.3, unless the
+run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r12 |
-| Scan shift | 100 MHz | met at both levels and flat | r12 |
-| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r12 |
-| Slice setup / hold slack, routed | 0 | +42.0 ps (SS) / +8.5 ps (FF) | r12 |
-| Top setup / hold slack, routed | 0 | +51.2 ps (SS) / +9.3 ps (FF) | r12 |
-| Flat timing across both levels, extracted | no violation at SS and FF | setup +41.6 ps (SS), hold +8.5 ps (FF), both modes | r12 |
-| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 3.3 ps (metric hold, SS) | r12 |
-| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r12 |
-| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 61 ps (SS), 44 ps (FF) | r12 |
-| Insertion from the west clock port | 595 ps | 401 ps (SS), 251 ps (FF), late derate included | r12 |
-| Clock budget by sink group | every line met | met at SS and FF | r12 |
-| Hold buffers | under 10% of cell area | slice 4.95%, top 3.89% | r12 |
-| SLVT share | at most 25% of cells | 14.1% of the design (slice 12.7%, top 17.5%) | r12 |
-| Slice outline | 2:1 at 53% | 96.024 x 192.240 um, 55.7% after routing | r12 |
-| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r12 |
-| Channels between slices | at most 10 um | 5.16 um | r12 |
-| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r12 |
-| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.34% VDD, 1.36% VSS (slice 0.40/0.41%, top 0.94/0.95%) | r12 |
-| HARQ latency | 75 cycles | 67 cycles (53 in release 1.1) | bench |
+| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r15 |
+| Scan shift | 100 MHz | met at both levels and flat | r15 |
+| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r15 |
+| Slice setup / hold slack, routed | 0 | +47.0 ps (SS) / +7.8 ps (FF) | r15 |
+| Top setup / hold slack, routed | 0 | +49.5 ps (SS) / +9.3 ps (FF) | r15 |
+| Flat timing across both levels, extracted | no violation at SS and FF | setup +46.9 ps (SS), hold +7.8 ps (FF), both modes | r15 |
+| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 5.2 ps (metric hold, SS) | r15 |
+| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r15 |
+| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 60 ps (SS), 45 ps (FF) | r15 |
+| Insertion from the west clock port | 595 ps | 409 ps (SS), 258 ps (FF), late derate included | r15 |
+| Clock budget by sink group | every line met | met at SS and FF | r15 |
+| A slice's spread with its SRAM clock pins | within its 25 ps line | 27.7 ps (SS), 20.7 ps (FF), missed (25.2 ps in r12) | r15 |
+| Hold buffers | under 10% of cell area | slice 4.58%, top 3.69% | r15 |
+| SLVT share | at most 25% of cells | 14.5% of the design (slice 12.4%, top 19.5%) | r15 |
+| Slice outline | 2:1 at 53% | 95.832 x 191.700 um, 55.6% after routing | r15 |
+| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r15 |
+| Channels between slices | at most 10 um | 5.11 um | r15 |
+| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r15 |
+| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.14% VDD, 0.87% VSS (slice 0.31/0.30%, top 0.83/0.57%) | r15 |
+| HARQ latency | 75 cycles | 67 cycles | bench |
 | RB-symbol interval per slice | 192 cycles | 192 cycles | bench |
 | Recursion step (add, four-way compare, select) | two cycles | two cycles | specification, Search schedule |
-| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,459.7 um2, 90,412 um2 | r12 |
-| Top level's own cells at synthesis | 32,000 | 32,647, missed (40,448 in release 1.1) | r12 |
-| Top outline | 90,000 um2 | 90,412 um2, missed (92,648.3 in release 1.1) | r12 |
-| Top level's own power, workload at TT | 17.0 mW | 12.98 mW (18.85 in release 1.1) | r12 |
-| Design cells | about 117,000 | 113,317 at synthesis, 137,379 placed (4 x 24,418 + 39,707) | r12 |
-| Slice cells (plan 25,000) | 50,000 at synthesis | 20,180 at synthesis, 24,418 placed | r12 |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31), and the release bars | r13 |
-| DRC, LVS | clean | clean at both levels (sampled DRC windows; a further draw with seed 4 on the top clean) | r12 |
-| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw 83.3%, open | r12, r11 |
-| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.88 ps | r12 |
+| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,371 um2, 90,107.7 um2 | r15 |
+| Slice power, workload at TT (`power_mw`, SRAM allowance included) | 29.0 mW | 27.81 mW (40.45 in release 1.2) | r15 |
+| Block power, workload at TT | 130.0 mW | 124.21 mW (174.79 in release 1.2) | r15 |
+| Top level's own power, workload at TT | 17.0 mW | 12.95 mW (12.98 in release 1.2) | r15 |
+| Top level's own cells at synthesis | 32,000 | 32,647, missed (40,448 in release 1.1) | r15 |
+| Top outline | 90,000 um2 | 90,107.7 um2, missed (90,412 in release 1.2) | r15 |
+| Design cells | about 117,000 | 112,099 at synthesis, 134,309 placed (4 x 23,576 + 40,005) | r15 |
+| Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,576 placed | r15 |
+| Global route before detailed routing | no overflow | none at either level after repair | r15 |
+| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 29 checks, top 30), with `--record` | r15 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows; further draws with seed 5 on both levels clean) | r15 |
+| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw 83.3%, open | r15 |
+| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.88 ps (release 1.2) | r12 |
 
 The bench rows come from the testbench's FIGURE lines in the same runs.
 
 ## What is open
 
-- Targets of release 1.2 missed after three attempts, with their best
-  figures (`signoff/pending`, `targets:`): the top level's own cells at
-  synthesis, 32,647 against 32,000, held by 8,806 state registers, 2,560 of
-  them the allocation table; the top outline, 90,412 against 90,000 um2,
-  because the band rule at 50% needs a spine of at most 7,082 um2 and
-  synthesis gives 7,289 um2.
-- Further mutant draws of the release 1.2 top (run r11): seed 1 catches 25
-  of 30 (83.3%, under the bar of 85%; control 19 of 20) and seed 2 28 of 30.
-  No new case was written for their survivors; each is a row in
-  `signoff/pending` with what is known of it (a stream count wrap that no
-  case reaches, a status queue write that needs eight status words within a
-  few cycles while decisions leave, and others argued but not proved
-  unobservable). A case for the queue write killed that mutant in a trial
-  outside the repository, but the model's status burst guard (at most six
-  status words in 96 cycles) rejects such a case, and the bench already has
-  12 runs, the most that the sign-off allows, so it was not added. The default
-  draw of the sign-off run catches 30 of 30, and 19 of 20 in control.
-- Mutant survivors of the slice's further draws (seeds 1 and 2) are argued
-  unobservable at the ports by reading the RTL (specification, Verification;
-  run record r07), which no tool has proved.
+- Targets missed after three attempts, with their best figures
+  (`signoff/pending`, `targets:`): the top level's own cells at synthesis,
+  32,647 against 32,000, held by 8,806 state registers, 2,560 of them the
+  allocation table; the top outline, 90,107.7 against 90,000 um2, because
+  the band rule at 50% needs a spine of at most 7,082 um2 and synthesis gives
+  7,289 um2.
+- A slice's clock spread over its registers and SRAM clock pins is 27.7 ps at
+  SS against its 25 ps line (25.2 ps in release 1.2), after two aims of the
+  SRAM pins (clock budget, Changes for release 1.3). Every line of the
+  clock budget that the check judges holds.
+- The slice's outline follows its cell area and shrank with the gated
+  netlist (95.832 x 191.700 um against 96.024 x 192.240 um); its SRAM
+  columns, pins and mirrored placements are kept (`signoff/pending`,
+  `layout:slice_outline`).
+- The top's seed 1 mutant draw catches 25 of 30 (83.3%, under the bar of
+  85%). Every survivor of the further draws is argued in the specification
+  (Verification, Further draws of release 1.2) but not proved by a tool, and
+  each is a row in `signoff/pending`. The default draws catch 30 of 30 at
+  the top and 29 of 30 in the slice.
 - The top's control survivor of the default draw (`sum_mismatch` stuck at 0)
   is killed only by fault injection at the slice boundary (`make
   check-slice-fault`), which the sign-off bench may not hold, because it
-  rejects a bench that reaches inside the design. The faults check of the
-  top's whole run plants such faults as patches against that check.
-- Design review weakness DR-32: with the spine SRAM clocks gated, the
-  project's SRAM model no longer sees an edge without an access, so no check
-  shows a read taken after an idle cycle.
-- `make check-floorplan-top` fails its `supply_pins` item: besides the M9
-  straps, the top's VDD and VSS have small pin shapes on M6 and M7 at the
-  die edge (integration notes, Outline and keep-outs), as in release 1.1. The
-  target is not part of `make check-all` or CI; the sign-off's own checks of
-  the grid and pins pass.
+  rejects a bench that reaches inside the design.
+- Design review DR-38 and DR-39: no case has a read meeting a write in a
+  tap-store SRAM, or a sent RB-symbol cut short and followed at once by a
+  first symbol. Both were worked through by hand and pass; `make
+  check-slice-words` compares every slice word of the existing cases.
+- `make check-sram-reads` and `make check-slice-words` see only what the
+  13 cases exercise, and never run in scan mode.
 - DRC runs on sampled 10 um windows: 184 of the top's 920 windows and 40 of
-  the slice's 200 in each sign-off run. A further draw with seed 4 on the
-  final top (run r12) checked 184 more, 116 of them also in the default draw.
+  the slice's 200 in each sign-off run, and a further draw with seed 5 on
+  each level (run r15).
 - The SRAMs have no layout and are taken as their LEF pins; their power and
   timing come from their typical-only views, derated by 10%.
 - LVS traces metal and vias to the cells' pins without device extraction,
   because the kit has no LVS deck.
 - Current density in the grid is not checked, because the kit gives no
   current limits.
-- The clock budget's spread within a slice counts the slice's registers
-  (13 ps at SS), as the skew budget adds the SRAM clock pins' lead (18 ps)
-  as a line of its own. Counted with its SRAM pins, a slice spreads 25.2 ps
-  at SS, just over the 25 ps of that line (clock budget).
-- The metric hold condition at SS has 3.3 ps to spare on its tightest path
-  (specification, Slice boundary); at FF it has 20.6 ps.
-- Releases 1.0 and 1.1 were not built again for release 1.2.
+- The release run of release 1.3 (`make release` from a fresh clone with an
+  empty build folder) has not been run. Run r15 holds the whole recorded
+  sign-offs of both levels (SIGNOFF PASS) and the own checks on the final
+  layouts; the view arcs were last compared in release 1.2.
+- Releases 1.0, 1.1 and 1.2 were not built again for release 1.3.
 
 ## Hand-off views
 
@@ -245,7 +240,8 @@ integration uses it.
 | `make handoff` | the hand-off views and their manifest |
 | `make handoff-arcs` | every port arc of the views against the routed levels, within 1 ps |
 | `make release` | `make signoff`, `make handoff` and the release bars of each level |
-| `make check-all` | the own checks (scan shift, four-state reset, flat timing, clock budget, slice boundary budgets, layout targets, slice-boundary fault injection) and each on a broken input, which must fail |
+| `make check-all` | the own checks (scan shift, four-state reset, flat timing, clock budget, slice boundary budgets, layout targets, floorplans, slice-boundary fault injection, slice words against release 1.2, SRAM read timing) and each on a broken input, which must fail |
+| `make slice-power`, `make power-groups` | the slice's power by unit and group, and each level's own power by group, from the sign-off runs |
 | `make equiv` | equivalence of the netlists with the RTL |
 | `make early` | sign-off's early checks of constraints and taps |
 | `make ci` | what CI runs (`.ci/run` calls it) |
