@@ -119,11 +119,12 @@ inputs.
 Own checks
 ----------
 
-``make check-all`` on the final layouts (before the top's sign-off run
-existed) passed 19 of 20 steps. ``check-targets`` failed its ``ir_split``
-item only, because it reads the top's sign-off report, which did not yet
-exist; the release run repeats every check on the sign-off runs. Its main
-lines:
+``make check-all`` on the final layouts, before the top's sign-off run
+existed, passed 19 of 20 steps: ``check-targets`` failed its ``ir_split``
+item only, because it reads the top's sign-off report. ``make check-all
+CHECK_SOURCE=signoff`` on the two whole runs (02:46 to 02:57) then passed all
+20 steps with the same timing and clock figures, and ``ir_split`` gave VDD
+0.31 + 0.83 % and VSS 0.30 + 0.57 %. Its main lines:
 
 .. code-block:: text
 
