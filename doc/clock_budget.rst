@@ -141,10 +141,24 @@ at SS, so a slice's spread with its SRAM pins is 27.7 ps against the 25 ps
 of its line (25.2 ps in run r12). A second layout aimed the SRAM pins 6 ps
 ahead at the tree stage: after routing they came 22 ps ahead at SS, over
 their own line, and the spread with them grew to 34.7 ps, because that
-layout's register tree grew 7 ps more. That layout was dropped, and the
-spread with the SRAM pins stays open (``signoff/pending``). At the top, the
-spine SRAMs stand unmirrored with their pins to the west, and the tree
-script is unchanged.
+layout's register tree grew 7 ps more. That layout was dropped.
+
+A third attempt (run r17) left the tree stage as it is and changed the
+routed slice: timed on the sign-off extraction, each SRAM's feed buffer and
+pin buffer took SLVT or LVT, whichever pair gave the least spread with the
+lead inside its window, so that no cell moved and no wire changed. The SRAM
+pins then led by 9 ps at SS and 11 ps at FF, and a slice spread 20.0 ps
+with its SRAM pins. The change moves the slice's timing views a little (the
+shortest clock tree path by about 4 ps), the top's layout follows the views,
+and each of four rebuilds of the top missed the line of the spine's
+ordinary registers against the slices' mean at one corner, by 1.8 to
+4.5 ps: the spine's registers spread 21 to 25 ps after routing, and the
+tree script's one chain of delay buffers cannot hold their middle within
+about 8 ps of the slices' mean at both corners. The ECO was not taken, and
+the spread with the SRAM pins stays open (``signoff/pending``). The same
+weakness holds for release 1.3's own top, whose spine line holds with 6.8 ps
+to spare at SS and 3.8 ps at FF. At the top, the spine SRAMs stand
+unmirrored with their pins to the west, and the tree script is unchanged.
 
 Changes for release 1.2
 -----------------------

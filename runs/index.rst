@@ -81,3 +81,8 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   (``r15_power_recovery.rst``): both levels' whole runs with ``--record``,
   the power by unit and group against r14, the clock, global route, own
   checks, DRC window draws with seed 5 on both levels and the mutant draws.
+* r17: the third aim of the slice's SRAM clocks (``r17_sram_clock_eco.rst``):
+  an ECO of the SRAM clock buffers' threshold voltage on the routed slice,
+  a slice held to release 1.2's outline, and the top rebuilt around each,
+  with the changes as diffs beside the record (``r17_slice_eco.diff``,
+  ``r17_top_aim.diff``, ``r17_fixed_outline.diff``). Neither was taken.

@@ -173,13 +173,23 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   the band rule at 50% needs a spine of at most 7,082 um2 and synthesis gives
   7,289 um2.
 - A slice's clock spread over its registers and SRAM clock pins is 27.7 ps at
-  SS against its 25 ps line (25.2 ps in release 1.2), after two aims of the
-  SRAM pins (clock budget, Changes for release 1.3). Every line of the
-  clock budget that the check judges holds.
+  SS against its 25 ps line (25.2 ps in release 1.2), after three attempts
+  (clock budget, Changes for release 1.3). The third, an ECO of the SRAM
+  clock buffers' threshold voltage on the routed slice, met it at 20.0 ps,
+  but no rebuild of the top around the changed slice views held the spine's
+  clock line (run r17). Every line of the clock budget that the check judges
+  holds.
+- The top's tree script balances the spine against the slices with one
+  chain of delay buffers at the tree stage, and the spine's registers spread
+  21 to 25 ps after routing. Release 1.3 holds the spine's line (-20 to
+  +20 ps against the slices' mean) with 6.8 ps to spare at SS and 3.8 ps at
+  FF; in run r17 four rebuilds of the top around a slightly changed slice
+  missed it by 1.8 to 4.5 ps.
 - The slice's outline follows its cell area and shrank with the gated
   netlist (95.832 x 191.700 um against 96.024 x 192.240 um); its SRAM
-  columns, pins and mirrored placements are kept (`signoff/pending`,
-  `layout:slice_outline`).
+  columns, pins and mirrored placements are kept. A slice held to the old
+  outline had a slower tree, and the top around it missed the spine's clock
+  line (run r17; `signoff/pending`, `layout:slice_outline`).
 - The top's seed 1 mutant draw catches 25 of 30 (83.3%, under the bar of
   85%). Every survivor of the further draws is argued in the specification
   (Verification, Further draws of release 1.2) but not proved by a tool, and
