@@ -62,7 +62,8 @@
       "+test=workload",
       "+test=slots",
       "+test=margins",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=paircuts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -793,6 +793,67 @@ def pair_symbols(b, sends, cut=None):
             return
 
 
+# Run: paircuts
+
+# Antennas at which a coherent first symbol is cut, two tones in, ahead of a second symbol
+MEETING_ANTENNAS = [1, 2, 3, 4]
+
+# Sent RB-symbols cut short ahead of a coherent first symbol: the slot and its words
+SENT_CUTS = [(8, 1), (9, 50), (10, 96), (8, 137), (10, 191)]
+
+
+def build_paircuts():
+    b = Builder("paircuts", 1414)
+    prologue(b)
+    for i in range(len(MEETING_ANTENNAS)):
+        b.define_slot(i, KIND_COHERENT, 2, 3, width=b.rng.choice([1, WIDE]),
+                      users=random_users(b.rng, b.rng.randint(2, 5)))
+        b.define_slot(4 + i, KIND_COHERENT, 3, 4, width=1, users=one_bit(4))
+    b.define_slot(8, KIND_SINGLE, 5, width=WIDE, users=random_users(b.rng, 4))
+    b.define_slot(9, KIND_HOPPED, 5, 6, width=1, users=one_bit(3))
+    b.define_slot(10, KIND_COHERENT, 4, 5, width=WIDE, users=random_users(b.rng, 3))
+    for j in range(len(SENT_CUTS)):
+        b.define_slot(12 + j, KIND_COHERENT, 5, 6, width=b.rng.choice([1, WIDE]),
+                      users=random_users(b.rng, b.rng.randint(2, 6)))
+    sends = {slot: [b.rng.randrange(len(CANDIDATES[form][0])) for _, form, _ in entry["users"]]
+             for slot, entry in b.slots.items()}
+    b.idle(8)
+
+    # Cut a first symbol two tones into antenna 1 to 4 and start a stored pair's second symbol
+    # at once. The cut symbol's last whole antenna writes SRAM 0 in the cycle of the second
+    # symbol's first read from it, and the read takes the port.
+    for i, antenna in enumerate(MEETING_ANTENNAS):
+        cut = 4 + i
+        b.header(2, [i])
+        b.rb(i, sends=sends[i], sym_start=1, expect="none", label="stored first")
+        b.header(3, [cut, i])
+        b.rb(cut, sends=sends[cut], sym_start=1, words=TONES * antenna + 2, expect="truncated",
+             label="first cut two tones into antenna %d" % antenna)
+        b.rb(i, sends=sends[i], expect="decode", label="second reading SRAM 0 at the cut write")
+        b.header(4, [cut])
+        b.rb(cut, sends=sends[cut], sym_start=1, expect="decode", label="second of the cut first")
+        b.idle(6)
+
+    # Cut a sent RB-symbol and start a coherent first symbol in the next cycle, then a whole
+    # single, and complete the pair later
+    for j, (slot, words) in enumerate(SENT_CUTS):
+        first = 12 + j
+        if slot == 10:
+            b.header(4, [10])
+            b.rb(10, sends=sends[10], sym_start=1, expect="none", label="stored first")
+        b.header(5, [slot, first, 8])
+        b.rb(slot, sends=sends[slot], sym_start=1, words=words, expect="truncated",
+             label="sent RB-symbol cut after %d words" % words)
+        b.rb(first, sends=sends[first], expect="none", label="first at once after the cut")
+        b.rb(8, sends=sends[8], expect="decode", label="single after the first")
+        b.idle(6)
+        b.header(6, [first])
+        b.rb(first, sends=sends[first], sym_start=1, expect="decode",
+             label="second of the first after the cut")
+        b.idle(6)
+    return b
+
+
 # Run: framing
 
 def build_framing():
@@ -1904,6 +1965,7 @@ BUILDERS = collections.OrderedDict([
     ("fullscale", build_fullscale), ("reset", build_reset), ("pairreset", build_pairreset),
     ("framing", build_framing), ("workload", build_workload), ("slots", build_slots),
     ("margins", build_margins), ("powerup", build_powerup), ("mismatch", build_mismatch),
+    ("paircuts", build_paircuts),
 ])
 
 # Minimum counts that show each run exercises its cases
@@ -1922,6 +1984,7 @@ CLAIMS = {
     "margins": {"sensitive": 350},
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
+    "paircuts": {"missing_first": 4, "code3": 9, "code5": 4},
 }
 
 
