@@ -5,7 +5,9 @@
 # X in one pass and a pseudo-random word in the other, and every bench case
 # must still give its expected words. The SRAM models cannot show a read datum
 # taken after an idle cycle once their clock is gated, because they then hold
-# it. This file is read before the Makefile sets BUILD, so only recipes name it.
+# it. A counter in each tap store counts the reads that meet a write, which
+# the wrapper sees as plain reads. This file is read before the Makefile sets
+# BUILD, so only recipes name it.
 SRAM_READS_DIR = $(CHECK_DIR)/sram_reads
 SRAM_READS_MONITOR := sim/checks/sram_read_poison.sv
 SRAM_READS_POISONS := x random
@@ -16,7 +18,12 @@ SRAM_READS_FAULTS := tests/faults/sram_read_early_slice.patch tests/faults/sram_
 SRAM_READS_RTL ?= rtl
 
 # Four slices of four tap-store SRAMs, and the metric queue's two
-SRAM_READS_EXPECT := --expect sram_256x128=16 --expect sram_256x64=2
+SRAM_READS_EXPECT := --expect sram_256x128=16 --expect sram_256x64=2 --expect tap_store=4
+
+# Cases that must have a read meeting a write in a tap-store SRAM. The
+# counter beside the monitor gives each case's count, and any other case may
+# read zero.
+SRAM_READS_MEETINGS := --meetings paircuts
 
 # Two build threads and the one that simulates, and the seconds a run may take
 SRAM_READS_BUILD_THREADS := 2
@@ -41,10 +48,10 @@ sram_reads_cases = cases="$$($(call bench_json," ".join(bench["plusargs"])))"; \
 # One pass over every case: $(call sram_reads_pass,NAME,RTL_FOLDER,POISON,OUT_FOLDER)
 # POISON is x, random or plain, the last without the monitor. It sets result
 # to 0 when every case passes, 1 when some failed and 2 when a run gave no
-# verdict or an SRAM was never read.
+# verdict, an SRAM was never read or a listed case had no read meeting a write.
 sram_reads_pass = rm -rf $(4) && mkdir -p $(4); \
-  if [[ $(3) == plain ]]; then monitor=; expect=; runs="plain bench"; \
-  else monitor=$(abspath $(SRAM_READS_MONITOR)); expect="$(SRAM_READS_EXPECT)"; runs="$(3) poison"; fi; \
+  if [[ $(3) == plain ]]; then monitor=; expect=; meetings=; runs="plain bench"; \
+  else monitor=$(abspath $(SRAM_READS_MONITOR)); expect="$(SRAM_READS_EXPECT)"; meetings="$(SRAM_READS_MEETINGS)"; runs="$(3) poison"; fi; \
   for file in $(abspath $(patsubst rtl/%,$(2)/%,$(RTL_$(TOP))) $(SIM_MODELS)) $$monitor $(abspath tb/pucch_rx_tb.sv) \
       $(abspath $(SRAM_READS_FORCE)); do \
     [[ -f $$file ]] || { echo "$(1): $$file is missing" >&2; exit 1; }; echo $$file; \
@@ -58,7 +65,7 @@ sram_reads_pass = rm -rf $(4) && mkdir -p $(4); \
     echo $$status > $(4)/$$case.rc; \
     python3 scripts/sram_reads.py case $(4) $$case --label "$(1) $(3)" $$expect || true; \
   done; \
-  python3 scripts/sram_reads.py summary $(4) $$cases --label "$(1) $(3)" $$expect && result=0 || result=$$?
+  python3 scripts/sram_reads.py summary $(4) $$cases --label "$(1) $(3)" $$expect $$meetings && result=0 || result=$$?
 
 .PHONY: check-sram-reads check-sram-reads-fault
 

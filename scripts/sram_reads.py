@@ -16,9 +16,11 @@ MATCHED_LINE = re.compile(r"^\d+ RB-symbols applied, \d+ complete, (\d+) of (\d+
 MISMATCH_LINE = re.compile(r"^(\d+) mismatches, \d+ of them in the case files$")
 SRAM_LINE = re.compile(r"^SRAM READS (sram_\w+) (\S+): (\d+) cycles, (\d+) reads, (\d+) writes, (\d+) poisoned, "
                        r"(\d+) macro clock edges, (\d+) not forced$")
+MEETING_LINE = re.compile(r"^SRAM MEETINGS (tap_store) (\S+): (\d+) (\d+) (\d+) (\d+) reads met a write at SRAMs 0 to 3$")
 ERROR_LINE = re.compile(r"^(ERROR|FATAL|Error|error)\b")
 
 Sram = collections.namedtuple("Sram", "wrapper path cycles reads writes poisoned edges wrong")
+Store = collections.namedtuple("Store", "kind path meetings")
 
 
 class Run:
@@ -29,6 +31,7 @@ class Run:
         self.verdict = BROKEN
         self.text = ""
         self.srams = []
+        self.stores = []
         self.errors = []
         log_path = os.path.join(folder, case + ".log")
         status_path = os.path.join(folder, case + ".rc")
@@ -56,6 +59,13 @@ class Run:
                 matched = MATCHED_LINE.match(line).groups()
             elif MISMATCH_LINE.match(line):
                 mismatches = int(MISMATCH_LINE.match(line).group(1))
+            elif line.startswith("SRAM MEETINGS"):
+                match = MEETING_LINE.match(line)
+                if not match:
+                    self.text = "unparsed meeting line: %s" % line[:100]
+                    return
+                values = match.groups()
+                self.stores.append(Store(values[0], values[1], sum(map(int, values[2:]))))
             elif line.startswith("SRAM READS"):
                 match = SRAM_LINE.match(line)
                 if not match:
@@ -89,15 +99,23 @@ class Run:
             self.text = "bench passed, but the simulator exited with %d" % self.status
         if self.srams:
             self.text += ", %d reads at %d SRAMs" % (sum(sram.reads for sram in self.srams), len(self.srams))
+        if self.stores:
+            self.text += ", %d reads met a write" % self.meetings()
+
+    def meetings(self):
+        return sum(store.meetings for store in self.stores)
 
     def check_srams(self, expected):
         counts = collections.Counter(sram.wrapper for sram in self.srams)
+        counts.update(store.kind for store in self.stores)
         if counts != expected:
             found = ", ".join("%s=%d" % item for item in sorted(counts.items())) or "none"
             wanted = ", ".join("%s=%d" % item for item in sorted(expected.items())) or "none"
             return "monitor lines %s, expected %s" % (found, wanted)
         if len({sram.path for sram in self.srams}) != len(self.srams):
             return "an SRAM is reported twice"
+        if len({store.path for store in self.stores}) != len(self.stores):
+            return "a tap store is reported twice"
         for sram in self.srams:
             if sram.wrong:
                 return "%s: the poison did not hold in %d cycles" % (sram.path, sram.wrong)
@@ -147,8 +165,23 @@ def summary(args, expected):
     for path in unread:
         print("%s: %s is never read, so nothing checks it" % (args.label, path))
 
+    # Reads that met a write, by case
+    missing = []
+    if any(run.stores for run in runs):
+        met = [(run.case, run.meetings()) for run in runs if run.stores and run.meetings()]
+        print("%s: %d reads met a write in a tap-store SRAM over %d cases%s"
+              % (args.label, sum(count for _, count in met), len(runs),
+                 ", %s" % ", ".join("%d in %s" % (count, case) for case, count in met) if met else ""))
+        missing = [run.case for run in runs if run.case in args.meetings and run.stores
+                   and not run.meetings()]
+        for case in missing:
+            print("%s: %s has no read meeting a write, so that situation goes unchecked" % (args.label, case))
+        for case in sorted(set(args.meetings) - {run.case for run in runs}):
+            print("%s: %s should have a read meeting a write but is not run" % (args.label, case))
+            missing.append(case)
+
     print("%s: %d passed, %d failed" % (args.label, counts[PASS], counts[FAIL] + counts[BROKEN]))
-    if counts[BROKEN] or unread:
+    if counts[BROKEN] or unread or missing:
         return BROKEN
     return FAIL if counts[FAIL] else PASS
 
@@ -166,6 +199,8 @@ def main():
         command.add_argument("--label", required=True)
         command.add_argument("--expect", action="append", default=[], help="WRAPPER=COUNT")
         command.add_argument("--errors", type=int, default=2, help="error lines shown of a failed run")
+        command.add_argument("--meetings", action="append", default=[],
+                             help="case that must have a read meeting a write")
     args = parser.parse_args()
     expected = parse_expected(args.expect)
 

@@ -1,4 +1,4 @@
-// SRAM read poison monitor
+// SRAM read poison monitor and tap store meeting counter
 
 module sram_read_poison #(
   parameter int WIDTH = 64
@@ -131,4 +131,54 @@ bind sram_256x128 sram_read_poison #(.WIDTH(128)) u_read_poison (
   .clk    (clk),
   .enable (enable),
   .write  (write)
+);
+
+// Reads that meet a write in a tap-store SRAM
+// The read takes the port and the write is dropped, so the wrapper sees a
+// plain read. The counter therefore watches the store's own requests.
+module tap_store_meetings (
+  input logic       clk,
+  input logic       read_request,
+  input logic [1:0] read_ram,
+  input logic       write_request,
+  input logic [1:0] write_ram
+);
+
+  string       store_path;
+  int unsigned meetings [4];
+
+  // Name the store that holds this counter
+  initial begin
+    string own_path;
+
+    own_path = $sformatf("%m");
+    store_path = own_path;
+    for (int i = own_path.len() - 1; i > 0; i--) begin
+      if (own_path[i] == ".") begin
+        store_path = own_path.substr(0, i - 1);
+        break;
+      end
+    end
+  end
+
+  // Count each edge at which one SRAM takes both requests
+  always @(posedge clk) begin
+    if (read_request === 1'b1 && write_request === 1'b1 && read_ram === write_ram) begin
+      meetings[read_ram]++;
+    end
+  end
+
+  final begin
+    $display("SRAM MEETINGS tap_store %s: %0d %0d %0d %0d reads met a write at SRAMs 0 to 3",
+             store_path, meetings[0], meetings[1], meetings[2], meetings[3]);
+  end
+
+endmodule
+
+bind tap_store tap_store_meetings u_meetings (
+  .clk           (clk),
+  .read_request  (read_request),
+  .read_ram      (read_ram),
+  .write_request (write_request),
+  .write_ram     (write_ram)
 );
