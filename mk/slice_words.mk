@@ -4,14 +4,20 @@
 # each slice, once on the design and once on the RTL of a release, and every
 # partial-metric word of every slice must come out in the same cycle with the
 # same value in both. The bench checks only decisions and status words, so
-# it passes some cases whose slice words have changed. This file is read
-# before the Makefile sets BUILD, so only recipes name it.
+# it passes some cases whose slice words have changed. A counter in each
+# slice's ingress also counts the sent RB-symbols cut short and followed at
+# once by a coherent first symbol. This file is read before the Makefile sets
+# BUILD, so only recipes name it.
 SLICE_WORDS_DIR = $(CHECK_DIR)/slice_words
 WORDS_RELEASE ?= 980cadc
 SLICE_WORDS_RECORDER := sim/checks/slice_words.sv
 SLICE_WORDS_FAULT := tests/faults/slice_send_slip.patch
 SLICE_WORDS_SLICES := 4
 SLICE_WORDS_SHOW ?= 10
+
+# Cases that must cut a sent RB-symbol ahead of a first symbol. Any other
+# case may count zero.
+SLICE_WORDS_JOINS := --joins paircuts
 
 # Two build threads and the one that simulates
 SLICE_WORDS_BUILD_THREADS := 2
@@ -69,9 +75,11 @@ slice_words_pass = [[ -s $(3)/rtl.f ]] || { echo "$(1): $(3)/rtl.f is missing or
 
 # Words of two passes: $(call slice_words_compare,NAME,REFERENCE,DESIGN)
 # It sets result to 0 when every word matches, 1 when some differ and 2 when
-# a run gave no words to compare.
+# a run gave no words to compare or a listed case cut no sent RB-symbol
+# ahead of a first symbol.
 slice_words_compare = python3 scripts/slice_words.py compare --label "$(1)" --slices $(SLICE_WORDS_SLICES) \
-  --reference $(2) --reference-name $(WORDS_RELEASE) --design $(3) --show $(SLICE_WORDS_SHOW) $$cases \
+  --reference $(2) --reference-name $(WORDS_RELEASE) --design $(3) --show $(SLICE_WORDS_SHOW) \
+  $(SLICE_WORDS_JOINS) $$cases \
   && result=0 || result=$$?
 
 .PHONY: check-slice-words check-slice-words-fault
@@ -88,7 +96,7 @@ check-slice-words:
 	elif [[ $$result == 1 ]]; then \
 	  echo "check-slice-words: FAIL, slice words differ from $(WORDS_RELEASE)"; exit 1; \
 	else \
-	  echo "check-slice-words: FAIL, a run gave no words to compare"; exit 1; \
+	  echo "check-slice-words: FAIL, a run gave no words to compare or a listed case cut no sent RB-symbol ahead of a first symbol"; exit 1; \
 	fi
 
 # The check on an RTL copy whose cross gates take the wrong send bit must fail

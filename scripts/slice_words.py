@@ -12,6 +12,7 @@ TEST_LINE = re.compile(r"^test (\S+): \d+ stimulus cycles")
 END_LINE = re.compile(r"^\d+ RB-symbols applied, \d+ complete, \d+ of \d+ decision and \d+ of \d+ status words matched$")
 WORD_LINE = re.compile(r"^SLICE WORD (\S+) (\d+) ([01xXzZ]) ([0-9a-fA-FxXzZ]) ([0-9a-fA-FxXzZ]+)$")
 TOTAL_LINE = re.compile(r"^SLICE WORDS (\S+): (\d+) words, (\d+) edges$")
+JOINS_LINE = re.compile(r"^SLICE JOINS (\S+): (\d+) sent RB-symbols cut short and followed at once by a first symbol$")
 
 
 class Broken(Exception):
@@ -30,6 +31,7 @@ class Run:
         self.words = {}
         self.counts = {}
         self.edges = None
+        self.joins = None
         self.verdict = None
         log_path = os.path.join(folder, case + ".log")
         status_path = os.path.join(folder, case + ".rc")
@@ -49,10 +51,12 @@ class Run:
         self.ended = False
         self.watchdog = False
         totals = {}
+        joins = {}
         for number, line in enumerate(lines, 1):
             if line.startswith("SLICE"):
                 word = WORD_LINE.match(line)
                 total = TOTAL_LINE.match(line)
+                join = JOINS_LINE.match(line)
                 if word:
                     slice_name = short_name(word.group(1))
                     cycle = int(word.group(2))
@@ -65,6 +69,11 @@ class Run:
                     if slice_name in totals:
                         raise Broken("%s line %d: second total of %s" % (log_path, number, slice_name))
                     totals[slice_name] = (int(total.group(2)), int(total.group(3)))
+                elif join:
+                    slice_name = short_name(join.group(1))
+                    if slice_name in joins:
+                        raise Broken("%s line %d: second join count of %s" % (log_path, number, slice_name))
+                    joins[slice_name] = int(join.group(2))
                 else:
                     raise Broken("%s line %d: unparsed recorder line: %s" % (log_path, number, line[:120]))
             elif TEST_LINE.match(line):
@@ -79,6 +88,7 @@ class Run:
         self.last_line = lines[-1][:120] if lines else "an empty log"
         self.verdicts = verdicts
         self.totals = totals
+        self.slice_joins = joins
 
     def check(self, slices):
         if not self.tests:
@@ -102,6 +112,13 @@ class Run:
             self.counts[slice_name] = sum(1 for name, _ in self.words if name == slice_name)
             if self.counts[slice_name] != count:
                 raise Broken("%s recorded %d words, its total says %d" % (slice_name, self.counts[slice_name], count))
+        if set(self.slice_joins) != set(self.totals):
+            raise Broken("join counts of %s, expected one from each slice"
+                         % (", ".join(sorted(self.slice_joins)) or "no slice"))
+        joins = set(self.slice_joins.values())
+        if len(joins) != 1:
+            raise Broken("the slices counted different joins: %s" % sorted(joins))
+        self.joins = joins.pop()
         strays = {name for name, _ in self.words} - set(self.totals)
         if strays:
             raise Broken("words of %s without a total" % ", ".join(sorted(strays)))
@@ -119,13 +136,16 @@ def record(args):
         print("%s %s: BROKEN, %s" % (args.label, args.case, problem))
         return BROKEN
     per_slice = " ".join("%s=%d" % item for item in sorted(run.counts.items()))
-    print("%s %s: %d words over %d edges (%s), %d with unknown bits, bench %s"
-          % (args.label, args.case, len(run.words), run.edges, per_slice, run.unknown(), run.verdict))
+    print("%s %s: %d words over %d edges (%s), %d with unknown bits, %d sent RB-symbols cut ahead of a "
+          "first symbol, bench %s"
+          % (args.label, args.case, len(run.words), run.edges, per_slice, run.unknown(), run.joins,
+             run.verdict))
     return PASS
 
 
 def compare(args):
     results = {}
+    joins = {}
     total_words = 0
     total_differ = 0
     for case in args.cases:
@@ -156,25 +176,40 @@ def compare(args):
             runs_differ.append("%d edges, %s %d" % (design.edges, args.reference_name, reference.edges))
         if reference.verdict != design.verdict:
             runs_differ.append("bench %s, %s %s" % (design.verdict, args.reference_name, reference.verdict))
+        if reference.joins != design.joins:
+            runs_differ.append("%d sent RB-symbols cut ahead of a first symbol, %s %d"
+                               % (design.joins, args.reference_name, reference.joins))
         for text in runs_differ:
             print("  %s: %s" % (case, text))
 
         verdict = FAIL if differences or runs_differ else PASS
         results[case] = verdict
+        joins[case] = design.joins
         total_words += len(keys)
         total_differ += len(differences)
         per_slice = " ".join("%s=%d" % item for item in sorted(design.counts.items()))
-        print("%s %s: %s, %d words compared (%s), %d differ, %d edges, bench %s"
+        print("%s %s: %s, %d words compared (%s), %d differ, %d edges, %d sent RB-symbols cut ahead of a "
+              "first symbol, bench %s"
               % (args.label, case, "PASS" if verdict == PASS else "FAIL", len(keys), per_slice,
-                 len(differences), design.edges,
+                 len(differences), design.edges, design.joins,
                  design.verdict if design.verdict == reference.verdict
                  else "%s (%s %s)" % (design.verdict, args.reference_name, reference.verdict)))
+
+    # Sent RB-symbols cut short and followed at once by a first symbol, by case
+    joined = [(case, count) for case, count in joins.items() if count]
+    print("%s: %d sent RB-symbols cut short and followed at once by a first symbol%s"
+          % (args.label, sum(count for _, count in joined),
+             ", %s" % ", ".join("%d in %s" % (count, case) for case, count in joined) if joined else ""))
+    missing = [case for case in args.joins if not joins.get(case)]
+    for case in missing:
+        print("%s: %s has no sent RB-symbol cut short and followed at once by a first symbol, so that "
+              "situation goes unchecked" % (args.label, case))
 
     broken = sum(1 for verdict in results.values() if verdict == BROKEN)
     failed = sum(1 for verdict in results.values() if verdict == FAIL)
     print("%s: %d cases, %d words compared, %d differ, %d cases failed, %d broken"
           % (args.label, len(results), total_words, total_differ, failed, broken))
-    if broken:
+    if broken or missing:
         return BROKEN
     return FAIL if failed else PASS
 
@@ -190,6 +225,8 @@ def main():
     both.add_argument("--reference-name", default="release")
     both.add_argument("--design", required=True, help="folder of the pass under check")
     both.add_argument("--show", type=int, default=10, help="differences shown of each case")
+    both.add_argument("--joins", action="append", default=[],
+                      help="case that must cut a sent RB-symbol ahead of a first symbol")
     both.add_argument("cases", nargs="+")
     for command in (one, both):
         command.add_argument("--label", required=True)
