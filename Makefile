@@ -225,6 +225,11 @@ BENCH_DIR := $(BUILD)/bench
 SIM_MODELS ?= $(wildcard sim/*.sv)
 bench_json = python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print($(1))'
 
+# Own runs after the design description's
+# The sign-off bench takes twelve runs at most and the design description
+# holds twelve, so later cases run only here and in the own checks.
+BENCH_OWN_RUNS := +test=paircuts
+
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@for file in $(RTL_$(TOP)) $(SIM_MODELS) $$($(call bench_json," ".join(bench["files"]))); do \
@@ -240,7 +245,7 @@ bench:
 	  else \
 	    failed=$$((failed + 1)); echo "bench $$name: FAIL"; grep -m 5 -E "ERROR|error" $(BENCH_DIR)/$$name.log || true; \
 	  fi; \
-	done < <($(call bench_json,chr(10).join(bench["plusargs"]))); \
+	done < <($(call bench_json,chr(10).join(bench["plusargs"]))$(if $(BENCH_OWN_RUNS),; printf '%s\n' $(BENCH_OWN_RUNS))); \
 	echo "bench: $$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
 

@@ -62,8 +62,7 @@
       "+test=workload",
       "+test=slots",
       "+test=margins",
-      "+test=powerup",
-      "+test=paircuts"
+      "+test=powerup"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,8 +63,7 @@
       "+test=workload",
       "+test=slots",
       "+test=margins",
-      "+test=powerup",
-      "+test=paircuts"
+      "+test=powerup"
     ]
   },
   "spec": "doc/specification.rst",

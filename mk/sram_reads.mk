@@ -33,8 +33,8 @@ SRAM_READS_TIMEOUT := 300
 SRAM_READS_FORCED_CASE := mismatch
 SRAM_READS_FORCE := tb/slice_fault.sv
 
-# Cases of the bench, each named by its +test plusarg, and the forced case
-sram_reads_cases = cases="$$($(call bench_json," ".join(bench["plusargs"])))"; \
+# Cases of the bench and its own runs, each named by its +test plusarg, and the forced case
+sram_reads_cases = cases="$$($(call bench_json," ".join(bench["plusargs"]))) $(BENCH_OWN_RUNS)"; \
   for plusarg in $$cases; do \
     [[ $$plusarg =~ ^\+test=[a-z0-9_]+$$ ]] || { echo "$(1): bench plusarg $$plusarg is not +test=NAME"; exit 1; }; \
   done; \
