@@ -482,8 +482,12 @@ unless the entry names another check.
        meeting a write in any of the 13 cases.
      - passes
      - None needed.
-     - Not covered: no case has a read meeting a write, and none was
-       added in release 1.3 (listed as open in the README)
+     - Run ``paircuts`` in ``make bench`` (the sign-off bench holds twelve
+       runs at most), added after release 1.3's commit and run on the
+       same RTL. It cuts a coherent first symbol two tones into antenna 1,
+       2, 3 and 4 in turn, each ahead of a second symbol whose flag is set.
+       ``make check-sram-reads`` counts 16 reads meeting a write in it (4
+       in each slice, all at SRAM 0) and none in the 13 other cases
    * - DR-39
      - A symbol not sent freezes the sum, so the held taps and the tap line
        take its stale value. Each held tap is reloaded at tap 0 or 1 of
@@ -501,11 +505,13 @@ unless the entry names another check.
      - passes
      - None needed. The text should say that the held taps load on every
        tap 0 and 1, sent or not, since the third change gates their clock.
-     - Runs ``workload``, ``slots``, ``pairs``, ``pairreset`` and
-       ``framing``, and ``make check-slice-words`` over every slice word.
-       A case with a sent RB-symbol cut short and followed at once by a
-       first symbol was not added in release 1.3 (listed as open in the
-       README)
+     - Runs ``workload``, ``slots``, ``pairs``, ``pairreset``, ``framing``
+       and ``paircuts``, and ``make check-slice-words`` over every slice
+       word. ``paircuts``, added after release 1.3's commit and run on the
+       same RTL, cuts a single, a first hop and a coherent second symbol
+       after 1 to 191 words, each followed at once by a coherent first
+       symbol. The check counts 5 such boundaries in each slice there and
+       none in the 13 other cases
    * - DR-40
      - The ICG's latch is open while its clock is low and closes on the
        rising edge at its own clock pin. That pin comes about 55 to 65 ps

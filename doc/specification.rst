@@ -1310,7 +1310,18 @@ margins     Near ties between hypotheses and windows at every shift, so that
 powerup     A first reset of one cycle, six cycles after power-up, with no word
             from the power-up state leaving after it, then a configuration word
             in the first cycle after the reset, a single and a coherent pair
+paircuts    Coherent first symbols cut two tones into antennas 1 to 4, each
+            followed at once by a second symbol whose first read of SRAM 0
+            meets the cut symbol's last write, and a single, a first hop and a
+            coherent second symbol cut after 1 to 191 words, each followed at
+            once by a coherent first symbol whose second symbol comes later
 =========== ======================================================================
+
+The ``paircuts`` run was added after release 1.3's commit and runs on the
+same RTL. It holds the two boundaries that design review DR-38 and DR-39
+worked through by hand. The sign-off bench takes twelve runs at most, which
+the design description already holds, so ``paircuts`` runs in ``make bench``
+(``BENCH_OWN_RUNS``) and in the own checks only.
 
 The workload run prints ``FIGURE rb_cycles`` and ``FIGURE harq_latency``,
 which must not exceed 192 and 75. The project's own scripts cover what the
@@ -1326,11 +1337,15 @@ sign-off command does not measure:
   width, chains and routing layers),
 * every slice word of every case against release 1.2's RTL, in value and
   cycle (``make check-slice-words``), which catches a slice change that the
-  decisions hide,
+  decisions hide. A counter in each slice's ingress also gives each case's
+  sent RB-symbols cut short and followed at once by a coherent first
+  symbol, and the check fails if ``paircuts`` has none,
 * the read timing of every gated SRAM (``make check-sram-reads``): a monitor
   in each SRAM wrapper replaces the read data with X, and in a second pass
   with a random word, in every cycle except the one after a read, and every
-  case must still give its words.
+  case must still give its words. A counter in each tap store gives each
+  case's reads that meet a write in the same SRAM, and the check fails if
+  ``paircuts`` has none.
 
 Each of these has a fault target that must fail on a broken input.
 

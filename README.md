@@ -199,12 +199,13 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   is killed only by fault injection at the slice boundary (`make
   check-slice-fault`), which the sign-off bench may not hold, because it
   rejects a bench that reaches inside the design.
-- Design review DR-38 and DR-39: no case has a read meeting a write in a
-  tap-store SRAM, or a sent RB-symbol cut short and followed at once by a
-  first symbol. Both were worked through by hand and pass; `make
-  check-slice-words` compares every slice word of the existing cases.
+- The `paircuts` case, which holds the boundaries of design review DR-38
+  and DR-39, was added after release 1.3's commit and runs on the same RTL.
+  The sign-off bench takes twelve runs at most and the design description
+  holds twelve, so `paircuts` runs only in `make bench` and the own checks,
+  and no gate-level, mutant or coverage run of the sign-off sees it.
 - `make check-sram-reads` and `make check-slice-words` see only what the
-  13 cases exercise, and never run in scan mode.
+  14 cases exercise, and never run in scan mode.
 - DRC runs on sampled 10 um windows: 184 of the top's 920 windows and 40 of
   the slice's 200 in each sign-off run, and a further draw with seed 5 on
   each level (run r15).
