@@ -81,6 +81,10 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   (``r15_power_recovery.rst``): both levels' whole runs with ``--record``,
   the power by unit and group against r14, the clock, global route, own
   checks, DRC window draws with seed 5 on both levels and the mutant draws.
+* r16: the release run of release 1.3 from a fresh clone of ``0fe47e9``
+  (``r16_release.rst``): times and verdicts of every step, the rebuilt files,
+  the sign-off figures, the own checks and the view arcs, the worst paths and
+  the hand-off manifest.
 * r17: the third aim of the slice's SRAM clocks (``r17_sram_clock_eco.rst``):
   an ECO of the SRAM clock buffers' threshold voltage on the routed slice,
   a slice held to release 1.2's outline, and the top rebuilt around each,

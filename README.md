@@ -20,6 +20,71 @@ words), the arithmetic (bit-exact), the design review table, the clock budget
 and the integration notes. The run records are in `runs/`. The tools that run
 each step, and their versions, are listed in `tools/README.rst`.
 
+## Release 1.3
+
+Release 1.3 is commit `0fe47e9`. Its release run r16 started from a fresh
+clone of that commit with an empty build folder and ran `make release`
+(`make signoff`, `make handoff`, `make handoff-arcs` and its fault, then
+`signoff run --release` at each level with its own output folder), from
+03:22 to 05:35 UTC on 2026-12-23 (133 min), with the locked testbench, and
+passed every step:
+
+| Step | Verdict |
+|---|---|
+| Whole sign-off, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
+| Whole sign-off, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
+| Own checks (`make check-all`) | 20 of 20 passed |
+| Hand-off views (`make handoff`) | 18 views, manifest in the run record |
+| View arcs (`make handoff-arcs`) | 2,142 arcs, none over 1 ps (largest 0.83 ps) |
+| Release bars, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
+| Release bars, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
+
+`runs/r16_release.rst` gives the times, the figures, the manifest's checksums
+and the worst paths; `runs/r15_power_recovery.rst` is the whole recorded
+sign-off of the same layouts, from which the documents' figures come. Later
+commits add documents, run records, `signoff/pending` rows and the
+`paircuts` case with its counts in the own checks; none changes the RTL,
+the constraints or the flow.
+
+Release 1.3 recovers the slice's power (specification, Power). Each tap-store
+SRAM is clocked only in cycles with an access, through a clock gate of its
+own and a buffer beside its clock pin. The tap store holds its sum, and
+`metric_acc` its energy and cross accumulators, through taps that are not
+sent, and the held taps sit behind a gate of their own. Every decision and
+status word of every case, and its cycle, is as in release 1.2 (`make
+check-slice-words` compares all 37,332 slice words of the 13 cases, and `make
+check-cases` lists the case differences). `make check-sram-reads` shows that
+every read datum of a gated SRAM is used only in the cycle after its access.
+Before and after:
+
+| Figure | Release 1.2 (r12) | Release 1.3 (r15, r16) | Target |
+|---|---|---|---|
+| Slice power, workload at TT (SRAM allowance included) | 40.45 mW | 27.81 mW | 29.0 mW, met |
+| Slice clock / sequential / combinational / SRAM power | 2.66 / 6.92 / 6.90 / 11.97 mW | 2.28 / 6.37 / 6.43 / 0.74 mW | |
+| Block power, workload at TT | 174.79 mW | 124.21 mW | 130.0 mW, met |
+| Top level's own power | 12.98 mW | 12.95 mW | 17.0 mW, met |
+| Slice cells at synthesis / placed | 20,180 / 24,418 | 19,863 / 23,576 | |
+| Design cells placed | 137,379 | 134,309 | |
+| Slice setup (SS) / hold (FF) | +42.0 / +8.5 ps | +47.0 / +7.8 ps | 0 |
+| Top setup (SS) / hold (FF) | +51.2 / +9.3 ps | +49.5 / +9.3 ps | 0 |
+| Skew over every sink, SS / FF | 61 / 44 ps | 60 / 45 ps | 100 ps |
+| Insertion with late derate, SS / FF | 401 / 251 ps | 409 / 258 ps | 595 ps |
+| Static IR, VDD / VSS | 1.34 / 1.36 % | 1.14 / 0.87 % | 2% |
+| Slice outline | 96.024 x 192.240 um | 95.832 x 191.700 um | 18,460 um2 goal, met |
+| Top outline | 90,412 um2 | 90,107.7 um2 | 90,000 um2, missed |
+| A slice's spread with its SRAM clock pins, SS | 25.2 ps | 27.7 ps | 25 ps, missed |
+
+The slice's spread with its SRAM pins stays open after three attempts (clock
+budget, Changes for release 1.3; run r17). The slice's outline follows its
+smaller cell area, and the top's west spine SRAM faces its logic with free
+rows beside it, which took the top's global route from 53 tracks of overflow
+to none.
+
+To build an earlier release, clone its commit and run `make release` with an
+empty build folder: release 1.2 is `980cadc` (run r13), release 1.1 `ed291d7`
+(run r09) and release 1.0 `7108ded` (run r08). None was built again for
+release 1.3.
+
 ## Release 1.2
 
 Release 1.2 is commit `980cadc`. Its release run r13 started from a fresh
@@ -122,7 +187,8 @@ release 1.1.
 
 Every target of the requirements and of releases 1.2 and 1.3, with the figure
 measured in run r15, the whole recorded sign-off of release 1.3, unless the
-run column says otherwise.
+run column says otherwise. The release run r16 rebuilt the same layouts and
+gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -160,7 +226,7 @@ run column says otherwise.
 | Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 29 checks, top 30), with `--record` | r15 |
 | DRC, LVS | clean | clean at both levels (sampled DRC windows; further draws with seed 5 on both levels clean) | r15 |
 | Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw 83.3%, open | r15 |
-| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.88 ps (release 1.2) | r12 |
+| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.83 ps | r16 |
 
 The bench rows come from the testbench's FIGURE lines in the same runs.
 
@@ -215,10 +281,6 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   because the kit has no LVS deck.
 - Current density in the grid is not checked, because the kit gives no
   current limits.
-- The release run of release 1.3 (`make release` from a fresh clone with an
-  empty build folder) has not been run. Run r15 holds the whole recorded
-  sign-offs of both levels (SIGNOFF PASS) and the own checks on the final
-  layouts; the view arcs were last compared in release 1.2.
 - Releases 1.0, 1.1 and 1.2 were not built again for release 1.3.
 
 ## Hand-off views
