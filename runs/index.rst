@@ -89,4 +89,5 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   an ECO of the SRAM clock buffers' threshold voltage on the routed slice,
   a slice held to release 1.2's outline, and the top rebuilt around each,
   with the changes as diffs beside the record (``r17_slice_eco.diff``,
-  ``r17_top_aim.diff``, ``r17_fixed_outline.diff``). Neither was taken.
+  ``r17_top_aim.diff``, ``r17_top_flavours.diff``,
+  ``r17_fixed_outline.diff``). Neither was taken.
