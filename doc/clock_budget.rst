@@ -150,7 +150,7 @@ lead inside its window, so that no cell moved and no wire changed. The SRAM
 pins then led by 9 ps at SS and 11 ps at FF, and a slice spread 20.0 ps
 with its SRAM pins. The change moves the slice's timing views a little (the
 shortest clock tree path by about 4 ps), the top's layout follows the views,
-and each of four rebuilds of the top missed the line of the spine's
+and each of five rebuilds of the top missed the line of the spine's
 ordinary registers against the slices' mean at one corner, by 1.8 to
 4.5 ps: the spine's registers spread 21 to 25 ps after routing, and the
 tree script's one chain of delay buffers cannot hold their middle within

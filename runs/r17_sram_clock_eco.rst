@@ -99,13 +99,14 @@ ECO; SLVT trim roots; lead 16 ps at SS, 10 ps at FF      -8.5 to +16.4 ps     -2
 Every other line held in every variant. The last variant chose the same
 delay chain as the third (four buffers and a BUFx4 root) and came out the
 same. One more rebuild, in a build folder of its own from 05:37 to 05:46,
-took the leads of the fourth
-row and let the tree script swap each buffer of a delayed chain between SLVT
-and LVT wherever that brought the branch nearer its aim at the worse corner
-(``r17_top_flavours.diff``, on top of ``r17_top_aim.diff``). It swapped
-none, because an LVT buffer adds more at SS than at FF and the spine already
-came late at SS against its aim, and its clock lines equalled the fourth
-row's. The cause is in the top's tree script: its spine registers spread
+took the leads of the fourth row and let the tree script swap each buffer
+of a delayed chain between SLVT and LVT wherever that brought the branch
+nearer its aim at the worse corner (``r17_top_flavours.diff``, on top of
+``r17_top_aim.diff``). It swapped none, because an LVT buffer adds more at
+SS than at FF and the spine already came late at SS against its aim, and
+its clock lines equalled the fourth row's.
+
+The cause is in the top's tree script: its spine registers spread
 21 to 25 ps after routing, so their middle must land within about 8 ps of
 the slices' mean at both corners, while one chain of whole delay buffers on
 the spine's root left the spine 4.5 to 12.5 ps from its aim at one corner

@@ -249,7 +249,7 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   chain of delay buffers at the tree stage, and the spine's registers spread
   21 to 25 ps after routing. Release 1.3 holds the spine's line (-20 to
   +20 ps against the slices' mean) with 6.8 ps to spare at SS and 3.8 ps at
-  FF; in run r17 four rebuilds of the top around a slightly changed slice
+  FF; in run r17 five rebuilds of the top around a slightly changed slice
   missed it by 1.8 to 4.5 ps.
 - The slice's outline follows its cell area and shrank with the gated
   netlist (95.832 x 191.700 um against 96.024 x 192.240 um); its SRAM
