@@ -269,7 +269,8 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   and DR-39, was added after release 1.3's commit and runs on the same RTL.
   The sign-off bench takes twelve runs at most and the design description
   holds twelve, so `paircuts` runs only in `make bench` and the own checks,
-  and no gate-level, mutant or coverage run of the sign-off sees it.
+  and no gate-level, mutant or coverage run of the sign-off sees it
+  (`signoff/pending`, `verification:paircuts`).
 - `make check-sram-reads` and `make check-slice-words` see only what the
   14 cases exercise, and never run in scan mode.
 - DRC runs on sampled 10 um windows: 184 of the top's 920 windows and 40 of
