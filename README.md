@@ -18,170 +18,9 @@ The design is described in `doc/`: the specification (levels, sizes,
 pipeline, latency, floorplan, clocking, power), the interface (ports and
 words), the arithmetic (bit-exact), the design review table, the clock budget
 and the integration notes. The run records are in `runs/`. The tools that run
-each step, and their versions, are listed in `tools/README.rst`.
-
-## Release 1.3
-
-Release 1.3 is commit `0fe47e9`. Its release run r16 started from a fresh
-clone of that commit with an empty build folder and ran `make release`
-(`make signoff`, `make handoff`, `make handoff-arcs` and its fault, then
-`signoff run --release` at each level with its own output folder), from
-03:22 to 05:35 UTC on 2026-12-23 (133 min), with the locked testbench, and
-passed every step:
-
-| Step | Verdict |
-|---|---|
-| Whole sign-off, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
-| Whole sign-off, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-| Own checks (`make check-all`) | 20 of 20 passed |
-| Hand-off views (`make handoff`) | 18 views, manifest in the run record |
-| View arcs (`make handoff-arcs`) | 2,142 arcs, none over 1 ps (largest 0.83 ps) |
-| Release bars, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
-| Release bars, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-
-`runs/r16_release.rst` gives the times, the figures, the manifest's checksums
-and the worst paths; `runs/r15_power_recovery.rst` is the whole recorded
-sign-off of the same layouts, from which the documents' figures come. Later
-commits add documents, run records, `signoff/pending` rows and the
-`paircuts` case with its counts in the own checks; none changes the RTL,
-the constraints or the flow.
-
-Release 1.3 recovers the slice's power (specification, Power). Each tap-store
-SRAM is clocked only in cycles with an access, through a clock gate of its
-own and a buffer beside its clock pin. The tap store holds its sum, and
-`metric_acc` its energy and cross accumulators, through taps that are not
-sent, and the held taps sit behind a gate of their own. Every decision and
-status word of every case, and its cycle, is as in release 1.2 (`make
-check-slice-words` compares all 37,332 slice words of the 13 cases, and `make
-check-cases` lists the case differences). `make check-sram-reads` shows that
-every read datum of a gated SRAM is used only in the cycle after its access.
-Before and after:
-
-| Figure | Release 1.2 (r12) | Release 1.3 (r15, r16) | Target |
-|---|---|---|---|
-| Slice power, workload at TT (SRAM allowance included) | 40.45 mW | 27.81 mW | 29.0 mW, met |
-| Slice clock / sequential / combinational / SRAM power | 2.66 / 6.92 / 6.90 / 11.97 mW | 2.28 / 6.37 / 6.43 / 0.74 mW | |
-| Block power, workload at TT | 174.79 mW | 124.21 mW | 130.0 mW, met |
-| Top level's own power | 12.98 mW | 12.95 mW | 17.0 mW, met |
-| Slice cells at synthesis / placed | 20,180 / 24,418 | 19,863 / 23,576 | |
-| Design cells placed | 137,379 | 134,309 | |
-| Slice setup (SS) / hold (FF) | +42.0 / +8.5 ps | +47.0 / +7.8 ps | 0 |
-| Top setup (SS) / hold (FF) | +51.2 / +9.3 ps | +49.5 / +9.3 ps | 0 |
-| Skew over every sink, SS / FF | 61 / 44 ps | 60 / 45 ps | 100 ps |
-| Insertion with late derate, SS / FF | 401 / 251 ps | 409 / 258 ps | 595 ps |
-| Static IR, VDD / VSS | 1.34 / 1.36 % | 1.14 / 0.87 % | 2% |
-| Slice outline | 96.024 x 192.240 um | 95.832 x 191.700 um | 18,460 um2 goal, met |
-| Top outline | 90,412 um2 | 90,107.7 um2 | 90,000 um2, missed |
-| A slice's spread with its SRAM clock pins, SS | 25.2 ps | 27.7 ps | 25 ps, missed |
-
-The slice's spread with its SRAM pins stays open after three attempts (clock
-budget, Changes for release 1.3; run r17). The slice's outline follows its
-smaller cell area, and the top's west spine SRAM faces its logic with free
-rows beside it, which took the top's global route from 53 tracks of overflow
-to none.
-
-To build an earlier release, clone its commit and run `make release` with an
-empty build folder: release 1.2 is `980cadc` (run r13), release 1.1 `ed291d7`
-(run r09) and release 1.0 `7108ded` (run r08). None was built again for
-release 1.3.
-
-## Release 1.2
-
-Release 1.2 is commit `980cadc`. Its release run r13 started from a fresh
-clone of that commit with an empty build folder and ran `make release`
-(`make signoff`, `make handoff`, `make handoff-arcs` and its fault, then
-`signoff run --release` at each level with its own output folder), from 18:58
-to 20:52 UTC on 2026-12-22 (114 min), with the locked testbench, and passed
-every step:
-
-| Step | Verdict |
-|---|---|
-| Whole sign-off, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
-| Whole sign-off, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-| Own checks (`make check-all`) | 15 of 15 passed |
-| Hand-off views (`make handoff`) | 18 views, manifest in the run record |
-| View arcs (`make handoff-arcs`) | 2,142 arcs, none over 1 ps (largest 0.88 ps) |
-| Release bars, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
-| Release bars, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-
-`runs/r13_release.rst` gives the times, the figures, the manifest's checksums
-and the worst paths; `runs/r12_signoff.rst` is the whole recorded sign-off of
-the same commit that the documents' figures come from. The slice was not
-re-implemented: its RTL is as at `364c8af` and its netlist, final DEF and
-views are release 1.1's (run r11).
-
-Release 1.2 recovers area in the spine (specification, Sizes, Study of the
-spine): the search runs its four chains through one lane, the metrics of
-shifts 0 and 1 are wrapped through the stream window, copies and widths are
-removed, and each spine SRAM is clocked only in cycles with an access. The
-band is sized again by the floorplan's rule and is 11.3 um lower, with the
-SRAM pair 4 um east of the die centre (specification, Floorplan). Before and
-after:
-
-| Figure | Release 1.1 (r09, r10) | Release 1.2 (r12) | Target |
-|---|---|---|---|
-| Top level's own cells at synthesis | 40,448 | 32,647 | 32,000, missed |
-| Top level's placed cells | 50,988 | 39,707 | |
-| Top outline | 197.208 x 469.800 um = 92,648.3 um2 | 197.208 x 458.460 um = 90,412 um2 | 90,000 um2, missed |
-| Top level's own power, workload at TT | 18.9 mW (180.66 - 4 x 40.45) | 13.0 mW (174.79 - 4 x 40.45) | 17.0 mW, met |
-| HARQ latency | 53 cycles | 67 cycles | 75 cycles, met |
-| RB-symbol interval | 192 cycles | 192 cycles | 192 cycles, met |
-
-Each recursion step of the search (add, four-way compare, select) takes two
-cycles. Every decision comes 14 cycles later than in release 1.1; `make
-check-cases` finds every decision and status word of the 13 cases unchanged
-and lists the 6 differences in case timing that follow from the longer
-delay (`tests/case_changes.txt`). Scan test programs must take the spine's new
-chain lengths and inversions (integration notes, Scan).
-
-Two targets were missed after three attempts each and stay open in
-`signoff/pending`: the top level's own cells (32,647; 8,806 of them are state
-registers, 2,560 the allocation table) and the outline (90,412 um2; the band
-rule at 50% needs a spine of at most 7,082 um2, and synthesis gives 7,289 um2).
-
-Release 1.1 is commit `ed291d7` and release 1.0 `7108ded`; neither was built
-again for release 1.2.
-
-## Release 1.1
-
-Release 1.1 is commit `ed291d7`. Its release run r09 started from a fresh clone
-of that commit with an empty build folder and ran `make release` (`make
-signoff`, `make handoff`, `make handoff-arcs` and its fault, then `signoff run
---release` at each level with its own output folder), from 04:05 to 06:01
-UTC (116 min), and passed every step:
-
-| Step | Verdict |
-|---|---|
-| Whole sign-off, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
-| Whole sign-off, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-| Own checks (`make check-all`) | 15 of 15 passed |
-| Hand-off views (`make handoff`) | 18 views, manifest in the run record |
-| View arcs (`make handoff-arcs`) | 2,142 arcs, none over 1 ps |
-| Release bars, `pucch_slice` | SIGNOFF PASS, 30 checks passed |
-| Release bars, `pucch_rx` | SIGNOFF PASS, 31 checks passed |
-
-`runs/r09_release.rst` gives the times, the figures, the manifest's
-checksums and the worst paths. The RTL is unchanged since release 1.0.
-Release 1.1 changed:
-
-- Every scan output has a buffer of its own, so the slice's `pm_data[0]`,
-  `pm_data[50]` and `pm_data[95]` no longer share their nets with scan
-  outputs, and every port arc of both levels' views agrees with the routed
-  level within 1 ps.
-- The slice's port budgets are split by what each side needs (specification,
-  Clocking): `pm_*` leave the spine 480 ps and hold 10 ps, and the tones
-  arrive 26 to 460 ps after the mean register clock. `make check-boundary`
-  holds every tone and metric path to its budget in the top's own timing.
-- The views, the hand-off SPEF and the own checks use the sign-off
-  extraction; the router's own extraction made flat timing read the top's
-  worst path 10.5 ps low in release 1.0.
-- The top buffers every input that meets a slice pin.
-- The bench has cases for resets at every point of a two-symbol allocation,
-  shares at the DTX threshold and exact candidate ties; `make model` replays
-  the slice-fault case with its fault.
-
-Release 1.0 is commit `7108ded` (run r08). It was not built again for
-release 1.1.
+each step, and their versions, are listed in `tools/README.rst`. The release
+notes in `doc/release_notes.rst` give each release's commit, changes and
+figures, and how to build it again.
 
 ## Targets
 
@@ -284,22 +123,6 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   current limits.
 - Releases 1.0, 1.1 and 1.2 were not built again for release 1.3.
 
-## Hand-off views
-
-`make handoff` writes every view of both levels into `build/handoff/` with a
-manifest of sizes, sha256 sums, the commit and the run, after `make signoff`
-has built the levels. `doc/integration.rst` describes each view and how chip
-integration uses it.
-
-| View | `pucch_rx` | `pucch_slice` |
-|---|---|---|
-| GDS | the top with its four slices merged | the slice |
-| LEF | west and east pins on M4, M1 to M8 blocked, VDD and VSS on M9 | pins on M5 on the spine edge, M1 to M5 blocked |
-| Liberty | SS, TT and FF | SS, TT and FF |
-| Netlist | final Verilog, the slices as instances | final Verilog |
-| SPEF | the extracted top, from the sign-off extraction | the extracted slice, from the sign-off extraction |
-| SDC | `func` and `shift` | `func` and `shift`, with the slice's port budgets |
-
 ## Building
 
 | Command | Result |
@@ -325,6 +148,22 @@ lock,design,bench,mutants,coverage` at both levels and the slice-fault
 checks, places the slice and holds it to the floorplan and scan targets,
 proves the placed slice and the synthesized top equal to the RTL, and runs
 `signoff run --early` on both levels.
+
+## Hand-off views
+
+`make handoff` writes every view of both levels into `build/handoff/` with a
+manifest of sizes, sha256 sums, the commit and the run, after `make signoff`
+has built the levels. `doc/integration.rst` describes each view and how chip
+integration uses it.
+
+| View | `pucch_rx` | `pucch_slice` |
+|---|---|---|
+| GDS | the top with its four slices merged | the slice |
+| LEF | west and east pins on M4, M1 to M8 blocked, VDD and VSS on M9 | pins on M5 on the spine edge, M1 to M5 blocked |
+| Liberty | SS, TT and FF | SS, TT and FF |
+| Netlist | final Verilog, the slices as instances | final Verilog |
+| SPEF | the extracted top, from the sign-off extraction | the extracted slice, from the sign-off extraction |
+| SDC | `func` and `shift` | `func` and `shift`, with the slice's port budgets |
 
 ## Tools needed
 
