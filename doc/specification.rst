@@ -708,6 +708,149 @@ and ``runs/pucch_rx_congestion_after.png``).
 Top-level signals use M1 to M7 and cross the slices on M6 and M7. M8 and M9
 carry only power.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a functional fix found
+after a release can be made by changing metal and vias only. Each cluster
+holds 27 spare cells and four tie-off cells. The cells are those that a fix
+of a few tens of gates and a few registers needs, in the small drives that a
+local fix within 25 um calls for. All are LVT except two SLVT cells, because
+a metal-only change cannot change a cell's threshold voltage later and a fix
+on a path with little slack needs a fast gate.
+
+=========== ======================== ===== ====================================================
+Kind        Cell                     Count Reason
+=========== ======================== ===== ====================================================
+inv1        ``INVx1`` LVT            2     Polarity of a signal, the select of a multiplexer
+inv4        ``INVx4`` LVT            1     A new net with a larger load, such as an enable
+buf2        ``BUFx2`` LVT            2     Repeating a rerouted net, hold delay on a new path
+buf4        ``BUFx4f`` LVT           1     A net across the tile or to a far cluster
+nand2       ``NAND2x1`` LVT          2     General logic of small fixes
+nor2        ``NOR2x1`` LVT           2     General logic of small fixes
+and2        ``AND2x2`` LVT           1     A qualifier without an inversion
+or2         ``OR2x2`` LVT            1     A qualifier without an inversion
+xor2        ``XOR2x1`` LVT           1     Compares, parity and counter bits
+xnor2       ``XNOR2x1`` LVT          1     Compares, parity and counter bits
+aoi21       ``AOI21x1`` LVT          1     A compound condition in one stage
+oai21       ``OAI21x1`` LVT          1     A compound condition in one stage
+aoi22       ``AOI22x1`` LVT          1     A compound condition in one stage
+oai22       ``OAI22x1`` LVT          1     A compound condition in one stage
+ao22        ``AO22x1`` LVT           2     2:1 multiplexer with an inv1 on its select
+sdfh        ``SDFHx1`` LVT           2     Registers, of the design's own scan flop
+icg         ``ICGx1`` LVT            1     A clock gate for spare or new registers
+tiehi       ``TIEHIx1`` LVT          1     A constant one for a fix
+tielo       ``TIELOx1`` LVT          1     A constant zero for a fix
+inv2_slvt   ``INVx2`` SLVT           1     A fix on a path with little slack
+nand2_slvt  ``NAND2x1`` SLVT         1     A fix on a path with little slack
+=========== ======================== ===== ====================================================
+
+The kit has no 2:1 multiplexer cell, so a multiplexer is an ``AO22x1`` with
+an ``INVx1`` for its select. The spare registers are the ``SDFHx1`` that every
+register of the design becomes, so a fixed register has the same timing
+and can join a scan chain. A cluster is 12.96 um of row, or 3.50 um2, and
+has 58 inputs, which the four ``TIELOx1`` tie-offs share at 14 or 15 each.
+The mix and the grid below are set in the flow's spare plan.
+
+Grid
+^^^^
+
+The clusters stand on a grid over each level's rows. The placement script
+finds the rows in the database and lays over their bounding box a grid of
+tiles whose pitch is at most 22 um. Rows are free where nothing of the
+following covers them: an SRAM with its 1.08 um halo, a placement blockage
+(the 2 um strips kept for the SRAM hold buffers in the slice, the freed rows
+above and below the top's west SRAM), a placement region (the top's fan-out
+strips) and a 3 um band along each edge that carries signal pins (the
+slice's north edge, the top's west and east edges), where the port buffers
+stand. Every tile whose free rows cover at least 10% of its area gets one
+cluster, on the free row piece nearest the tile's centre, in four rows of
+cells. Detailed placement then legalizes the clusters with the logic.
+
+A fix of a few tens of gates can draw on two to four clusters within 25 um.
+The 25 um reach is the plan's bound on the distance from any logic cell to
+the nearest spare of each kind, measured between cell centres along x and y.
+Placed into release 1.3's placed layouts, the same script gave:
+
+=============== ============ ============ =============== ======== =========== ========== ==========
+Level           Rows         Logic cells  Tile            Clusters Spare cells Share      Greatest
+                                                                   and area    of logic   distance
+=============== ============ ============ =============== ======== =========== ========== ==========
+``pucch_slice`` 11,493 um2   4,067 um2    18.7 x 20.8 um  29       899,        2.5%       21.2 um
+                                                                   101.5 um2
+``pucch_rx``    12,534 um2   6,723 um2    21.8 x 18.1 um  36       1,116,      1.9%       20.7 um
+                                                                   126.0 um2
+=============== ============ ============ =============== ======== =========== ========== ==========
+
+The logic area is that of each level's final layout in release 1.3, and the
+counts include the tie-offs. The share is near 2%, which is customary for a
+block that goes to a tape-out, and here it follows from the reach: a coarser
+grid leaves the slice's 58 um centre column, between the SRAM columns, out of
+reach. The slice's share is the higher because its rows form a long narrow
+column, which needs a row of tiles every 21 um along its 187 um. A level's
+final figures are reported by ``make check-spares``.
+
+Tie-offs and repair
+^^^^^^^^^^^^^^^^^^^
+
+Every input of a spare, clock pins included, is tied to one of its cluster's
+tie-offs, and every output is left without a net. A spare therefore draws
+only leakage, and no spare flop or clock gate is a sink of the clock tree.
+The spares and their tie nets are marked do-not-touch when they are inserted,
+so that repair of slew, load and fanout, setup repair, hold fixing and the
+SLVT share step neither resize, buffer nor remove them. After the first
+legalization they are fixed in place, so that the clock tree and the hold
+buffers are placed around them.
+
+A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` tied low and its ``QN``
+open. It has no reset pin, because no register of the design has one: a
+register resets through its data input, and a spare register that must reset
+takes a spare gate on ``D``. A spare clock gate has ``CLK``, ``ENA`` and ``SE``
+tied low and ``GCLK`` open. To enable a spare register from it, connect its
+``CLK`` to a leaf net of the tree, ``ENA`` to the enable, ``SE`` to ``scan_en``
+and ``GCLK`` to the register's ``CLK``.
+
+The spare flops are not on the scan chains. The chains are stitched before
+the spares are inserted, and a flop whose clock is tied cannot shift. Full
+scan therefore means every register of the design. ``make check-scan``
+shifts all of them and counts the spare flops apart (58 in the slice and 72
+at the top on the grid above). A fix that uses a spare flop should also take
+it into a chain by metal, with ``SE`` on ``scan_en`` and its ``SI`` and
+``QN`` cut into the chain between two neighbouring flops. Such a change
+inverts the rest of that chain, which the scan test must expect. If it is
+not done, the spare register is not scanned and the scan figures must say
+so.
+
+Layers of a metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+ASAP7's cells have their pins on M1, and the router reaches them through V1
+from M2. Signals use M2 to M5 in the slice and M2 to M7 at the top. A
+metal-only change keeps every cell and its placement, the taps, the filler
+cells, M1 with the rails, the power grid and every layer above the
+signal layers. It may change the signal wires and vias from V1 up to M5
+in the slice (V4 being the highest via) and to M7 at the top (V6). Wires of
+the power grid on those layers, such as the slice's M5 straps and the top's
+M5 to M7 straps, stay. The slice's pins, its abstract and its outline stay,
+so the top needs no change for a fix in the slice that keeps the slice's
+timing views.
+
+Counting the spares
+^^^^^^^^^^^^^^^^^^^
+
+The outline rule sizes each level from its synthesized cells and SRAMs, and
+the spares are inserted after global placement, so neither outline grows.
+The slice stays at its release 1.3 outline (95.832 x 191.700 um, goal 18,460
+um2) and the die at the top at 196.776 x 457.920 um (goal 90,420 um2). The
+spares add about 0.6% of the core to the slice's utilization and about 1%
+of the band's rows to the top's. Every cell figure is given for the logic
+with the spares apart: cell counts, utilization, the SLVT share (of logic
+cells), the hold-buffer share (of logic cell area), and the cell estimates
+in Sizes, which no spare counts toward. Power is that of the final netlist,
+spares included. Their inputs never switch, so they add only leakage, which
+``make check-spares`` reports for them apart at TT. Beyond that leakage they
+draw no current in the static drop of the workload.
+
 Clocking
 --------
 
