@@ -65,7 +65,7 @@ FLOORPLAN_SCRIPTS_$(SLICE) := flow/floorplan_slice.tcl flow/pdn_slice.tcl
 FLOORPLAN_SCRIPTS_$(TOP) := flow/floorplan_top.tcl flow/pdn_top.tcl
 COMMON_SCRIPTS := flow/libraries.tcl flow/floorplan_common.tcl flow/scan_swap.tcl
 SETTINGS = flow/settings_$(SHORT_$(1)).tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tcl
 
 # Slice views that the top reads
 SLICE_DIR := $(BUILD)/$(SLICE)

@@ -27,6 +27,9 @@ global_placement -timing_driven -density $PLACE_DENSITY
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -density $PLACE_DENSITY
 
+# Insert the spare clusters
+source $flow_dir/spares.tcl
+
 # Check the constraints
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
 if {[regexp {There are (\d+) unconstrained endpoints} $setup_log -> unconstrained]} {
@@ -50,6 +53,13 @@ if {$scan_case ne "X"} {
 }
 detailed_placement
 
+# Fix the spares in place
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_c* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Repair setup
 estimate_parasitics -placement
 repair_timing -setup
@@ -63,7 +73,7 @@ proc core_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] eq "CORE"} {
+    if {![$master isBlock] && [$master getType] eq "CORE" && ![string match spare_c* [$inst getName]]} {
       lappend cells $inst
     }
   }
@@ -135,7 +145,10 @@ report_tns
 report_design_area
 set cells [core_cells]
 set slvt [slvt_cells $cells]
-puts [format "SLVT share %.1f %% of %d cells" [expr {100.0 * [llength $slvt] / [llength $cells]}] [llength $cells]]
+puts [format "SLVT share %.1f %% of %d logic cells" [expr {100.0 * [llength $slvt] / [llength $cells]}] [llength $cells]]
+set spare_count [llength [lmap inst [[ord::get_db_block] getInsts] {expr {[string match spare_c* [$inst getName]] ? 1 : [continue]}}]]
+puts "Spare cells $spare_count, apart from the logic cells"
+
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

@@ -29,6 +29,8 @@ set strap_pitch 5.4
 # Placement
 set PLACE_DENSITY 0.62
 set slvt_share_max 25
+# pitch of the spare cluster grid, in microns
+set spare_pitch 22.0
 
 # Ports
 set port_buffer BUFx2_ASAP7_75t_L

@@ -49,6 +49,9 @@ set PLACE_DENSITY 0.60
 set fanout_strip 6.0
 set fanout_margin 2.0
 set slvt_share_max 25
+# pitch of the spare cluster grid, in microns; the gap between the band SRAMs
+# is 20 um wide and needs the finer grid to stay within reach
+set spare_pitch 22.0
 
 # Port buffers
 set port_buffer BUFx4_ASAP7_75t_L
