@@ -290,7 +290,8 @@ foreach net [concat $clock_net [lmap inst [concat $trunk $h_root $arm_buffers] {
 # because each drives its SRAM through a buffer of its own, placed below.
 set gate_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gate_cells} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gate_cells
+      && ![string match spare_c* [$inst getName]]} {
     lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -498,7 +499,7 @@ set moved 0
 set padded 0
 foreach cell [$block getInsts] {
   set name [$cell getName]
-  if {$cell in $sram_gate_cells} {
+  if {$cell in $sram_gate_cells || [string match spare_c* $name]} {
     continue
   } elseif {[string match ICG* [[$cell getMaster] getName]]} {
     lassign {CLK GCLK} input output

@@ -66,9 +66,16 @@ set cells 0
 set slvt 0
 set hold_buffers 0
 set hold_area 0.0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[string match spare_c* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -83,6 +90,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "Cells: %d, %.1f um2, SLVT share %.1f %%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts [format "Spare cells: %d, %.1f um2, apart from the cells above" $spares $spare_area]
 puts [format "Hold buffers: %d cells, %.1f um2, %.2f %% of the cell area" \
   $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 

@@ -44,7 +44,10 @@ check_sim = echo "$(1): running $(3)"; mkdir -p $(CHECK_DIR)/sim; \
 check_cells = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/cell_models.py --out $(CHECK_DIR)/cells.v
 
 # Registers of a netlist
-count_flops = $$(grep -cE '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7' $(1) || true)
+# Spare flops have their clock tied and are on no chain, so they are counted
+# apart.
+count_flops = $$(grep -E '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7' $(1) | grep -vc '^ [A-Za-z0-9_]* spare_c' || true)
+count_spare_flops = $$(grep -cE '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7_[A-Za-z0-9_]* spare_c' $(1) || true)
 
 .PHONY: $(CHECK_TARGETS) check-all
 
@@ -61,6 +64,9 @@ check-scan:
 	@passed=0; failed=0; \
 	slice_flops=$(call count_flops,$(CHECK_DIR)/layout/$(SLICE).v); \
 	top_flops=$$(( $(call count_flops,$(CHECK_DIR)/layout/$(TOP).v) + 4 * slice_flops )); \
+	echo "check-scan: $$slice_flops flops a slice, $$top_flops in all; spare flops apart:" \
+	  "$(call count_spare_flops,$(CHECK_DIR)/layout/$(SLICE).v) a slice," \
+	  "$(call count_spare_flops,$(CHECK_DIR)/layout/$(TOP).v) at the top"; \
 	$(call check_sim,scan_$(SLICE),$(scan_files_slice),scan_shift_slice_tb,+flops=$$slice_flops,SCAN SHIFT); \
 	$(call check_sim,scan_$(TOP),$(scan_files_top),scan_shift_top_tb,+flops=$$top_flops,SCAN SHIFT); \
 	echo "check-scan: $$passed passed, $$failed failed"; \

@@ -171,7 +171,9 @@ proc chain_stops {net} {
   }
   return $stops
 }
-set flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# Spare flops are on no chain.
+set flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]]
+  && ![string match spare_c* [$inst getName]] ? $inst : [continue]}}]
 set stitched {}
 set lengths {}
 set broken {}

@@ -16,8 +16,10 @@ proc area_um2 {master} {
 # Count the cells
 # Fill and decap cells are left out, as in the sign-off cell count, and taps
 # count towards utilization only. Hold buffers carry the name that repair
-# gives them.
+# gives them. Spare cells are counted apart and in none of the logic figures.
 set cells 0
+set spare_cells 0
+set spare_area 0.0
 set cell_area 0.0
 set slvt_cells 0
 set hold_buffers 0
@@ -43,6 +45,11 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + [area_um2 $master]}]
     continue
   }
+  if {[string match spare_c* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [area_um2 $master]}]
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + [area_um2 $master]}]
   if {[string match *_ASAP7_75t_SL $name]} {
@@ -55,6 +62,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "%d cells, %.1f um2, %d SLVT, %d hold buffers of %.1f um2" $cells $cell_area $slvt_cells \
   $hold_buffers $hold_area]
+puts [format "%d spare cells, %.1f um2" $spare_cells $spare_area]
 
 # Find out whether the clock tree is built
 set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
@@ -68,9 +76,11 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $sram_area) / $core_area}]
+set utilization_spares [expr {100.0 * ($cell_area + $spare_area + $tap_area + $sram_area) / $core_area}]
 puts [format "Die %.3f x %.3f um" $die_width $die_height]
 if {[dict size $slices] == 0} {
-  puts [format "Utilization %.1f %% (cells, taps and SRAMs over the core)" $utilization]
+  puts [format "Utilization %.1f %% (cells, taps and SRAMs over the core), %.1f %% with the spares" \
+    $utilization $utilization_spares]
 }
 
 # Find the pins off the spine edge
@@ -133,7 +143,8 @@ if {[dict size $slices] > 0} {
 set out [open $::env(FIGURES_OUT) w]
 foreach {key value} [list design $design database $::env(DATABASE) cells $cells cell_area_um2 $cell_area \
     slvt_cells $slvt_cells hold_buffers $hold_buffers hold_area_um2 $hold_area clock_tree $clock_tree \
-    die_width_um $die_width die_height_um $die_height utilization_pct $utilization slices [dict size $slices] \
+    die_width_um $die_width die_height_um $die_height utilization_pct $utilization \
+    utilization_spares_pct $utilization_spares spare_cells $spare_cells spare_area_um2 $spare_area slices [dict size $slices] \
     slice_pins $pins pins_off_edge [llength $off_edge] first_off_edge [lindex $off_edge 0] \
     channels_um [join $channels ,]] {
   puts $out "$key\t$value"
