@@ -49,8 +49,7 @@ set PLACE_DENSITY 0.60
 set fanout_strip 6.0
 set fanout_margin 2.0
 set slvt_share_max 25
-# pitch of the spare cluster grid, in microns; the gap between the band SRAMs
-# is 20 um wide and needs the finer grid to stay within reach
+# pitch of the spare cluster grid, in microns
 set spare_pitch 22.0
 
 # Port buffers
