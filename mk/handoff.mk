@@ -83,7 +83,8 @@ handoff:
 	  $(call handoff_session,$(level),MODE=$(mode),$(mode),run_backend);))
 
 	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --levels $(LEVELS) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	  --bases $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.def)
 
 # Port arcs of the timing views against the routed levels
 # Each level is timed at each corner in a session of its own, with the

@@ -57,6 +57,17 @@ def write(args):
             continue
         print(f'handoff-manifest: {name}, {size} bytes')
         rows.append(dict(zip(COLUMNS, (name, level, view, variant, size, sha256(path), commit, tree, args.run))))
+    # Add the routed databases that a metal-only change starts from
+    for name in args.bases:
+        path = Path(name)
+        view = 'Database' if path.suffix == '.odb' else 'DEF'
+        level = path.parent.name
+        if not path.is_file() or path.stat().st_size == 0:
+            faults.append(f'{name} is missing or empty')
+            continue
+        print(f'handoff-manifest: base {name}, {path.stat().st_size} bytes')
+        rows.append(dict(zip(COLUMNS, (name, level, view, 'base', path.stat().st_size, sha256(path),
+                                       commit, tree, args.run))))
     for fault in faults:
         print(f'handoff-manifest: {fault}')
     if faults:
@@ -87,7 +98,7 @@ def write(args):
     lines.append('')
     lines.append(f'Check the files with: scripts/handoff_manifest.py --verify --dir {folder}')
     (folder / 'MANIFEST.txt').write_text('\n'.join(lines) + '\n')
-    print(f'HANDOFF MANIFEST PASS: {len(rows)} views, commit {commit[:12]} ({tree}), run {args.run}')
+    print(f'HANDOFF MANIFEST PASS: {len(rows)} views and bases, commit {commit[:12]} ({tree}), run {args.run}')
     return 0
 
 
@@ -97,7 +108,7 @@ def verify(args):
         rows = list(csv.DictReader(handle, delimiter='\t'))
     faults = 0
     for row in rows:
-        path = folder / row['file']
+        path = Path(row['file']) if row['variant'] == 'base' else folder / row['file']
         if not path.is_file():
             state = 'missing'
         elif path.stat().st_size != int(row['bytes']):
@@ -119,6 +130,8 @@ def main():
     parser.add_argument('--levels', nargs='+', default=['pucch_slice', 'pucch_rx'])
     parser.add_argument('--corners', nargs='+', default=['slow', 'typical', 'fast'])
     parser.add_argument('--modes', nargs='+', default=['func', 'shift'])
+    parser.add_argument('--bases', nargs='*', default=[],
+                        help='final databases and DEFs, from the project root, recorded but not copied')
     parser.add_argument('--verify', action='store_true', help='check the files against MANIFEST.tsv')
     args = parser.parse_args()
     return verify(args) if args.verify else write(args)
