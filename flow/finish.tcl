@@ -70,12 +70,12 @@ set spares 0
 set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
   if {[string match spare_c* [$inst getName]]} {
     incr spares
     set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    continue
+  }
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
