@@ -371,7 +371,7 @@ set late_clock_pins {}
 set spine_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_full_name [get_property $pin instance]]
-  if {[[[$block findInst $inst] getMaster] isBlock]} {
+  if {[[[$block findInst $inst] getMaster] isBlock] || [string match spare_c* $inst]} {
     continue
   } elseif {$inst in $capture_registers} {
     lappend early_clock_pins $pin

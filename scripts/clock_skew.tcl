@@ -55,9 +55,15 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 
 # Sort them by level, kind and group
+# Spare flops and clock gates have their clock pins tied low and are no sinks.
 set groups {}
+set spares 0
 foreach pin $sinks {
   set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_c\d+_} $name]} {
+    incr spares
+    continue
+  }
   set instance [get_property $pin instance]
   set level spine
   regexp {^(u_slice\d)/} $name -> level
@@ -78,7 +84,7 @@ foreach pin $sinks {
   }
   dict set groups $name [list $pin $level $kind $group]
 }
-puts "[dict size $groups] sinks"
+puts "[dict size $groups] sinks, $spares spare clock pins left out"
 
 # Measure the arrival at every sink
 proc arrivals {groups} {
