@@ -790,6 +790,15 @@ reach. The slice's share is the higher because its rows form a long narrow
 column, which needs a row of tiles every 21 um along its 187 um. A level's
 final figures are reported by ``make check-spares``.
 
+The check reads each level's final database and fails a level where a
+cluster number is missing, a cluster lacks a cell of the mix or holds
+another master, a spare input is not on a tie-off of its own cluster, a
+spare output drives a net, a spare or tie net has lost its do-not-touch flag
+or its fixed status, a logic cell lies beyond the reach of some kind, or the
+spare area falls outside 1% to 3% of the logic area. Note that the cluster
+numbers only show a lost cluster that is not the last one. Such a loss is
+caught by the reach where it leaves logic out of it.
+
 Tie-offs and repair
 ^^^^^^^^^^^^^^^^^^^
 

@@ -137,7 +137,8 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
 | `make handoff` | the hand-off views and their manifest |
 | `make handoff-arcs` | every port arc of the views against the routed levels, within 1 ps |
 | `make release` | `make signoff`, `make handoff` and the release bars of each level |
-| `make check-all` | the own checks (scan shift, four-state reset, flat timing, clock budget, slice boundary budgets, layout targets, floorplans, slice-boundary fault injection, slice words against release 1.2, SRAM read timing) and each on a broken input, which must fail |
+| `make check-all` | the own checks (scan shift, four-state reset, flat timing, clock budget, slice boundary budgets, layout targets, floorplans, slice-boundary fault injection, slice words against release 1.2, SRAM read timing, spare cells) and each on a broken input, which must fail |
+| `make check-spares` | the spare clusters of both final layouts against their plan, with their reach, area share and leakage at TT |
 | `make slice-power`, `make power-groups` | the slice's power by unit and group, and each level's own power by group, from the sign-off runs |
 | `make equiv` | equivalence of the netlists with the RTL |
 | `make early` | sign-off's early checks of constraints and taps |
