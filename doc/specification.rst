@@ -836,8 +836,8 @@ Layers of a metal-only change
 ASAP7's cells have their pins on M1, and the router reaches them through V1
 from M2. Signals use M2 to M5 in the slice and M2 to M7 at the top. A
 metal-only change keeps every cell and its placement, the taps, the filler
-cells, M1 with the rails, the power grid and every layer above the
-signal layers. It may change the signal wires and vias from V1 up to M5
+cells, M1, the power grid (the rails on M1 and M2, the straps and their vias)
+and every layer above the signal layers. It may change the signal wires and vias from V1 up to M5
 in the slice (V4 being the highest via) and to M7 at the top (V6). Wires of
 the power grid on those layers, such as the slice's M5 straps and the top's
 M5 to M7 straps, stay. The slice's pins, its abstract and its outline stay,

@@ -172,6 +172,136 @@ proc rise_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Even out the branches
+# The builder balances the gated branches against the ungated leaves only
+# roughly, and on the placement with spare cells its tree spread the
+# registers over 30 ps at SS. Each gate or leaf buffer whose registers come
+# more than branch_tolerance from the mean register clock tries every size of
+# itself and, for a gate, of the root buffer that it drives, a delay buffer
+# ahead of it if it is early and a move up to the net that feeds its driver if
+# it is late. The step that brings its registers nearest the mean is kept.
+# A delay buffer or a move changes a branch by 14 to 26 ps at SS, which
+# overshoots most offsets, so the sizes give the finer steps.
+proc branch_offset {cell output mean} {
+  set times [lmap pin [get_fanout -from [get_pins [$cell getName]/$output] -endpoints_only -flat] {
+    expr {[get_property [get_property $pin instance] is_sequential] ? [rise_arrival $pin slow] : [continue]}
+  }]
+  expr {[llength $times] > 0 ? [tcl::mathop::+ {*}$times] / double([llength $times]) - $mean : ""}
+}
+proc try_size {inst master cell output mean} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  branch_offset $cell $output $mean
+}
+set mean_slow [dict get $register_means slow]
+set changes [dict create size 0 root 0 delay 0 up 0]
+set outside 0
+foreach cell [$block getInsts] {
+  set name [$cell getName]
+  set master [[$cell getMaster] getName]
+  if {[string match spare_c* $name]} {
+    continue
+  } elseif {[string match ICG* $master]} {
+    lassign {CLK GCLK} input output
+    set sizes $branch_gate_sizes
+  } elseif {[string match clkbuf_leaf_* $name]} {
+    lassign {A Y} input output
+    set sizes $branch_buffer_sizes
+  } else {
+    continue
+  }
+  set input_pin [$cell findITerm $input]
+  set feed [$input_pin getNet]
+  if {$feed eq "NULL"} {
+    continue
+  }
+  set offset [branch_offset $cell $output $mean_slow]
+  if {$offset eq "" || abs($offset) <= $branch_tolerance} {
+    continue
+  }
+  incr outside
+  set best [list none $master $offset]
+
+  # Try the sizes of the cell
+  foreach size $sizes {
+    set trial [try_size $cell $size $cell $output $mean_slow]
+    if {abs($trial) < abs([lindex $best 2])} {
+      set best [list size $size $trial]
+    }
+  }
+  try_size $cell $master $cell $output $mean_slow
+
+  # Try the sizes of a gate's root buffer
+  set loads [lmap load [[[$cell findITerm $output] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  set root [expr {$output eq "GCLK" && [llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$root ne "NULL" && [string match BUF* [[$root getMaster] getName]]} {
+    set root_master [[$root getMaster] getName]
+    foreach size [concat $cts_buffers $cts_root_buffer] {
+      set trial [try_size $root $size $cell $output $mean_slow]
+      if {abs($trial) < abs([lindex $best 2])} {
+        set best [list root $size $trial]
+      }
+    }
+    try_size $root $root_master $cell $output $mean_slow
+  }
+
+  # Try a delay buffer or a move up
+  set driver [$feed getFirstOutput]
+  if {$offset < 0} {
+    set buffer [insert_buffer -buffer_cell $branch_delay_buffer -load_pins [get_pins $name/$input] \
+      -buffer_name clock_branch_delay_buffer -net_name clock_branch_delay]
+    estimate_parasitics -placement
+    set trial [branch_offset $cell $output $mean_slow]
+    remove_buffers $buffer
+    estimate_parasitics -placement
+    if {abs($trial) < abs([lindex $best 2])} {
+      set best [list delay $branch_delay_buffer $trial]
+    }
+  } elseif {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $input_pin disconnect
+    $input_pin connect $upper
+    estimate_parasitics -placement
+    set trial [branch_offset $cell $output $mean_slow]
+    $input_pin disconnect
+    $input_pin connect $feed
+    estimate_parasitics -placement
+    if {abs($trial) < abs([lindex $best 2])} {
+      set best [list up $upper $trial]
+    }
+  }
+
+  # Keep the best step
+  lassign $best step choice
+  switch $step {
+    size {
+      $cell swapMaster [[ord::get_db] findMaster $choice]
+    }
+    root {
+      $root swapMaster [[ord::get_db] findMaster $choice]
+    }
+    delay {
+      insert_buffer -buffer_cell $choice -load_pins [get_pins $name/$input] \
+        -buffer_name clock_branch_delay_buffer -net_name clock_branch_delay
+    }
+    up {
+      $input_pin disconnect
+      $input_pin connect $choice
+    }
+  }
+  if {$step ne "none"} {
+    dict incr changes $step
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set register_means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+set tree [buffer_tree $clock_net]
+puts [format "Branches evened out: %d outside %.0f ps, %d resized, %d gate roots resized, %d delayed, %d moved up" \
+  $outside $branch_tolerance {*}[dict values $changes]]
+puts [format "Mean register clock after evening, slow and fast: %.1f and %.1f ps" {*}[dict values $register_means]]
+
 # Hang each SRAM on the register tree
 # The gate is too weak for the SRAM's 25 fF clock pin, so a buffer beside the
 # pin drives it. The pin buffer, the gate and a feed buffer stand in a line

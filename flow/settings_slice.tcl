@@ -42,6 +42,14 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx
 set cts_root_buffer BUFx24_ASAP7_75t_SL
 set cts_wire_layer M5
 set cts_max_skew 20
+# branch offset from the mean register clock that the tree script evens out,
+# in ps, the buffer that delays an early branch and the sizes that a leaf
+# buffer or a clock gate may take
+set branch_tolerance 4
+set branch_delay_buffer BUFx2_ASAP7_75t_SL
+set branch_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set branch_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 set trunk_layers {M4 M5}
 set sram_clock_pin clk
 set sram_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
