@@ -339,6 +339,90 @@ SS and FF), and each arc of a view agrees with its level within 1 ps. Keep
 2 ps of margin on every path that crosses a slice pin when you time the chip
 against these views.
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells from release 1.4 on, so that a functional fix
+found after the release can be made by changing metal and vias only. A
+change in the slice then keeps its four instances' base layers, and a change
+at the top keeps the top's.
+
+Spares
+~~~~~~
+
+The spares stand in clusters on a grid of tiles of about 22 um over each
+level's free rows: 29 clusters in the slice and 36 at the top. Each cluster
+holds 27 spare cells and the four ``TIELOx1`` cells that tie their inputs,
+31 cells and 3.50 um2 in all, so the slice holds 899 spare cells (101.5 um2)
+and the top 1,116 (126.0 um2). The specification's Spare cells section gives
+the mix, the grid and how the spares count in the figures.
+
+============================== ================================================
+Name                           Cell
+============================== ================================================
+``spare_cNN_<kind>_<index>``   spare cell of cluster NN, such as
+                               ``spare_c07_nand2_1`` or ``spare_c12_sdfh_0``
+``spare_cNN_tieoff_<t>``       tie-off cell (``TIELOx1``), t from 0 to 3
+``spare_cNN_low_<t>``          net of that tie-off, on the spares' inputs
+============================== ================================================
+
+``make check-spares`` lists the clusters of both final layouts with their
+cells, and the farthest any logic cell stands from a spare of each kind. Every
+spare input is tied low and every spare output is open. The spare flops and
+the spare clock gate have their clock pins tied too, so they are no sinks of
+the clock tree and are on no scan chain.
+
+Layers
+~~~~~~
+
+ASAP7's cells have their pins on M1, and the router reaches them through V1
+from M2. It draws no wire on M1 (none in the routed DEFs of release 1.3).
+
+=============== ========================================= ===================================================
+Level           A metal-only change may alter             Stays as released
+=============== ========================================= ===================================================
+``pucch_slice`` signal wires on M2 to M5, vias V1 to V4    every cell and its place, taps, filler cells, M1,
+                                                           the power grid (rails on M1 and M2, M5 straps and
+                                                           their vias), pins, outline
+``pucch_rx``    signal wires on M2 to M7, vias V1 to V6    every cell and its place, taps, filler cells, M1,
+                                                           the power grid (rails on M1 and M2, straps on M5
+                                                           to M9 and their vias), pins, outline
+=============== ========================================= ===================================================
+
+A change to the slice that keeps its pins and its timing views needs no
+change at the top.
+
+Rebuilding the release's databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change starts from the release's final database of its level
+(``build/<level>/6_final.odb``). To get it, clone the release commit, make
+``build/`` an empty folder and run ``make signoff`` at the default thread
+count of 8, since the layout repeats exactly only at a fixed count. The
+hand-off manifest records the sha256 of each level's final database and
+final DEF beside the views, and ``scripts/handoff_manifest.py --verify --dir
+build/handoff``, run from the project's root, compares a rebuild with it.
+
+Judging a change
+~~~~~~~~~~~~~~~~
+
+A metal-only change is signed off like a release, with three additions:
+
+* The sign-off's ``frozen`` check compares the changed layout with the
+  release's database. Copy that database out of the build folder and name it
+  in a ``[frozen]`` table of the level's configuration, with ``keep =
+  ["base_layers", "pins", "outline"]`` and the layers that stay in
+  ``layers``. The check fails if a cell was added, removed, moved or resized
+  or a kept layer changed (``signoff help logic`` describes the check).
+* The changed RTL is synthesized again, and the sign-off's ``equiv`` check
+  proves the changed layout's netlist equal to that netlist, while its ``rtl``
+  check compares it with the changed RTL. ``make equiv`` does the same for
+  the project's own netlists.
+* The whole sign-off runs at the changed level and, after a change in the
+  slice, at the top with the slice's new views. ``make check-spares`` then
+  reports the spares that the change used as faults of the plan, which the
+  change's run record lists.
+
 Known limits of the checks
 --------------------------
 
