@@ -6,8 +6,9 @@ trunk takes it to the die centre, and four arms of equal length reach the
 clock pins of the four slices, each at the centre of its slice's spine edge.
 Inside a slice the tree starts at that pin, and the slice's SRAM clock pins
 hang on the register tree. The spine's sinks are fed from the die centre by a
-tree of SLVT buffers whose root delay aims the spine's registers 14 ps ahead
-of the slices' registers (10 ps in release 1.1). Each SRAM's clock, in the
+tree of SLVT buffers whose root delay aims the spine's registers 13 ps ahead
+of the slices' registers at SS and 8.5 ps at FF (14 ps at both corners in
+release 1.3, 10 ps in release 1.1). Each SRAM's clock, in the
 spine since release 1.2 and in the slices since release 1.3, passes a clock
 gate of its own, which opens only in cycles with an access. Two groups of spine registers at the slice boundary
 are clocked apart on purpose: the tone launch registers
@@ -123,6 +124,56 @@ The spine's SRAM clock pins lead the spine's mean register by 3 ps at SS and
 release 1.2 each SRAM clock pin sits behind its clock gate and a ``BUFx8``
 beside the SRAM, which take some of the 6 ps lead that the tree aims for. In
 run r07 they came 3 ps after it at SS.
+
+Changes for release 1.4
+-----------------------
+
+In release 1.3 the spine's ordinary registers lay -9.5 to +13.2 ps from the
+slices' mean at SS and -16.2 to +2.2 ps at FF, so their middle moved 8.9 ps
+between the corners. Beyond the trunk, the spine's path to its mean register
+grows by 107.9 ps from FF to SS and the slices' path by 97.1 ps. The spine's
+path is almost all cell delay, and its five stacked ``BUFx2`` delay buffers
+slow 1.67 times (78.9 ps at SS, 47.4 ps at FF), where the slices' path puts
+more of its delay into the long wires of the H and of the slices' own tree.
+The tree stage also takes the slices at the view's longest clock tree path,
+which comes 10.9 ps after their mean register at SS and 6.6 ps at FF, and
+routing made the spine's mean 5.0 and 3.2 ps later than the tree stage's
+estimate. One lead for both corners therefore cannot centre the spine at
+both. Within the spine, a few ungated leaves with one to four registers come
+up to 14 ps before the spine's mean at SS, and the large gated trees of
+``u_ring`` up to 8 ps after it. Registers behind a clock gate slow 11.1 ps
+more than the slices from FF to SS, against 8.2 ps for the ungated ones.
+
+The tree script now aims the spine by corner, 13 ps ahead of the view's
+longest path at SS and 8.5 ps at FF, from the figures above. Its delay chain
+takes each buffer from four SLVT sizes (``BUFx2``, ``BUFx6f``, ``BUFx12f``
+and ``BUFx24``), whichever brings the spine nearest its aim at the worse
+corner. A lightly loaded ``BUFx24`` slows only 1.48 times, so the chain can
+add about 1.4 times as much at SS as at FF, as the aims ask. The slices'
+arrival is taken again after each step, because the chain loads the centre
+net. The metric capture and SRAM chains keep their ``BUFx2`` buffers, and
+the root may now also take an SLVT size.
+
+Your own rebuilds of the top with this script, around release 1.3's slice
+and around the slice of the SRAM clock ECO (run r17), gave the figures below.
+The margin is the spine line's room at its nearer edge, and setup and hold
+are the worst slacks of the top's final stage.
+
+============================ ================= ====== ================= ====== ========= =========
+Top and slice                Spine, SS         Margin Spine, FF         Margin Setup, SS Hold, FF
+============================ ================= ====== ================= ====== ========= =========
+Release 1.3, its own slice   -9.5 to +13.2 ps  6.8 ps -16.2 to +2.2 ps  3.8 ps not rerun not rerun
+This script, release 1.3     -11.7 to +9.2 ps  8.3 ps -10.4 to +7.5 ps  9.6 ps 43.2 ps   9.7 ps
+This script, ECO slice       -8.1 to +15.1 ps  4.9 ps -14.7 to +7.9 ps  5.3 ps 30.1 ps   9.6 ps
+============================ ================= ====== ================= ====== ========= =========
+
+Every other line of ``make check-clock-skew`` held in both rebuilds, and
+``make check-flat-timing`` and ``make check-boundary`` passed. Around the
+ECO slice the chain (three ``BUFx24``, one ``BUFx12f`` and a ``BUFx16f``
+root) stayed 2.6 ps late at SS and 1.7 ps early at FF against its aims,
+because they asked for 1.37 times as much delay at SS as at FF, less than
+any of the sizes gives. The spine's spread also grew there, to 23.2 ps at
+SS and 22.6 ps at FF, so its line holds with only 4.9 ps to spare at SS.
 
 Changes for release 1.3
 -----------------------

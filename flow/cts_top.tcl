@@ -382,59 +382,87 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-# Mean arrival of each group
-proc group_means {scene} {
+# Mean arrival of one group
+proc group_mean {group scene} {
   global slice_clock_pins spine_clock_pins early_clock_pins late_clock_pins
-  set slices [lmap pin $slice_clock_pins {expr {[clock_arrival $pin $scene] + [slice_insertion $pin $scene]}}]
-  dict create slices [mean $slices] \
-    spine [mean [lmap pin [concat $spine_clock_pins $late_clock_pins] {clock_arrival $pin $scene}]] \
-    early [mean [lmap pin $early_clock_pins {clock_arrival $pin $scene}]]
+  switch $group {
+    slices {
+      mean [lmap pin $slice_clock_pins {expr {[clock_arrival $pin $scene] + [slice_insertion $pin $scene]}}]
+    }
+    spine {
+      mean [lmap pin [concat $spine_clock_pins $late_clock_pins] {clock_arrival $pin $scene}]
+    }
+    early {
+      mean [lmap pin $early_clock_pins {clock_arrival $pin $scene}]
+    }
+  }
 }
 
 # Worst miss of one branch
 # The branch started at the arrivals from when its root's output was at
-# start, and aims at the arrivals to, all given by corner. The worse of the two
+# start, and aims at the arrivals that the command aim returns, all given by
+# corner. The aim is taken anew each time, because a chain on the centre net
+# changes that net's load and so the slices' arrival. The worse of the two
 # corners counts, because wire delay does not scale with the corner and cell
 # delay does.
-proc branch_miss {root from start to} {
+proc branch_miss {root from start aim} {
   set pin [get_pins [$root getName]/Y]
+  set to [uplevel #0 $aim]
   tcl::mathfunc::max {*}[lmap scene [dict keys $from] {
     expr {abs([dict get $from $scene] + [clock_arrival $pin $scene] - [dict get $start $scene]
       - [dict get $to $scene])}
   }]
 }
 
+# Insert one delay buffer ahead of a root
+proc insert_delay {root master location name} {
+  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [$root getName]/A] \
+    -location $location -buffer_name ${name}_delay_buffer -net_name ${name}_delay]
+  estimate_parasitics -placement
+  return $buffer
+}
+
 # Delay one branch
-# Buffers go in beside the root of the branch, one by one, for as long as
-# each brings the branch nearer its aim. The size of the root itself then
-# trims what is left.
-proc delay_branch {root from to name} {
-  global delay_buffer trim_buffers
+# Buffers go in beside the root of the branch, one by one. Each step tries
+# every size in sizes and keeps the one that brings the branch nearest its
+# aim, and the chain stops when none brings it nearer. The sizes slow down
+# from FF to SS by different factors, so a chain of several sizes can meet
+# the aims of both corners where one size meets only one. The size of the
+# root itself then trims what is left.
+proc delay_branch {root from aim name sizes} {
+  global trim_buffers
   set dbu [[ord::get_db_block] getDefUnits]
   lassign [$root getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   set pin [get_pins [$root getName]/Y]
   set start [dict map {scene time} $from {clock_arrival $pin $scene}]
-  set miss [branch_miss $root $from $start $to]
-  set count 0
+  set miss [branch_miss $root $from $start $aim]
   while {1} {
-    set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$root getName]/A] \
-      -location $location -buffer_name ${name}_delay_buffer -net_name ${name}_delay]
-    estimate_parasitics -placement
-    set next [branch_miss $root $from $start $to]
-    if {$next >= $miss} {
+    set step ""
+    foreach master $sizes {
+      set buffer [insert_delay $root $master $location $name]
+      set next [branch_miss $root $from $start $aim]
       remove_buffers $buffer
       estimate_parasitics -placement
+      if {$next < $miss} {
+        set miss $next
+        set step $master
+      }
+    }
+    if {$step eq ""} {
       break
     }
-    set miss $next
-    incr count
+    insert_delay $root $step $location $name
   }
+  set block [ord::get_db_block]
+  set chain [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${name}_delay_buffer*]
+
+  # Trim with the size of the root
   set best [$root getMaster]
   foreach master $trim_buffers {
     $root swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    set next [branch_miss $root $from $start $to]
+    set next [branch_miss $root $from $start $aim]
     if {$next < $miss} {
       set miss $next
       set best [$root getMaster]
@@ -442,13 +470,22 @@ proc delay_branch {root from to name} {
   }
   $root swapMaster $best
   estimate_parasitics -placement
-  puts [format "%s delayed by %d buffers and a %s root, %.1f ps from its aim" $name $count [$best getName] $miss]
+  set to [uplevel #0 $aim]
+  set misses [lmap scene [dict keys $from] {
+    expr {[dict get $from $scene] + [clock_arrival $pin $scene] - [dict get $start $scene] - [dict get $to $scene]}
+  }]
+  set masters [lmap buffer_name $chain {string map {_ASAP7_75t ""} [[[$block findInst $buffer_name] getMaster] getName]}]
+  puts [format "%s delayed by %d buffers (%s) and a %s root, %s ps from its aim at %s" $name [llength $chain] \
+    [join $masters] [$best getName] [join [lmap value $misses {format %+.1f $value}] /] [join [dict keys $from] /]]
 }
 
 # Mean of one group at both corners
+# The offset is one value for both corners or a value by corner.
 proc corner_means {group {offset 0.0}} {
-  dict create slow [expr {[dict get [group_means slow] $group] + $offset}] \
-    fast [expr {[dict get [group_means fast] $group] + $offset}]
+  if {[llength $offset] == 1} {
+    set offset [dict create slow $offset fast $offset]
+  }
+  dict map {scene value} $offset {expr {[group_mean $group $scene] + $value}}
 }
 
 # Hang the SRAMs on the register tree
@@ -494,7 +531,7 @@ proc branch_mean {cell output} {
   }]
   expr {[llength $times] > 0 ? [mean $times] : ""}
 }
-set spine_mean [dict get [group_means slow] spine]
+set spine_mean [group_mean spine slow]
 set moved 0
 set padded 0
 foreach cell [$block getInsts] {
@@ -544,8 +581,9 @@ estimate_parasitics -placement
 puts "Branches evened out: $moved moved up the tree, $padded delayed"
 
 # Balance the branches
-# The spine registers meet the slices' registers, spine_lead ahead of them,
-# and the metric capture registers come early_offset before the slices.
+# The spine registers meet the slices' registers, spine_lead ahead of them at
+# each corner, and the metric capture registers come early_offset before the
+# slices.
 # Whichever of the slices and the spine comes later sets the arrival, and the
 # other is delayed at its root.
 foreach scene {slow fast} {
@@ -557,13 +595,14 @@ set spine [corner_means spine]
 set early [corner_means early]
 puts [format "Before balancing, slow and fast: slices %.1f %.1f ps, spine %.1f %.1f ps, early %.1f %.1f ps" \
   {*}[dict values $slices] {*}[dict values $spine] {*}[dict values $early]]
-if {[dict get $spine slow] + [dict get $spine fast] + 2 * $spine_lead
+set spine_trail [dict map {scene lead} $spine_lead {expr {-$lead}}]
+if {[dict get $spine slow] + [dict get $spine fast] + [dict get $spine_lead slow] + [dict get $spine_lead fast]
     > [dict get $slices slow] + [dict get $slices fast]} {
-  delay_branch $h_root $slices [corner_means spine $spine_lead] clock_h
+  delay_branch $h_root $slices [list corner_means spine $spine_lead] clock_h $spine_delay_buffers
 } else {
-  delay_branch $spine_root $spine [corner_means slices -$spine_lead] clock_spine
+  delay_branch $spine_root $spine [list corner_means slices $spine_trail] clock_spine $spine_delay_buffers
 }
-delay_branch $early_root $early [corner_means slices -$early_offset] clock_early
+delay_branch $early_root $early [list corner_means slices -$early_offset] clock_early [list $delay_buffer]
 
 # Delay the tone launch registers
 # Each leaf net gets one buffer, at the middle of the launch registers on it,
@@ -617,7 +656,7 @@ puts "Tone launch registers on [dict size $leaf_loads] leaf nets delayed with [l
 set target [corner_means spine -$sram_lead]
 foreach buffer $sram_buffers pin $sram_clock_pins {
   set from [dict create slow [clock_arrival $pin slow] fast [clock_arrival $pin fast]]
-  delay_branch $buffer $from $target [[[$buffer findITerm Y] getNet] getName]
+  delay_branch $buffer $from [list dict create {*}$target] [[[$buffer findITerm Y] getNet] getName] [list $delay_buffer]
 }
 detailed_placement
 estimate_parasitics -placement

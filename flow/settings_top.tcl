@@ -86,14 +86,22 @@ set branch_tolerance 6
 # Delay buffers are SLVT too, because each delayed root and padded branch
 # stands beside part of a slice's tree and must scale with it.
 set delay_buffer BUFx2_ASAP7_75t_SL
+# sizes of the spine's delay chain. What the chain adds must slow down about
+# 1.4 times from FF to SS, like the slices' path that it stands for, but the
+# chain of BUFx2 of release 1.3 slowed 1.67 times. A lightly loaded BUFx24
+# slows 1.48 times, and the chain mixes the sizes to meet both corners.
+set spine_delay_buffers {BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # sizes that a delayed root may take to trim its delay
 set trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# the spine's registers are aimed this much ahead of the slices, in ps, because
-# the routed spine tree comes later against the slices than its estimate after
-# the tree: about 10 ps in the band of release 1.1, about 20 ps in the lower
-# band, where 10 left 36 spine registers up to 21 ps late at SS
-set spine_lead 14
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The spine's registers are aimed this much ahead of the slices at each
+# corner, in ps. The tree takes the slices' registers at the view's longest
+# clock tree path, which comes 10.9 ps after their mean at SS and 6.6 ps at
+# FF, and routing made the spine's mean 5.0 and 3.2 ps later than its
+# estimate. The spine's early tail is the longer, so its mean is aimed 3 ps
+# after the slices' mean at SS and 1 ps at FF (release 1.3).
+set spine_lead {slow 13 fast 8.5}
 # the metric capture registers are clocked this much ahead of the slices, in ps,
 # inside the window that the slice's port budgets leave at both corners
 set early_offset 40
