@@ -376,7 +376,8 @@ Layers
 ~~~~~~
 
 ASAP7's cells have their pins on M1, and the router reaches them through V1
-from M2. It draws no wire on M1 (none in the routed DEFs of release 1.3).
+from M2. It draws no wire on M1 (none in the routed slice DEF of release
+1.3), so M1 keeps every shape while its V1 vias may change.
 
 =============== ========================================= ===================================================
 Level           A metal-only change may alter             Stays as released
@@ -409,11 +410,16 @@ Judging a change
 A metal-only change is signed off like a release, with three additions:
 
 * The sign-off's ``frozen`` check compares the changed layout with the
-  release's database. Copy that database out of the build folder and name it
-  in a ``[frozen]`` table of the level's configuration, with ``keep =
-  ["base_layers", "pins", "outline"]`` and the layers that stay in
-  ``layers``. The check fails if a cell was added, removed, moved or resized
-  or a kept layer changed (``signoff help logic`` describes the check).
+  release's final DEF, which it reads in place of the database. Copy that DEF
+  out of the build folder and name it as ``start`` in a ``[frozen]`` table of
+  the level's configuration, with ``keep = ["base_layers", "pins",
+  "outline"]``. At the top, add ``layers = ["M8", "M9"]``, which carry only
+  power. In the slice no layer can be listed, because the check counts the
+  V1 vias, which a change adds and removes, on M1. The check fails if a cell
+  or filler was added, removed, moved or resized, or a listed layer changed
+  (``signoff help logic`` describes it). Run against release 1.3's slice DEF,
+  which has no spares, it failed on 182,722 base-layer changes and 23,387 V1
+  vias, as it must (run r18).
 * The changed RTL is synthesized again, and the sign-off's ``equiv`` check
   proves the changed layout's netlist equal to that netlist, while its ``rtl``
   check compares it with the changed RTL. ``make equiv`` does the same for
