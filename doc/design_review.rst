@@ -582,3 +582,129 @@ case, and 11.2 mW saved), the held taps' 0.07 mW, and the clock budget's
 insertion and skew lines. The SRAM pins stay the sinks that are aimed, and
 the gates' clock pins, about 270 to 290 ps at SS, fall among the slice's
 gates (245 to 303 ps), which count for insertion only.
+
+Spare cell plan
+---------------
+
+The spare cell plan of release 1.4 (specification, Spare cells) was reviewed
+in the same way by a reviewer who had no part in it, against the first slice
+built with spares. The top had not yet been built with spares, so the cases in
+the spine were worked from the grid's geometry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-44
+     - A spare flop with its clock tied low is an unclocked register, which
+       the timer warns about (58 in the slice), so the sign-off's check that
+       every endpoint is constrained might fail.
+     - high
+     - None needed. The sign-off's ``constrained`` and ``clocks`` checks
+       passed (19 of 19 and 10 of 10 items) on the slice with its 58 tied
+       spare flops, and the ``structure`` and ``equiv`` checks too.
+     - ``signoff run`` of the slice with spares (run r18) and both whole
+       runs of the release
+   * - DR-45
+     - A spare clock gate whose ``CLK`` is taken from a leaf net adds its own
+       20 to 30 ps at SS to the gated register, which would break the
+       slice's 25 ps spread and the spine's 20 ps line.
+     - high
+     - The plan takes a spare clock gate's ``CLK`` from the net that feeds a
+       leaf buffer, and gives a single enabled register a hold multiplexer
+       (``AO22x1`` and ``INVx1``) on an ungated leaf instead.
+     - ``make check-clock-skew`` and hold at FF on the changed layout, which
+       the integration notes' Metal-only changes require; no change has been
+       made yet
+   * - DR-46
+     - The plan said that a fix can draw on two to four clusters within 25 um.
+       422 of 23,707 slice cells, along the SRAM pin edges and the pin edge,
+       have one, and the second is up to 27 um away (38 um for the third).
+     - medium
+     - The plan states the reach as its bound (one spare of each kind within
+       25 um), which every cell meets, and gives the cells with one cluster
+       and the cost of a second.
+     - ``make check-spares`` (reach of every kind)
+   * - DR-47
+     - A fix through spares adds wire from the net's driver to the spare and
+       on to the sinks, up to 50 um, through cells of drive 1 or 2, and the
+       plan said nothing of its timing.
+     - medium
+     - The plan says that such a fix suits paths with slack and that every
+       fix is timed by the whole sign-off of the changed layout.
+     - The whole sign-off of each change
+   * - DR-48
+     - The checks told a spare by its name, so a spare flop that a change
+       uses and stitches into a chain (keeping its name, as the frozen check
+       requires) would be left out of the scan count and the chain check.
+     - medium
+     - ``make check-scan``, the chain check and the clock skew check tell a
+       spare flop or clock gate by its clock pin on a tie-off net.
+     - ``make check-scan`` and ``make check-clock-skew`` on the release;
+       a changed layout is not yet at hand
+   * - DR-49
+     - Equivalence, structure and crossings had not been run with spares,
+       whose 58 registers and 29 clock gates are in no synthesized netlist.
+     - medium
+     - Run. ``equiv`` (6 of 6), ``structure`` (6 of 6), ``gatesim`` (24 of
+       24) and ``lvs`` (7 of 7) passed on the slice with spares, with no new
+       list entry. ``rtl`` and ``crossings`` run in the whole sign-off.
+     - ``signoff run`` of the slice with spares (run r18) and both whole
+       runs of the release
+   * - DR-50
+     - A tie-off drives 14 or 15 inputs, and cutting one input out of a
+       routed tie net can leave the pins beyond it open. A gate used in part
+       keeps a constant output while one input stays low.
+     - low
+     - The plan gives the cut and re-tie, with the spare ``TIEHIx1`` for an
+       input that needs a one, and notes that the tie cells have no timing
+       arc and ASAP7 no antenna rules.
+     - The sign-off's ``routing`` check (opens) on the changed layout
+   * - DR-51
+     - The final report counted 725 spare cells, not 899, because the tie
+       cells are not of the core type that it counted.
+     - low
+     - The final report counts every spare by name before it sorts the
+       cells by type.
+     - The final report of both levels (899 and 1,116 in run r18)
+   * - DR-52
+     - The 3 um band kept free along a pin edge was measured from the die's
+       edge, so only 0.84 um of the slice's core stayed free.
+     - low
+     - The band is measured from the core's edge.
+     - ``make check-spares`` (reach) on the rebuilt levels
+   * - DR-53
+     - The reach was not checked where the clusters are inserted.
+     - low
+     - None in the flow. ``make check-spares`` judges the reach of every
+       kind on the final layout and is part of ``make check-all``.
+     - ``make check-spares`` and its cluster fault
+   * - DR-54
+     - The plan did not say which utilization the slice's target is judged
+       on, while the sign-off's placement figure counts the spares.
+     - low
+     - The slice's 53% is judged without the spares, and both figures are
+       reported.
+     - ``make check-targets``
+   * - DR-55
+     - The plan did not give the frozen check's settings for a metal-only
+       change, and said that a slice change that keeps the pins needs nothing
+       at the top, which no check shows.
+     - low
+     - The integration notes give the ``[frozen]`` table and require new
+       slice views, ``make check-boundary``, flat timing and the top's whole
+       sign-off after a slice change.
+     - The frozen check, seen to fail against release 1.3's slice (run r18)
+
+The review found these parts sound: the cluster's size (12.96 um of row, 3.50
+um2, 58 inputs) and the counts and shares of both levels in the plan's table,
+the slice's grid of 5 x 9 tiles and the top's of 9 x 4, the clusters' distance
+from the SRAM halos and hold strips (none inside), the leakage of the spares
+(45 nW a cluster at TT with the inputs low, 1.3 uW a slice and 1.6 uW at the
+top, against 0.59 mW of slice leakage), both outlines within their goals with
+the spares in, and the chain stitch before the spares are inserted.

@@ -390,8 +390,10 @@ Level           A metal-only change may alter             Stays as released
                                                            to M9 and their vias), pins, outline
 =============== ========================================= ===================================================
 
-A change to the slice that keeps its pins and its timing views needs no
-change at the top.
+A change in the slice keeps its pins and its outline, but it changes the
+slice's timing, so its views must be written again and the top judged with
+them (``make check-boundary``, flat timing at SS and FF and the top's whole
+sign-off).
 
 Rebuilding the release's databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

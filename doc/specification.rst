@@ -750,6 +750,10 @@ an ``INVx1`` for its select. The spare registers are the ``SDFHx1`` that every
 register of the design becomes, so a fixed register has the same timing
 and can join a scan chain. A cluster is 12.96 um of row, or 3.50 um2, and
 has 58 inputs, which the four ``TIELOx1`` tie-offs share at 14 or 15 each.
+The tie cells have no timing arc, so no slew or load limit applies to them,
+and repair reports each tie-off as a constant output that it leaves alone.
+ASAP7 has no antenna rules, so the tie nets are not judged for antennas
+either.
 The mix and the grid below are set in the flow's spare plan.
 
 Grid
@@ -762,14 +766,21 @@ following covers them: an SRAM with its 1.08 um halo, a placement blockage
 (the 2 um strips kept for the SRAM hold buffers in the slice, the freed rows
 above and below the top's west SRAM), a placement region (the top's fan-out
 strips) and a 3 um band along each edge that carries signal pins (the
-slice's north edge, the top's west and east edges), where the port buffers
-stand. Every tile whose free rows cover at least 10% of its area gets one
+slice's north edge, the top's west and east edges), measured from the core's
+edge, where the port buffers stand. Every tile whose free rows cover at least 10% of its area gets one
 cluster, on the free row piece nearest the tile's centre, in four rows of
 cells. Detailed placement then legalizes the clusters with the logic.
 
-A fix of a few tens of gates can draw on two to four clusters within 25 um.
-The 25 um reach is the plan's bound on the distance from any logic cell to
+The plan's bound is the reach: no logic cell may stand more than 25 um from
 the nearest spare of each kind, measured between cell centres along x and y.
+Most cells have two to four clusters within 25 um. Cells along the slice's
+SRAM pin edges and its pin edge have one (422 of 23,707 in the first slice
+built with spares), so a fix there that needs two clock gates or two of a
+kind that a cluster holds once must reach a second cluster 25 to 38 um away.
+A fix through spares also adds wire from the net's driver to the spare and
+on to the sinks, up to twice the reach, and the spares have drive 1 or 2, so
+such a fix suits paths with slack. Every fix is timed by the whole sign-off
+of the changed layout.
 Placed into release 1.3's placed layouts, the same script gave:
 
 =============== ============ ============ =============== ======== =========== ========== ==========
@@ -815,9 +826,15 @@ A spare flop has its ``CLK``, ``D``, ``SE`` and ``SI`` tied low and its ``QN``
 open. It has no reset pin, because no register of the design has one: a
 register resets through its data input, and a spare register that must reset
 takes a spare gate on ``D``. A spare clock gate has ``CLK``, ``ENA`` and ``SE``
-tied low and ``GCLK`` open. To enable a spare register from it, connect its
-``CLK`` to a leaf net of the tree, ``ENA`` to the enable, ``SE`` to ``scan_en``
-and ``GCLK`` to the register's ``CLK``.
+tied low and ``GCLK`` open. A spare register that needs an enable should hold its value
+through a spare ``AO22x1`` and ``INVx1`` on its ``D`` and take its ``CLK``
+from a leaf net of the tree, where it meets its neighbours' clock. The spare
+clock gate is for a group of new registers. Its own delay at SS is 20 to
+30 ps, about that of a leaf buffer, so its ``CLK`` must come from the net that
+feeds a leaf buffer, not from the leaf net, to keep the gated registers within
+the level's spread. Its ``ENA`` takes the enable, its ``SE`` ``scan_en`` and its
+``GCLK`` the registers' ``CLK`` pins. ``make check-clock-skew`` and hold at FF
+judge the change.
 
 The spare flops are not on the scan chains. The chains are stitched before
 the spares are inserted, and a flop whose clock is tied cannot shift. Full
@@ -828,7 +845,14 @@ it into a chain by metal, with ``SE`` on ``scan_en`` and its ``SI`` and
 ``QN`` cut into the chain between two neighbouring flops. Such a change
 inverts the rest of that chain, which the scan test must expect. If it is
 not done, the spare register is not scanned and the scan figures must say
-so.
+so. The checks tell a spare flop by its clock on a tie-off net, not by its
+name, which a used spare keeps.
+
+To use a spare input, a change cuts it from its tie-off net, and the router
+reroutes what remains of that net. The sign-off's routing check finds any
+pin that the cut leaves open. An input that the fix does not need stays tied
+low, or moves to the cluster's spare ``TIEHIx1`` where the gate's function
+needs a one (the second input of a NAND2 used as an inverter).
 
 Layers of a metal-only change
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -852,7 +876,9 @@ the spares are inserted after global placement, so neither outline grows.
 The slice stays at its release 1.3 outline (95.832 x 191.700 um, goal 18,460
 um2) and the die at the top at 196.776 x 457.920 um (goal 90,420 um2). The
 spares add about 0.6% of the core to the slice's utilization and about 1%
-of the band's rows to the top's. Every cell figure is given for the logic
+of the band's rows to the top's. The slice's utilization target (53%, judged
+from 3 points below to 10 above) is judged without the spares, and the
+figures report it with them too. Every cell figure is given for the logic
 with the spares apart: cell counts, utilization, the SLVT share (of logic
 cells), the hold-buffer share (of logic cell area), and the cell estimates
 in Sizes, which no spare counts toward. Power is that of the final netlist,
