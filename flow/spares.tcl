@@ -56,12 +56,14 @@ foreach bterm [$block getBTerms] {
     [list top [expr {[$die yMax] - $y}]]]] 0 0]
   dict set pin_edges $edge 1
 }
+# The band is measured from the core's edge, where the rows end.
+set core [$block getCoreArea]
 foreach edge [dict keys $pin_edges] {
   lappend blocked [dict get [list \
-    left [list [$die xMin] [$die yMin] [expr {[$die xMin] + $margin}] [$die yMax]] \
-    right [list [expr {[$die xMax] - $margin}] [$die yMin] [$die xMax] [$die yMax]] \
-    bottom [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $margin}]] \
-    top [list [$die xMin] [expr {[$die yMax] - $margin}] [$die xMax] [$die yMax]]] $edge]
+    left [list [$die xMin] [$die yMin] [expr {[$core xMin] + $margin}] [$die yMax]] \
+    right [list [expr {[$core xMax] - $margin}] [$die yMin] [$die xMax] [$die yMax]] \
+    bottom [list [$die xMin] [$die yMin] [$die xMax] [expr {[$core yMin] + $margin}]] \
+    top [list [$die xMin] [expr {[$core yMax] - $margin}] [$die xMax] [$die yMax]]] $edge]
 }
 puts "spares: pin edges [dict keys $pin_edges], [llength $blocked] blocked boxes"
 
