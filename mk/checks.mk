@@ -44,10 +44,11 @@ check_sim = echo "$(1): running $(3)"; mkdir -p $(CHECK_DIR)/sim; \
 check_cells = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/cell_models.py --out $(CHECK_DIR)/cells.v
 
 # Registers of a netlist
-# Spare flops have their clock tied and are on no chain, so they are counted
-# apart.
-count_flops = $$(grep -E '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7' $(1) | grep -vc '^ [A-Za-z0-9_]* spare_c' || true)
-count_spare_flops = $$(grep -cE '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7_[A-Za-z0-9_]* spare_c' $(1) || true)
+# A spare flop has its clock on a spare tie-off net and is on no chain, so it
+# is counted apart. A spare that a metal-only change puts to use has a clock
+# and counts as a register, whatever its name.
+count_flops = $$(grep -E '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7' $(1) | grep -vcE '\.CLK\(spare_c[0-9]+_low_[0-9]+\)' || true)
+count_spare_flops = $$(grep -E '^ (SDF|DFF|ASYNC_DFF)[A-Za-z0-9]*_ASAP7' $(1) | grep -cE '\.CLK\(spare_c[0-9]+_low_[0-9]+\)' || true)
 
 .PHONY: $(CHECK_TARGETS) check-all
 

@@ -171,9 +171,13 @@ proc chain_stops {net} {
   }
   return $stops
 }
-# Spare flops are on no chain.
+# A spare flop, whose clock is on a spare tie-off net, is on no chain.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net ne "NULL" && [regexp {^spare_c\d+_low_\d+$} [$net getName]]}
+}
 set flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]]
-  && ![string match spare_c* [$inst getName]] ? $inst : [continue]}}]
+  && ![tied_clock $inst] ? $inst : [continue]}}]
 set stitched {}
 set lengths {}
 set broken {}

@@ -55,12 +55,14 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 
 # Sort them by level, kind and group
-# Spare flops and clock gates have their clock pins tied low and are no sinks.
+# Spare flops and clock gates have their clock pins on spare tie-off nets
+# and are no sinks. A spare that a change clocks is judged with the rest.
 set groups {}
 set spares 0
 foreach pin $sinks {
   set name [get_full_name $pin]
-  if {[regexp {(^|/)spare_c\d+_} $name]} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && [regexp {(^|/)spare_c\d+_low_\d+$} [get_full_name $net]]} {
     incr spares
     continue
   }
