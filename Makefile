@@ -159,7 +159,7 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.sha
 # against 14.4 fF on the clock trunk's first net in run r08), so the views and
 # the hand-off parasitics come from the final DEF in the open extractor, with
 # the platform's via resistances, which is how sign-off extracts.
-rcx_inputs = $(BUILD)/$(1)/6_final.def flow/extract.tcl flow/libraries.tcl $(VIEW_DEPS_$(1))
+rcx_inputs = $(BUILD)/$(1)/6_final.def flow/extract.tcl flow/via_resistance.tcl flow/libraries.tcl $(VIEW_DEPS_$(1))
 rcx_env = DESIGN=$(1) SLICE_DIR=$(SLICE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/$(1)/6_final.def
 
 $(BUILD)/%/6_final_rcx.sha: $(BUILD)/%/6_final.odb FORCE

@@ -20,7 +20,8 @@ dict for {corner_name libs} $corner_libs {
     read_liberty -corner $corner_name $lib
   }
 }
-read_db $build_dir/5_2_route.odb
+# The slice's clock ECO follows its detailed routing; the top has none.
+read_db $build_dir/[expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_2_route"}].odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

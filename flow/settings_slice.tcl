@@ -59,6 +59,9 @@ set sram_pin_buffer BUFx6f_ASAP7_75t_SL
 set sram_gate_step 1.5
 # window of the SRAM clock lead against the mean register clock, in ps
 set sram_clock_lead {2 20}
+# threshold voltages that the routed slice's ECO tries on each SRAM's feed
+# and pin buffer
+set sram_branch_flavours {SL L}
 
 # Repair after the tree
 set setup_margin 10

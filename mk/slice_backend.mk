@@ -41,15 +41,25 @@ SLICE_FINAL_CHECKS := placement power_grid routed route_violations clocked timed
 	@mkdir -p $(@D)/logs
 	$(call slice_backend_env,$(SLICE_DRT_CHECKS)) ROUTE_STEP=detailed $(call run_backend,flow/route.tcl,$(@D)/logs/5_2_route)
 
+# Clock ECO on the routed slice
+%/pucch_slice/5_3_eco.sha: %/pucch_slice/5_2_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/via_resistance.tcl $(SLICE_BACKEND_COMMON),$(call slice_backend_env,$(SLICE_DRT_CHECKS)) \
+	  $(call run_backend,flow/eco.tcl,$(@D)/logs/5_3_eco))
+
+%/pucch_slice/5_3_eco.odb: %/pucch_slice/5_3_eco.sha
+	@echo "== clock ECO of pucch_slice"
+	@mkdir -p $(@D)/logs
+	$(call slice_backend_env,$(SLICE_DRT_CHECKS)) $(call run_backend,flow/eco.tcl,$(@D)/logs/5_3_eco)
+
 # Fill, final database, netlist, parasitics and constraints
-%/pucch_slice/6_final.sha: %/pucch_slice/5_2_route.odb FORCE
-	$(call stamp,$< flow/finish.tcl $(SLICE_BACKEND_COMMON),$(call slice_backend_env,$(SLICE_FINAL_CHECKS)) \
+%/pucch_slice/6_final.sha: %/pucch_slice/5_3_eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(SLICE_BACKEND_COMMON),$(call slice_backend_env,$(SLICE_FINAL_CHECKS)) ROUTED_STAGE=5_3_eco \
 	  $(call run_backend,flow/finish.tcl,$(@D)/logs/6_final))
 
 %/pucch_slice/6_final.odb: %/pucch_slice/6_final.sha
 	@echo "== final database of pucch_slice"
 	@mkdir -p $(@D)/logs
-	$(call slice_backend_env,$(SLICE_FINAL_CHECKS)) $(call run_backend,flow/finish.tcl,$(@D)/logs/6_final)
+	$(call slice_backend_env,$(SLICE_FINAL_CHECKS)) ROUTED_STAGE=5_3_eco $(call run_backend,flow/finish.tcl,$(@D)/logs/6_final)
 
 # Merged layout
 # The platform has no layout for the SRAM, so it stays an empty cell that
@@ -73,9 +83,10 @@ merge_slice = python3 flow/gds_merge.py --def $(1) --tech $(PLATFORM_DIR)/KLayou
 	  openroad -exit -no_splash -log $(@D)/logs/6_final_picture.log flow/picture.tcl
 
 # Slice targets
-.PHONY: cts-slice route-slice final-slice gds-slice signoff-slice
+.PHONY: cts-slice route-slice eco-slice final-slice gds-slice signoff-slice
 cts-slice: $$(BUILD)/pucch_slice/4_cts.odb
 route-slice: $$(BUILD)/pucch_slice/5_2_route.odb
+eco-slice: $$(BUILD)/pucch_slice/5_3_eco.odb
 final-slice: $$(BUILD)/pucch_slice/6_final.odb
 gds-slice: $$(BUILD)/pucch_slice/6_final.gds
 
