@@ -519,66 +519,130 @@ estimate_parasitics -placement
 set sram_clock_pins [lmap iterm $sram_pins {get_pins [[$iterm getInst] getName]/clk}]
 
 # Even out the branches
-# The main tree balances its gates against its registers only roughly. A gate
-# or leaf buffer whose registers come more than branch_tolerance after the
-# spine's mean moves up to the net that feeds its driver, and one whose
-# registers come that much before it gets a buffer ahead of it. A move that
-# brings the registers no nearer the mean is taken back. The SRAM gates are
-# left to the SRAM delay below.
-proc branch_mean {cell output} {
+# The main tree balances its gates against its registers only roughly. Each
+# gate or leaf buffer whose registers come more than branch_tolerance from the
+# spine's mean tries every size of itself and, for a gate, of the root buffer
+# that it drives, a delay buffer ahead of it if it is early and a move up to
+# the net that feeds its driver if it is late. The step that brings its
+# registers nearest the mean is kept. A delay buffer or a move changes a branch
+# by 14 to 26 ps at SS, which overshoots most offsets, so the sizes give the
+# finer steps. The SRAM gates are left to the SRAM delay below.
+proc branch_offset {cell output mean} {
   set times [lmap pin [get_fanout -from [get_pins [$cell getName]/$output] -endpoints_only -flat] {
     expr {[get_property [get_property $pin instance] is_sequential] ? [clock_arrival $pin slow] : [continue]}
   }]
-  expr {[llength $times] > 0 ? [mean $times] : ""}
+  expr {[llength $times] > 0 ? [mean $times] - $mean : ""}
 }
-set spine_mean [group_mean spine slow]
-set moved 0
-set padded 0
+proc try_size {inst master cell output mean} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  branch_offset $cell $output $mean
+}
+set spine_mean [dict get [group_means slow] spine]
+set changes [dict create size 0 root 0 delay 0 up 0]
+set outside 0
 foreach cell [$block getInsts] {
   set name [$cell getName]
+  set master [[$cell getMaster] getName]
   if {$cell in $sram_gate_cells || [string match spare_c* $name]} {
     continue
-  } elseif {[string match ICG* [[$cell getMaster] getName]]} {
+  } elseif {[string match ICG* $master]} {
     lassign {CLK GCLK} input output
+    set sizes $branch_gate_sizes
   } elseif {[string match clkbuf_leaf_*_clock_spine $name]} {
     lassign {A Y} input output
+    set sizes $branch_buffer_sizes
   } else {
     continue
   }
-  set branch [branch_mean $cell $output]
-  if {$branch eq ""} {
-    continue
-  }
-  set offset [expr {$branch - $spine_mean}]
   set input_pin [$cell findITerm $input]
   set feed [$input_pin getNet]
-  set driver [$feed getFirstOutput]
-  if {$offset > $branch_tolerance && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    $input_pin disconnect
-    $input_pin connect [[[$driver getInst] findITerm A] getNet]
-    estimate_parasitics -placement
-    if {abs([branch_mean $cell $output] - $spine_mean) < abs($offset)} {
-      incr moved
-    } else {
-      $input_pin disconnect
-      $input_pin connect $feed
-      estimate_parasitics -placement
+  if {$feed eq "NULL"} {
+    continue
+  }
+  set offset [branch_offset $cell $output $spine_mean]
+  if {$offset eq "" || abs($offset) <= $branch_tolerance} {
+    continue
+  }
+  incr outside
+  set best [list none $master $offset]
+
+  # Try the sizes of the cell
+  foreach size $sizes {
+    set trial [try_size $cell $size $cell $output $spine_mean]
+    if {abs($trial) < abs([lindex $best 2])} {
+      set best [list size $size $trial]
     }
-  } elseif {$offset < -$branch_tolerance} {
+  }
+  try_size $cell $master $cell $output $spine_mean
+
+  # Try the sizes of a gate's root buffer
+  set loads [lmap load [[[$cell findITerm $output] getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  set root [expr {$output eq "GCLK" && [llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+  if {$root ne "NULL" && [string match BUF* [[$root getMaster] getName]]} {
+    set root_master [[$root getMaster] getName]
+    foreach size $branch_buffer_sizes {
+      set trial [try_size $root $size $cell $output $spine_mean]
+      if {abs($trial) < abs([lindex $best 2])} {
+        set best [list root $size $trial]
+      }
+    }
+    try_size $root $root_master $cell $output $spine_mean
+  }
+
+  # Try a delay buffer or a move up
+  set driver [$feed getFirstOutput]
+  if {$offset < 0} {
     set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name/$input] \
       -buffer_name clock_branch_delay_buffer -net_name clock_branch_delay]
     estimate_parasitics -placement
-    if {abs([branch_mean $cell $output] - $spine_mean) < abs($offset)} {
-      incr padded
-    } else {
-      remove_buffers $buffer
-      estimate_parasitics -placement
+    set trial [branch_offset $cell $output $spine_mean]
+    remove_buffers $buffer
+    estimate_parasitics -placement
+    if {abs($trial) < abs([lindex $best 2])} {
+      set best [list delay $delay_buffer $trial]
     }
+  } elseif {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $input_pin disconnect
+    $input_pin connect $upper
+    estimate_parasitics -placement
+    set trial [branch_offset $cell $output $spine_mean]
+    $input_pin disconnect
+    $input_pin connect $feed
+    estimate_parasitics -placement
+    if {abs($trial) < abs([lindex $best 2])} {
+      set best [list up $upper $trial]
+    }
+  }
+
+  # Keep the best step
+  lassign $best step choice
+  switch $step {
+    size {
+      $cell swapMaster [[ord::get_db] findMaster $choice]
+    }
+    root {
+      $root swapMaster [[ord::get_db] findMaster $choice]
+    }
+    delay {
+      insert_buffer -buffer_cell $choice -load_pins [get_pins $name/$input] \
+        -buffer_name clock_branch_delay_buffer -net_name clock_branch_delay
+    }
+    up {
+      $input_pin disconnect
+      $input_pin connect $choice
+    }
+  }
+  if {$step ne "none"} {
+    dict incr changes $step
+    estimate_parasitics -placement
   }
 }
 detailed_placement
 estimate_parasitics -placement
-puts "Branches evened out: $moved moved up the tree, $padded delayed"
+puts [format "Branches evened out: %d outside %.0f ps, %d resized, %d gate roots resized, %d delayed, %d moved up" \
+  $outside $branch_tolerance {*}[dict values $changes]]
 
 # Balance the branches
 # The spine registers meet the slices' registers, spine_lead ahead of them at

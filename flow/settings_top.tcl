@@ -81,8 +81,12 @@ set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set tree_root_buffer BUFx12f_ASAP7_75t_SL
 set tree_max_skew 5
 set tree_cluster_size 16
-# gates and leaves further than this from the spine mean are moved, in ps
-set branch_tolerance 6
+# gates and leaves further than this from the spine mean are evened out, in
+# ps, and the sizes that a leaf buffer, a gated root or a clock gate may take
+set branch_tolerance 4
+set branch_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set branch_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 # Delay buffers are SLVT too, because each delayed root and padded branch
 # stands beside part of a slice's tree and must scale with it.
 set delay_buffer BUFx2_ASAP7_75t_SL
