@@ -897,10 +897,25 @@ die centre (about 100 um), and from there an H reaches the four slice clock
 pins over equal lengths (about 53 um along the band and 25 um across it). The
 four slices are built from one layout and have equal internal trees. The
 spine's sinks are fed from the die centre by a tree of SLVT buffers, like the
-slices' trees, so that both scale alike from FF to SS. Its root delay aims
-the spine's registers 10 ps ahead of the slices' registers, because the routed
-tree comes about 10 ps later than its estimate, and no spine branch is padded
-alone. The spine's SRAM clock pins are aimed 6 ps ahead of its registers.
+slices' trees, so that both scale alike from FF to SS. A chain of delay
+buffers at its root aims the spine's registers ahead of the slices' by corner,
+13 ps at SS and 8.5 ps at FF against the slice view's longest clock path,
+because the spine's path slows more from FF to SS than the slices' and the
+routed tree comes 3 to 5 ps later than its estimate. Each buffer of the chain
+takes the SLVT size (``BUFx2``, ``BUFx6f``, ``BUFx12f`` or ``BUFx24``) that
+brings the spine nearest its aim at the worse corner. The spine's SRAM clock
+pins are aimed 6 ps ahead of its registers.
+
+At both levels, once the tree is built, each clock gate or leaf buffer whose
+registers come more than 4 ps from its level's mean register clock at SS is
+evened out. It takes whichever of its own sizes, the sizes of the root buffer
+behind a gate, a delay buffer ahead of it or a move one level up the tree
+brings its registers nearest the mean. Without this step the slice's tree on
+the placement with spare cells spread its registers over 30 ps at SS. In the
+slice, a clock ECO on the routed layout then times the slice on sign-off's
+extraction and gives each SRAM's feed and pin buffer the threshold voltage
+(SLVT or LVT, which share footprint and pins) with the least spread over the
+registers and that SRAM, within the SRAM's lead window at both corners.
 Trunks use a rule of double width and double spacing, on M5 in the slice and
 on M6 and M7 at the top.
 

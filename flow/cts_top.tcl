@@ -538,7 +538,7 @@ proc try_size {inst master cell output mean} {
   estimate_parasitics -placement
   branch_offset $cell $output $mean
 }
-set spine_mean [dict get [group_means slow] spine]
+set spine_mean [group_mean spine slow]
 set changes [dict create size 0 root 0 delay 0 up 0]
 set outside 0
 foreach cell [$block getInsts] {
