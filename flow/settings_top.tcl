@@ -107,8 +107,12 @@ set trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
 # after the slices' mean at SS and 1 ps at FF (release 1.3).
 set spine_lead {slow 13 fast 8.5}
 # the metric capture registers are clocked this much ahead of the slices, in ps,
-# inside the window that the slice's port budgets leave at both corners
-set early_offset 40
+# inside the window that the slice's port budgets leave at both corners. The
+# slice of release 1.4 gives its metric outputs 27.7 ps of common-path credit
+# at SS (15.8 ps in release 1.3), which the boundary's metric hold charges to
+# the spine, so the capture registers come 12 ps earlier than the 40 ps of
+# release 1.3.
+set early_offset 52
 # the tone launch registers are clocked this much after the slices, in ps,
 # by one of these buffers on their leaf nets
 set late_offset 20
