@@ -3,9 +3,11 @@
 source [file join [file dirname [info script]] layout_edit.tcl]
 
 # Find the first stitched scan flop by name
+# Spare flops have their scan input on a tie-off net and are on no chain.
 set names {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+  set net [expr {[string match SDFH* [[$inst getMaster] getName]] ? [[$inst findITerm SI] getNet] : "NULL"}]
+  if {$net ne "NULL" && ![regexp {^spare_c\d+_low_\d+$} [$net getName]]} {
     lappend names [$inst getName]
   }
 }
