@@ -21,8 +21,9 @@ specification's Clocking section. You can reproduce the insertion and budget
 figures with ``make check-clock-skew``, which reads both levels' final
 netlists with their sign-off extraction, propagates the clock through both
 levels and reports arrival times without derate. The figures below come from
-that check in run r15, the whole recorded sign-off of release 1.3 (release
-1.2's figures, from run r12, are given where they moved). Every clock net of
+that check on the layouts of release 1.4 in run r18, which its whole
+recorded sign-off and its release run judge (release 1.3's figures, from run
+r15, are given where they moved). Every clock net of
 both levels has an extracted record, and the 60 drivers without one are
 unloaded outputs.
 
@@ -30,97 +31,101 @@ Insertion by group
 ------------------
 
 The top tree's share of a slice sink is the arrival at the slice's clock pin.
-The level's share is the rest. At SS (0.63 V, 100 C), run r15:
+The level's share is the rest. The spare flops and clock gates have their
+clock pins tied and are no sinks. At SS (0.63 V, 100 C), run r18:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            167 to 169 ps  181 to 201 ps 348 to 369 ps 21,504
-Slice SRAM clock pins      167 to 169 ps  173 to 176 ps 340 to 345 ps 16
-Slice clock gates          167 to 169 ps  80 to 162 ps  247 to 331 ps 544
-Spine ordinary registers   none                         349 to 372 ps 8,254
-Tone launch registers      none                         378 to 389 ps 148
-Metric capture registers   none                         329 to 331 ps 404
-Spine SRAM clock pins      none                         360 to 363 ps 2
-Spine clock gates          none                         225 to 314 ps 198
+Slice registers            167 to 169 ps  172 to 191 ps 339 to 360 ps 21,504
+Slice SRAM clock pins      167 to 169 ps  172 to 177 ps 340 to 346 ps 16
+Slice clock gates          167 to 169 ps  82 to 140 ps  249 to 309 ps 544
+Spine ordinary registers   none                         341 to 357 ps 8,254
+Tone launch registers      none                         370 to 376 ps 148
+Metric capture registers   none                         305 to 307 ps 404
+Spine SRAM clock pins      none                         346 to 349 ps 2
+Spine clock gates          none                         200 to 299 ps 198
 ========================== ============== ============= ============= ======
 
-At FF, run r15:
+At FF, run r18:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            107 to 108 ps  118 to 132 ps 225 to 240 ps 21,504
-Slice SRAM clock pins      107 to 108 ps  111 to 113 ps 218 to 221 ps 16
-Slice clock gates          107 to 108 ps  57 to 111 ps  164 to 219 ps 544
-Spine ordinary registers   none                         217 to 235 ps 8,254
-Tone launch registers      none                         238 to 246 ps 148
-Metric capture registers   none                         201 to 203 ps 404
-Spine SRAM clock pins      none                         216 to 218 ps 2
-Spine clock gates          none                         139 to 200 ps 198
+Slice registers            107 to 109 ps  110 to 124 ps 217 to 233 ps 21,504
+Slice SRAM clock pins      107 to 109 ps  107 to 110 ps 214 to 218 ps 16
+Slice clock gates          107 to 109 ps  57 to 93 ps   164 to 201 ps 544
+Spine ordinary registers   none                         218 to 235 ps 8,254
+Tone launch registers      none                         241 to 247 ps 148
+Metric capture registers   none                         186 to 188 ps 404
+Spine SRAM clock pins      none                         214 to 215 ps 2
+Spine clock gates          none                         131 to 199 ps 198
 ========================== ============== ============= ============= ======
 
-The four arms differ by up to 2 ps at SS and 1 ps at FF (4 and 3 ps in
-run r12). Run r15:
+The four arms differ by up to 2 ps at both corners (2 and 1 ps in run r15).
+Run r18:
 
 =========== ======== ========
 Slice       SS       FF
 =========== ======== ========
-u_slice0    168 ps   108 ps
-u_slice1    168 ps   108 ps
+u_slice0    168 ps   107 ps
+u_slice1    169 ps   109 ps
 u_slice2    167 ps   107 ps
-u_slice3    169 ps   108 ps
+u_slice3    168 ps   108 ps
 =========== ======== ========
 
-The slices' mean register clock is 358.7 ps at SS and 233.0 ps at FF (run
-r15; 353.0 and 228.9 ps in run r12). Offsets below are taken against it. Clock gates sit inside the trees
+The slices' mean register clock is 349.1 ps at SS and 225.9 ps at FF (run
+r18; 358.7 and 233.0 ps in run r15). Offsets below are taken against it. Clock gates sit inside the trees
 ahead of their registers, so they count for insertion but not for skew.
 
 Against the budget
 ------------------
 
 Below each slice's pin the four slices give the same figures, so each slice
-line stands for all four. Run r15:
+line stands for all four. Run r18:
 
 =================================================== ============== ================= ============== =================
 Item                                                Budget at SS   SS                Budget at FF   FF
 =================================================== ============== ================= ============== =================
-Clock port to each slice's clock pin                300 ps         167 to 169 ps     300 ps         107 to 108 ps
-Slice clock pin to its registers and SRAMs          230 ps         173 to 201 ps     230 ps         111 to 132 ps
-Spread of the registers within a slice              25 ps          20 ps             25 ps          13 ps
+Clock port to each slice's clock pin                300 ps         167 to 169 ps     300 ps         107 to 109 ps
+Slice clock pin to its registers and SRAMs          230 ps         172 to 191 ps     230 ps         107 to 124 ps
+Spread of the registers within a slice              25 ps          19 ps             25 ps          14 ps
 Spread between the four slices' means               10 ps          2 ps              10 ps          1 ps
-Slice SRAM clock pins early against their registers 20 ps          18 ps             20 ps          14 ps
-Spine ordinary registers against the slices' mean   -20 to +20 ps  -9.5 to +13.2 ps  -20 to +20 ps  -16.2 to +2.2 ps
-Tone launch registers against the slices' mean      -34 to +286 ps +19.7 to +30.4 ps -4 to +346 ps  +4.7 to +12.9 ps
-Metric capture registers against the slices' mean   -233 to -15 ps -30.0 to -27.7 ps -347 to -7 ps  -31.7 to -29.7 ps
-Spine SRAM clock pins early against the spine's     20 ps          3 ps              20 ps          11 ps
+Slice SRAM clock pins early against their registers 20 ps          9 ps              20 ps          11 ps
+Spine ordinary registers against the slices' mean   -20 to +20 ps  -7.7 to +7.8 ps   -20 to +20 ps  -8.3 to +9.5 ps
+Tone launch registers against the slices' mean      -34 to +286 ps +20.7 to +27.1 ps -4 to +346 ps  +15.2 to +21.6 ps
+Metric capture registers against the slices' mean   -233 to -15 ps -44.3 to -41.8 ps -347 to -7 ps  -39.8 to -37.5 ps
+Spine SRAM clock pins early against the spine's     20 ps          4 ps              20 ps          13 ps
 mean register
-Skew over every register and SRAM clock pin         100 ps         60 ps             100 ps         45 ps
-Insertion with the late derate                      595 ps         409 ps            595 ps         258 ps
+Skew over every register and SRAM clock pin         100 ps         71 ps             100 ps         61 ps
+Insertion with the late derate                      595 ps         395 ps            595 ps         260 ps
 =================================================== ============== ================= ============== =================
 
 The spread within a slice counts its registers, because its SRAM clock pins
 have their own line and the skew budget adds the two. Counted with its SRAM
-pins, each slice spreads 27.7 ps at SS and 20.7 ps at FF (25.2 and 22.9 ps in
-run r12), which the check prints for information. At SS that is over the
-25 ps of the line (see Changes for release 1.3).
+pins, each slice spreads 18.8 ps at SS and 17.3 ps at FF (27.7 and 20.7 ps in
+run r15), which the check prints for information, within the 25 ps of the
+line since the slice's clock ECO (Changes for release 1.4). The spine's
+line holds with 12.2 ps to spare at SS and 10.5 ps at FF (6.8 and 3.8 ps in
+run r15). The skew over every sink grew by 11 and 16 ps, because the metric
+capture registers are clocked 12 ps earlier.
 
 Every line holds at both corners, so ``make check-clock-skew`` passes in run
-r15. Its verdict lines are:
+r18. Its verdict lines are:
 
 .. code-block:: text
 
-   CLOCK SKEW PASS: SS, skew 60 ps over 30328 registers and SRAMs (limit 100 ps), insertion 389 ps, 409 ps with late derate (limit 595 ps)
-   CLOCK SKEW PASS: FF, skew 45 ps over 30328 registers and SRAMs (limit 100 ps), insertion 246 ps, 258 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: SS, skew 71 ps over 30328 registers and SRAMs (limit 100 ps), insertion 376 ps, 395 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: FF, skew 61 ps over 30328 registers and SRAMs (limit 100 ps), insertion 247 ps, 260 ps with late derate (limit 595 ps)
 
 The boundary windows are those of the specification's Slice boundary, worked
-out from the slice budgets of release 1.1. Of the boundary groups, the metric
-capture group comes nearest an edge, since its latest register lies 13.3 ps
-inside the hold edge at SS and 22.8 ps inside it at FF. The tone launch group
-stays 11.0 ps inside its near edge at FF.
+out from the slice budgets of release 1.1. Of the boundary groups, the tone
+launch group comes nearest an edge, 19.2 ps inside its near edge at FF. The
+metric capture group's latest register lies 26.8 ps inside the hold edge at
+SS and 30.5 ps inside it at FF (13.3 and 22.8 ps in run r15).
 
-The spine's SRAM clock pins lead the spine's mean register by 3 ps at SS and
-9 ps at FF, within the 0 to 20 ps of their line (10 and 17 ps in run r09). In
+The spine's SRAM clock pins lead the spine's mean register by 4 ps at SS and
+13 ps at FF, within the 0 to 20 ps of their line (3 and 11 ps in run r15). In
 release 1.2 each SRAM clock pin sits behind its clock gate and a ``BUFx8``
 beside the SRAM, which take some of the 6 ps lead that the tree aims for. In
 run r07 they came 3 ps after it at SS.
@@ -154,8 +159,9 @@ arrival is taken again after each step, because the chain loads the centre
 net. The metric capture and SRAM chains keep their ``BUFx2`` buffers, and
 the root may now also take an SLVT size.
 
-Your own rebuilds of the top with this script, around release 1.3's slice
-and around the slice of the SRAM clock ECO (run r17), gave the figures below.
+Rebuilds of the top with this script in a build folder of their own, around
+release 1.3's slice and around the slice of the SRAM clock ECO (run r17),
+gave the figures below (run r18).
 The margin is the spine line's room at its nearer edge, and setup and hold
 are the worst slacks of the top's final stage.
 
@@ -174,6 +180,43 @@ root) stayed 2.6 ps late at SS and 1.7 ps early at FF against its aims,
 because they asked for 1.37 times as much delay at SS as at FF, less than
 any of the sizes gives. The spine's spread also grew there, to 23.2 ps at
 SS and 22.6 ps at FF, so its line holds with only 4.9 ps to spare at SS.
+
+What was left was the spine's own spread. The tree script's evening of the
+spine's branches knew only two steps, a delay buffer and a move one level up
+the tree, which change a branch by 14 to 26 ps at SS, so most branches more
+than its 6 ps tolerance off the mean stayed where they were. It now also
+tries every size of the gate or leaf buffer and of a gate's root buffer,
+which move a branch in steps of 1 to 5 ps, keeps whichever step brings the
+branch nearest the spine's mean, and evens out every branch more than 4 ps
+off. On the release 1.4 layouts it resized 8 leaves and 38 gated roots of
+the 46 branches outside 4 ps, and the spine's registers spread 15.5 ps at SS
+and 17.8 ps at FF after routing (23.2 and 22.6 ps around the ECO slice). The
+same step evens out the slice's branches, whose tree on the placement with
+spare cells spread the registers over 29.5 ps at SS, and brings them to
+18.7 ps.
+
+The slice's SRAM clock ECO of run r17 is now a stage of the slice's flow
+(``5_3_eco``, specification, Clocking). On the release 1.4 slice it chose
+SLVT or LVT for each SRAM's feed and pin buffer, leads of 5.3 to 9.2 ps at
+SS and 8.9 to 11.6 ps at FF, and a worst hold slack of 15.5 ps at the SRAM
+inputs, and the slice spreads 18.8 ps at SS with its SRAM pins.
+
+The metric capture registers are clocked 52 ps ahead of the slices instead of
+40 ps. The slice of release 1.4 gives its metric outputs 27.7 ps of
+common-path credit at SS against 15.8 ps in release 1.3, because its evened
+tree shares more of the path from the clock pin between its metric launch
+registers and the register that the port budgets count from. The boundary
+check charges that credit to the spine's part of the metric hold, which
+missed by up to 6.1 ps on 168 of the 404 paths at SS with 40 ps and holds
+with 10.4 ps to spare with 52 ps.
+
+============================ ================= ======= ================= ======= ===========
+Top and slice, run r18       Spine, SS         Margin  Spine, FF         Margin  Slices' SRAM
+                                                                                 spread, SS
+============================ ================= ======= ================= ======= ===========
+Release 1.3 (run r15)        -9.5 to +13.2 ps  6.8 ps  -16.2 to +2.2 ps  3.8 ps  27.7 ps
+Release 1.4                  -7.7 to +7.8 ps   12.2 ps -8.3 to +9.5 ps   10.5 ps 18.8 ps
+============================ ================= ======= ================= ======= ===========
 
 Changes for release 1.3
 -----------------------
