@@ -219,7 +219,9 @@ Chains        Level        Length      Ports            Output
 8+8k to 15+8k slice k      672                          as shifted in
 ============= ============ =========== ================ ===========
 
-The 40 chains hold all 30,310 flops of the block. In release 1.1 the spine's
+The 40 chains hold all 30,310 flops of the block. The 304 spare flops (58
+in each slice and 72 at the top) are on no chain, and their clock, data and
+scan pins are tied low (Metal-only changes). In release 1.1 the spine's
 chains were 1,258 long (chains 0 to 6, as shifted in) and 1,257 (chain 7,
 inverted); test programs written for release 1.1 must take the new lengths
 and inversions.

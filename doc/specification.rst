@@ -132,6 +132,22 @@ The units that were not changed move by a few per cent between syntheses.
 The clock gate wrappers (245 cells), the SRAM wrappers (59 cells) and the
 slice's own glue (168 cells) make up the rest.
 
+Release 1.4 keeps the RTL and the synthesized netlists of release 1.3, so the
+counts above hold. The spare cells are added in the layout and count toward
+no estimate. Placed and routed (run r18), the levels hold:
+
+=============== ============== ============ ============= ============
+Level           Synthesis      Logic cells, Spare cells,  Cells in all
+                                routed       routed
+=============== ============== ============ ============= ============
+``pucch_slice`` 19,863         23,578       899           24,477
+``pucch_rx``    32,647         39,897       1,116         41,013
+Design          112,099        134,209      4,712         138,921
+=============== ============== ============ ============= ============
+
+The design counts four slices. Its logic cells compare with release 1.3's
+134,309 (4 x 23,576 + 40,005).
+
 Study of the spine
 ~~~~~~~~~~~~~~~~~~
 
@@ -794,7 +810,11 @@ Level           Rows         Logic cells  Tile            Clusters Spare cells S
 =============== ============ ============ =============== ======== =========== ========== ==========
 
 The logic area is that of each level's final layout in release 1.3, and the
-counts include the tie-offs. The share is near 2%, which is customary for a
+counts include the tie-offs. In the final layouts of release 1.4 (run r18)
+``make check-spares`` finds the same 29 and 36 clusters, 2.49% of the slice's
+4,069 um2 of logic and 1.88% of the top's 6,697 um2, and the greatest
+distance to a spare of each kind is 21.9 um in the slice (an ``aoi22``) and
+22.3 um at the top (an ``nand2_slvt``). The share is near 2%, which is customary for a
 block that goes to a tape-out, and here it follows from the reach: a coarser
 grid leaves the slice's 58 um centre column, between the SRAM columns, out of
 reach. The slice's share is the higher because its rows form a long narrow
