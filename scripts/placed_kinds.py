@@ -9,6 +9,7 @@ import sys
 SLICE = re.compile(r"^u_slice[0-3]$")
 BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 SPECIAL = re.compile(r"^(FILLER|TAPCELL|DECAP|SDF|DFF|ASYNC_DFF|DHL|DLL|ICG|TIEHI|TIELO|fakeram|pucch_slice)")
+SPARE = re.compile(r"^spare_c\d+_")
 
 # Rules
 # Each instance must match exactly one rule, by master and instance name.
@@ -43,7 +44,7 @@ RULES = [
         and re.match(r"^(remap|clone)\d+$", name)),
 ]
 KINDS = ["logic", "scan flops", "other flops", "clock gates", "clock tree", "hold buffers", "repair buffers",
-         "scan-out buffers", "tie cells", "taps", "decaps", "SRAMs"]
+         "scan-out buffers", "tie cells", "spares", "taps", "decaps", "SRAMs"]
 
 
 def read_sizes(paths):
@@ -99,6 +100,9 @@ def read_components(path):
 
 def classify(name, master):
     """Return the (kind, rule) pairs that an instance matches."""
+    # Spare cells and their tie-offs are told by name before any other rule.
+    if SPARE.match(name):
+        return [("spares", "spare cells")]
     return [(kind, label) for kind, label, test in RULES if test(name, master)]
 
 

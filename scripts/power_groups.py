@@ -13,9 +13,9 @@ from placed_kinds import KINDS, classify  # noqa: E402
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PARTS = ["internal", "switching", "leakage"]
-GROUPS = ["clock", "sequential", "combinational", "macro"]
+GROUPS = ["clock", "sequential", "combinational", "macro", "spares"]
 GROUP_OF_KIND = {"clock tree": "clock", "clock gates": "clock", "scan flops": "sequential",
-                 "other flops": "sequential", "SRAMs": "macro", "slice": "macro"}
+                 "other flops": "sequential", "SRAMs": "macro", "slice": "macro", "spares": "spares"}
 SLICE_INSTANCE = re.compile(r"^u_slice[0-3]($|[./])")
 
 

@@ -12,9 +12,10 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 UNITS = [("u_ingress", "ingress"), ("u_strip", "seq_strip"), ("u_dft", "dft12"), ("u_store", "tap_store"),
          ("u_metric", "metric_acc"), ("u_egress", "slice_egress")]
 UNIT_OF_PREFIX = dict(UNITS)
-UNIT_ROWS = [unit for _, unit in UNITS] + ["clock tree", "other"]
+UNIT_ROWS = [unit for _, unit in UNITS] + ["clock tree", "spares", "other"]
 GROUPS = ["clock", "sequential", "combinational", "macro"]
 PREFIX = re.compile(r"^(u_[a-z]+)\.")
+SPARE = re.compile(r"^spare_c\d+_")
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 SCAN_PINS = {"SE", "SI"}
 RARE_CHANGES = 0.25
@@ -515,7 +516,9 @@ def main():
         unit = unit_of_name(name)
         group = signoff_groups.get(name)
         pins = netlist.pins[name]
-        if cell.startswith("fakeram"):
+        if SPARE.match(name):
+            kind = "spare"
+        elif cell.startswith("fakeram"):
             kind = "sram"
         elif group == "sequential":
             kind = "register"
@@ -528,7 +531,7 @@ def main():
         if kind in ("sram", "register", "clock gate") and unit is None:
             fail(f"{name} ({cell}) is a {kind} with no unit prefix")
         kinds[name] = kind
-        named_units[name] = unit if kind != "clock tree" else "clock tree"
+        named_units[name] = {"clock tree": "clock tree", "spare": "spares"}.get(kind, unit)
     physical_power = sum(sum(row[2:]) for row in rows if kinds.get(row[0], "physical") == "physical")
     if physical_power != 0:
         fail(f"tap and fill cells draw {physical_power * 1e3:.6f} mW")
