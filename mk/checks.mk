@@ -74,15 +74,18 @@ check-scan:
 	[[ $$failed == 0 ]]
 
 # The scan check on a slice netlist with one chain cut must fail
-# The first scan input in the netlist is tied low, so the chain through that
-# flop loses the pattern.
+# The first scan input in the netlist that is on a chain is tied low, so the
+# chain through that flop loses the pattern. Spare flops have theirs on a
+# tie-off net already.
 scan_files_fault = $(CHECK_DIR)/cells.v sim/fakeram_256x128.sv $(CHECK_DIR)/fault_scan/$(SLICE).v tb/scan_shift_tb.sv
 
 check-scan-fault:
 	@$(call check_export,$(SLICE))
 	@$(check_cells)
 	@mkdir -p $(CHECK_DIR)/fault_scan
-	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECK_DIR)/layout/$(SLICE).v > $(CHECK_DIR)/fault_scan/$(SLICE).v
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  sys.stdout.write(re.sub(r"\.SI\((?!spare_c\d+_low_\d+\))[^)]*\)", ".SI(1\x27b0)", text, count=1))' \
+	  $(CHECK_DIR)/layout/$(SLICE).v > $(CHECK_DIR)/fault_scan/$(SLICE).v
 	@cmp -s $(CHECK_DIR)/layout/$(SLICE).v $(CHECK_DIR)/fault_scan/$(SLICE).v \
 	  && { echo "check-scan-fault: no scan input found to cut"; exit 1; } || true
 	@echo "check-scan-fault: one scan input of $(SLICE) tied low"
