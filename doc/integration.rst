@@ -101,7 +101,8 @@ Pins                                             Edge   Layer Count   y (um)
 ================================================ ====== ===== ======= ===============
 
 The LEF view gives the exact pin shapes. The positions above are read from
-the routed top of release 1.3 (run r15). The die is 0.432 um narrower and
+the routed top of release 1.3 (run r15), and release 1.4 places every pin of
+both levels as release 1.3 does (the DEFs' pin sections are identical). The die is 0.432 um narrower and
 0.540 um lower than in release 1.2, because the slices shrank, and the pins
 were placed again, so every pin moved by up to 9 um.
 
@@ -118,15 +119,15 @@ not from the clock port. The chip must balance the registers that talk to the
 block's ports to that mean arrival, within 25 ps, at every corner. The
 neighbours are the fronthaul extraction block, which launches the tones and
 ``rst_n``, and the L1 control processor, which captures the decisions. The
-sign-off command's timing runs of the top in run r15 give the mean arrival
-(release 1.2, run r12: 345, 261 and 215 ps):
+sign-off command's timing runs of the top in run r18 give the mean arrival
+(release 1.3, run r15: 353, 268 and 222 ps):
 
 ========= ======================================= ===========
 Corner    Mean clock arrival at the registers     Tolerance
 ========= ======================================= ===========
-SS        353 ps                                  25 ps
-TT        268 ps                                  25 ps
-FF        222 ps                                  25 ps
+SS        339 ps                                  25 ps
+TT        262 ps                                  25 ps
+FF        220 ps                                  25 ps
 ========= ======================================= ===========
 
 The port budgets have a minimum delay of 0, so they do not cover a neighbour
@@ -238,18 +239,19 @@ the top level's grid and 0.8% inside each slice.
 ================================= ============= ============= ===========
 Share of the drop                 Budget        Measured      Run
 ================================= ============= ============= ===========
-Top-level grid, from the M9 pins  1.2%          0.83% (VDD),  r15
-                                                0.57% (VSS)
-Inside each slice                 0.8%          0.31% (VDD),  r15
-                                                0.30% (VSS)
-Whole block, each rail            2%            1.14% (VDD),  r15
-                                                0.87% (VSS)
+Top-level grid, from the M9 pins  1.2%          0.84% (VDD),  r18
+                                                0.58% (VSS)
+Inside each slice                 0.8%          0.29% (VDD),  r18
+                                                0.27% (VSS)
+Whole block, each rail            2%            1.13% (VDD),  r18
+                                                0.85% (VSS)
 ================================= ============= ============= ===========
 
-The block draws 124.2 mW in the workload run at TT (run r15; 174.8 mW in
-release 1.2): 27.8 mW in each slice, SRAMs included (40.5 mW in release 1.2),
-and 13.0 mW in the spine and its two SRAMs. Each slice's SRAMs are now
-clocked only in cycles with an access. The specification's Power section
+The block draws 125.1 mW in the workload run at TT (run r18; 124.2 mW in
+release 1.3): 28.1 mW in each slice, SRAMs included (27.8 mW in release 1.3),
+and 12.9 mW in the spine and its two SRAMs. Each slice's SRAMs are clocked
+only in cycles with an access. The spare cells draw only leakage, 1.3 uW in
+each slice and 1.6 uW at the top. The specification's Power section
 splits the spine's share by group. The SRAM
 figures come from their typical views and are estimates. The drop in the
 chip's grid above M9 comes on top and is the chip's to budget.
@@ -306,19 +308,19 @@ SDC, and the top reads exactly these views.
 The top must bring the slice's clock pin to the same arrival for all four
 placements, and place the spine registers that talk to the slice so that the
 slice's budgets hold. Assume these latencies at the slice's clock pin and
-inside the slice (run r15, extracted, without derate):
+inside the slice (run r18, extracted, without derate):
 
 ========= ============================ =====================================
 Corner    Clock port to the slice pin  Slice pin to the mean slice register
 ========= ============================ =====================================
-SS        167 to 169 ps                202 ps
-TT        see below                    155 ps
-FF        107 to 108 ps                130 ps
+SS        167 to 169 ps                193 ps
+TT        see below                    148 ps
+FF        107 to 109 ps                124 ps
 ========= ============================ =====================================
 
-The TT figure inside the slice is the slice's mean register clock of its own
-sign-off run. The skew check's script was not run at TT on the release 1.3
-top; on release 1.1 it gave 132 to 133 ps from the clock port to the slice
+The figures inside the slice are the slice's mean register clock of its own
+sign-off run (release 1.3: 202, 155 and 130 ps). The skew check's script was
+not run at TT on the release 1.4 top; on release 1.1 it gave 132 to 133 ps from the clock port to the slice
 pin. The clock budget gives the offset windows of the spine's boundary
 registers, which are defined at SS and FF.
 

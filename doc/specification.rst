@@ -1418,6 +1418,35 @@ group 2.758 mW clock, 4.050 mW sequential, 1.835 mW combinational and
 run r15). The spine is not changed, so these stay within 0.04 mW of release
 1.2's.
 
+Measured power of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the spares in and the clock trees evened out, the slice draws
+28.055 mW in the workload run at TT (run r18, the whole recorded sign-off of
+release 1.4), against the 29.0 mW target and 27.814 mW in release 1.3. By
+group (``make slice-power``), in mW:
+
+================= ======= ========= ========== ========= ======== ==========
+Slice group       Cells   Internal  Switching  Leakage   Total    r15
+================= ======= ========= ========== ========= ======== ==========
+Clock             531     1.071     1.356      0.022     2.448    2.279
+Sequential        5,434   5.695     0.670      0.015     6.380    6.370
+Combinational     18,512  2.778     3.661      0.049     6.488    6.426
+Macro (4 SRAMs)   4       0.214     0.009      0.516     0.739    0.739
+Instances         24,481  9.758     5.696      0.601     16.055   15.814
+SRAM allowance                                           12.000   12.000
+Slice                                                    28.055   27.814
+================= ======= ========= ========== ========= ======== ==========
+
+The groups are the sign-off's, which count the 58 spare flops as sequential
+and the other spares as combinational. The 899 spares draw 0.0013 mW, all of
+it leakage. The clock rose by 0.17 mW, because the evened tree has 531 clock
+cells against 462. The block draws 125.137 mW, so the top level's own power
+is 125.137 - 4 x 28.055 = 12.917 mW against its 17.0 mW target, by group
+2.721 mW clock, 4.050 mW sequential, 1.833 mW combinational, 0.311 mW in its
+two SRAMs and 0.002 mW in its 1,116 spares, plus the SRAMs' 4 mW allowance
+(``make power-groups``, run r18).
+
 Scan
 ----
 
