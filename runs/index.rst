@@ -91,3 +91,14 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   with the changes as diffs beside the record (``r17_slice_eco.diff``,
   ``r17_top_aim.diff``, ``r17_top_flavours.diff``,
   ``r17_fixed_outline.diff``). Neither was taken.
+* r18: spare cells and the clock balance of release 1.4
+  (``r18_spares_and_clock.rst``): the spare clusters of both levels and
+  ``make check-spares``, the slice's branch evening and clock ECO, the spine's
+  aim by corner and branch evening, the metric capture offset, the frozen
+  check tried against release 1.3, and the whole recorded sign-off of both
+  levels. The pictures ``pucch_rx_final.png``, ``pucch_rx_small.png``,
+  ``pucch_rx_place.png``, ``pucch_rx_grid.png``, ``pucch_slice_final.png``,
+  ``pucch_slice_place.png`` and the congestion map ``pucch_rx_congestion.png``
+  are drawn from its layouts with ``flow/picture.tcl`` (at the width of each
+  picture, set by ``PICTURE_WIDTH``) and ``make congestion-map``. Both levels'
+  figures are in ``signoff.csv``.
