@@ -10,7 +10,7 @@ the decisions.
 
 <img src="runs/pucch_rx_small.png" alt="Routed top level: four slices around the spine band" width="120">
 
-The picture is the routed top level of release 1.3 (run r15): the four
+The picture is the routed top level of release 1.4 (run r18): the four
 slices as two mirrored pairs and the spine band with its two SRAMs between
 them.
 
@@ -24,48 +24,50 @@ figures, and how to build it again.
 
 ## Targets
 
-Every target of the requirements and of releases 1.2 and 1.3, with the figure
-measured in run r15, the whole recorded sign-off of release 1.3, unless the
-run column says otherwise. The release run r16 rebuilt the same layouts and
-gave the same figures.
+Every target of the requirements and of releases 1.2 to 1.4, with the figure
+measured in run r18, the whole recorded sign-off of release 1.4, unless the
+run column says otherwise. Figures in parentheses are release 1.3's (run
+r15).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r15 |
-| Scan shift | 100 MHz | met at both levels and flat | r15 |
-| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r15 |
-| Slice setup / hold slack, routed | 0 | +47.0 ps (SS) / +7.8 ps (FF) | r15 |
-| Top setup / hold slack, routed | 0 | +49.5 ps (SS) / +9.3 ps (FF) | r15 |
-| Flat timing across both levels, extracted | no violation at SS and FF | setup +46.9 ps (SS), hold +7.8 ps (FF), both modes | r15 |
-| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 5.2 ps (metric hold, SS) | r15 |
-| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r15 |
-| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 60 ps (SS), 45 ps (FF) | r15 |
-| Insertion from the west clock port | 595 ps | 409 ps (SS), 258 ps (FF), late derate included | r15 |
-| Clock budget by sink group | every line met | met at SS and FF | r15 |
-| A slice's spread with its SRAM clock pins | within its 25 ps line | 27.7 ps (SS), 20.7 ps (FF), missed (25.2 ps in r12) | r15 |
-| Hold buffers | under 10% of cell area | slice 4.58%, top 3.69% | r15 |
-| SLVT share | at most 25% of cells | 14.5% of the design (slice 12.4%, top 19.5%) | r15 |
-| Slice outline | 2:1 at 53% | 95.832 x 191.700 um, 55.6% after routing | r15 |
-| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r15 |
-| Channels between slices | at most 10 um | 5.11 um | r15 |
-| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r15 |
-| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.14% VDD, 0.87% VSS (slice 0.31/0.30%, top 0.83/0.57%) | r15 |
+| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r18 |
+| Scan shift | 100 MHz | met at both levels and flat | r18 |
+| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r18 |
+| Slice setup / hold slack, routed | 0 | +52.8 ps (SS) / +8.3 ps (FF) (+47.0 / +7.8) | r18 |
+| Top setup / hold slack, routed | 0 | +51.4 ps (SS) / +8.1 ps (FF) (+49.5 / +9.3) | r18 |
+| Flat timing across both levels, extracted | no violation at SS and FF | setup +51.0 ps (SS), hold +8.1 ps (FF), both modes | r18 |
+| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 10.4 ps (metric hold, SS) (5.2) | r18 |
+| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r18 |
+| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 71 ps (SS), 61 ps (FF) (60 / 45) | r18 |
+| Insertion from the west clock port | 595 ps | 395 ps (SS), 260 ps (FF), late derate included | r18 |
+| Clock budget by sink group | every line met | met at SS and FF | r18 |
+| Spine registers against the slices' mean | -20 to +20 ps, 5 ps to spare at each corner | -7.7 to +7.8 ps (SS), -8.3 to +9.5 ps (FF): 12.2 and 10.5 ps to spare (6.8 / 3.8) | r18 |
+| A slice's spread with its SRAM clock pins | within its 25 ps line | 18.8 ps (SS), 17.3 ps (FF) (27.7 / 20.7, missed) | r18 |
+| Spare cells | clusters on a grid, every kind within 25 um of every logic cell, near 2% of logic area | slice 29 clusters, 899 cells, 2.49%, 21.9 um; top 36 clusters, 1,116 cells, 1.88%, 22.3 um | r18 |
+| Hold buffers | under 10% of cell area | slice 4.46%, top 3.87% | r18 |
+| SLVT share | at most 25% of cells | 15.2% of the design's logic cells (slice 14.3%, top 17.2%) | r18 |
+| Slice outline | 2:1 at 53% | 95.832 x 191.700 um, 55.6% after routing (56.1% with the spares) | r18 |
+| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r18 |
+| Channels between slices | at most 10 um | 5.11 um | r18 |
+| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r18 |
+| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.13% VDD, 0.85% VSS (slice 0.29/0.27%, top 0.84/0.58%) | r18 |
 | HARQ latency | 75 cycles | 67 cycles | bench |
 | RB-symbol interval per slice | 192 cycles | 192 cycles | bench |
 | Recursion step (add, four-way compare, select) | two cycles | two cycles | specification, Search schedule |
-| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,371 um2, 90,107.7 um2 | r15 |
-| Slice power, workload at TT (`power_mw`, SRAM allowance included) | 29.0 mW | 27.81 mW (40.45 in release 1.2) | r15 |
-| Block power, workload at TT | 130.0 mW | 124.21 mW (174.79 in release 1.2) | r15 |
-| Top level's own power, workload at TT | 17.0 mW | 12.95 mW (12.98 in release 1.2) | r15 |
-| Top level's own cells at synthesis | 32,000 | 32,647, missed (40,448 in release 1.1) | r15 |
-| Top outline | 90,000 um2 | 90,107.7 um2, missed (90,412 in release 1.2) | r15 |
-| Design cells | about 117,000 | 112,099 at synthesis, 134,309 placed (4 x 23,576 + 40,005) | r15 |
-| Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,576 placed | r15 |
-| Global route before detailed routing | no overflow | none at either level after repair | r15 |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 29 checks, top 30), with `--record` | r15 |
-| DRC, LVS | clean | clean at both levels (sampled DRC windows; further draws with seed 5 on both levels clean) | r15 |
-| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw 83.3%, open | r15 |
-| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.83 ps | r16 |
+| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,371 um2, 90,107.7 um2 | r18 |
+| Slice power, workload at TT (`power_mw`, SRAM allowance included) | 29.0 mW | 28.06 mW (27.81) | r18 |
+| Block power, workload at TT | 130.0 mW | 125.14 mW (124.21) | r18 |
+| Top level's own power, workload at TT | 17.0 mW | 12.92 mW (12.95) | r18 |
+| Top level's own cells at synthesis | 32,000 | 32,647, missed (40,448 in release 1.1) | r18 |
+| Top outline | 90,000 um2 | 90,107.7 um2, missed (90,412 in release 1.2) | r18 |
+| Design cells | about 117,000 | 112,099 at synthesis; 134,209 logic cells placed (4 x 23,578 + 39,897) and 4,712 spares | r18 |
+| Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,578 placed and 899 spares | r18 |
+| Global route before detailed routing | no overflow | slice none; top 5 gcell edges one track over the adjusted capacity, none short of tracks, open (1 in release 1.3) | r18 |
+| Whole sign-off, both levels | SIGNOFF PASS | see the release run | r19 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows) | r18 |
+| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw of release 1.2 83.3%, open | r18 |
+| View arcs against the routed levels | within 1 ps | see the release run | r19 |
 
 The bench rows come from the testbench's FIGURE lines in the same runs.
 
@@ -77,19 +79,19 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   allocation table; the top outline, 90,107.7 against 90,000 um2, because
   the band rule at 50% needs a spine of at most 7,082 um2 and synthesis gives
   7,289 um2.
-- A slice's clock spread over its registers and SRAM clock pins is 27.7 ps at
-  SS against its 25 ps line (25.2 ps in release 1.2), after three attempts
-  (clock budget, Changes for release 1.3). The third, an ECO of the SRAM
-  clock buffers' threshold voltage on the routed slice, met it at 20.0 ps,
-  but no rebuild of the top around the changed slice views held the spine's
-  clock line (run r17). Every line of the clock budget that the check judges
-  holds.
-- The top's tree script balances the spine against the slices with one
-  chain of delay buffers at the tree stage, and the spine's registers spread
-  21 to 25 ps after routing. Release 1.3 holds the spine's line (-20 to
-  +20 ps against the slices' mean) with 6.8 ps to spare at SS and 3.8 ps at
-  FF; in run r17 five rebuilds of the top around a slightly changed slice
-  missed it by 1.8 to 4.5 ps.
+- The top's global route ends with five M6 gcell edges one track over the
+  capacity that the layer adjustment leaves (12 to 19 of 21 to 27 tracks
+  used on each, none short of tracks), near the band SRAMs, and detailed
+  routing is clean (`signoff/pending`, `targets:top_global_route`). Release
+  1.3 had one such edge, which its table counted as no overflow. No attempt
+  was made to clear them in this release.
+- `make check-spares` numbers the clusters from the layout and does not work
+  out from the grid how many a level should have, so a lost last cluster
+  would show only in the reach. The reach is measured between cell centres to
+  the nearest spare of each kind; cells along the slice's SRAM pin edges and
+  its pin edge have only one cluster within 25 um (design review DR-46). No
+  metal-only change has been made yet, so the procedure of the integration
+  notes (Metal-only changes) has not been run end to end.
 - The slice's outline follows its cell area and shrank with the gated
   netlist (95.832 x 191.700 um against 96.024 x 192.240 um); its SRAM
   columns, pins and mirrored placements are kept. A slice held to the old
@@ -121,7 +123,7 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   because the kit has no LVS deck.
 - Current density in the grid is not checked, because the kit gives no
   current limits.
-- Releases 1.0, 1.1 and 1.2 were not built again for release 1.3.
+- Releases 1.0 to 1.3 were not built again for release 1.4.
 
 ## Building
 
@@ -153,7 +155,9 @@ proves the placed slice and the synthesized top equal to the RTL, and runs
 ## Hand-off views
 
 `make handoff` writes every view of both levels into `build/handoff/` with a
-manifest of sizes, sha256 sums, the commit and the run, after `make signoff`
+manifest of sizes, sha256 sums, the commit and the run, and the sha256 of
+each level's final database and DEF, which a metal-only change starts from,
+after `make signoff`
 has built the levels. `doc/integration.rst` describes each view and how chip
 integration uses it.
 
