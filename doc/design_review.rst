@@ -587,8 +587,8 @@ Spare cell plan
 ---------------
 
 The spare cell plan of release 1.4 (specification, Spare cells) was reviewed
-in the same way by a reviewer who had no part in it, against the first slice
-built with spares. The top had not yet been built with spares, so the cases in
+in the same way, apart from its writing and against the requirements and the
+first slice built with spares. The top had not yet been built with spares, so the cases in
 the spine were worked from the grid's geometry.
 
 .. list-table::
