@@ -1,6 +1,84 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``07f2091``. Its release run r19 started from a fresh
+clone of that commit with an empty build folder and ran ``make release``
+(``make signoff``, ``make handoff``, ``make handoff-arcs`` and its fault, then
+``signoff run --release`` at each level with its own output folder), from
+09:16 to 11:23 UTC on 2026-12-23 (127 min), with the locked testbench, and passed every step:
+
+================================= ============================================
+Step                              Verdict
+================================= ============================================
+Whole sign-off, ``pucch_slice``   SIGNOFF PASS, 30 checks passed
+Whole sign-off, ``pucch_rx``      SIGNOFF PASS, 31 checks passed
+Own checks (``make check-all``)   23 of 23 passed
+Hand-off views (``make handoff``) 18 views and 4 base files, manifest in r19
+View arcs (``make handoff-arcs``) 2,142 arcs, none over 1 ps (largest 0.89 ps)
+Release bars, ``pucch_slice``     SIGNOFF PASS, 30 checks passed
+Release bars, ``pucch_rx``        SIGNOFF PASS, 31 checks passed
+================================= ============================================
+
+The record of run r19 gives the times, the figures, the manifest's checksums
+and the worst paths; run r18 is the whole recorded sign-off of the same
+layouts, from which the documents' figures come. Later commits add documents,
+run records, pictures, a ``signoff/pending`` row and the spare kind in the
+power breakdown scripts; none changes the RTL, the constraints or the layout
+flow.
+
+Release 1.4 is the base for metal-only changes. Both levels carry clusters of
+27 spare cells and four tie-offs on a grid of about 22 um over their free
+rows (specification, Floorplan, Spare cells): 29 clusters and 899 cells in the
+slice, 36 and 1,116 at the top. ``make check-spares`` judges them on the final
+layouts and is part of ``make check-all``. The hand-off manifest records the
+sha256 of each level's final database and DEF, and the integration notes
+(Metal-only changes) say which layers a change may alter and how it is
+judged. The RTL, the synthesized netlists, the constraints and the interface
+are release 1.3's: ``make equiv`` and the sign-off's ``equiv`` and ``rtl``
+checks prove the final netlists equal to it, ``make check-cases`` lists no
+new difference and ``make check-slice-words`` finds every slice word as
+before.
+
+The clock trees at both levels now even out their branches by size after the
+tree is built, the top aims the spine by corner, the slice's SRAM clock
+buffers take their threshold voltage by an ECO on the routed slice, and the
+metric capture registers are clocked 12 ps earlier (clock budget, Changes for
+release 1.4). Before and after:
+
+===================================================== ============================== ============================== ====================
+Figure                                                Release 1.3 (r15, r16)         Release 1.4 (r18, r19)         Target
+===================================================== ============================== ============================== ====================
+Spare cells, slice / top                              none                           899 / 1,116
+Spare area, share of the logic area, slice / top      none                           2.49 / 1.88 %                  near 2%
+Slice cells at synthesis / placed logic               19,863 / 23,576                19,863 / 23,578
+Top cells at synthesis / placed logic                 32,647 / 40,005                32,647 / 39,897                32,000, missed
+Design cells placed, logic / spare                    134,309 / 0                    134,209 / 4,712
+Slice outline / top outline                           18,371 / 90,107.7 um2          18,371 / 90,107.7 um2          18,460 / 90,420 um2 goals, met
+Slice power, workload at TT (SRAM allowance included) 27.81 mW                       28.06 mW                       29.0 mW, met
+Block power, workload at TT                           124.21 mW                      125.14 mW                      130.0 mW, met
+Top level's own power                                 12.95 mW                       12.92 mW                       17.0 mW, met
+Slice setup (SS) / hold (FF)                          +47.0 / +7.8 ps                +52.8 / +8.3 ps                0
+Top setup (SS) / hold (FF)                            +49.5 / +9.3 ps                +51.4 / +8.1 ps                0
+Skew over every sink, SS / FF                         60 / 45 ps                     71 / 61 ps                     100 ps
+Insertion with late derate, SS / FF                   409 / 258 ps                   395 / 260 ps                   595 ps
+Spine line's margin, SS / FF                          6.8 / 3.8 ps                   12.2 / 10.5 ps                 5 ps
+A slice's spread with its SRAM clock pins, SS / FF    27.7 / 20.7 ps                 18.8 / 17.3 ps                 25 ps, met
+Static IR, VDD / VSS                                  1.14 / 0.87 %                  1.13 / 0.85 %                  2%
+===================================================== ============================== ============================== ====================
+
+The top's global route ends with five M6 gcell edges one track over the
+capacity that the layer adjustment leaves (one in release 1.3), none short of
+tracks, and detailed routing is clean; it is listed in ``signoff/pending``.
+The top level's own cells and the top outline stay missed as in release 1.2.
+
+To build an earlier release, clone its commit and run ``make release`` with an
+empty build folder: release 1.3 is ``0fe47e9`` (run r16), release 1.2
+``980cadc`` (run r13), release 1.1 ``ed291d7`` (run r09) and release 1.0
+``7108ded`` (run r08). None was built again for release 1.4.
+
 Release 1.3
 -----------
 

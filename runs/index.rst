@@ -102,3 +102,6 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
   are drawn from its layouts with ``flow/picture.tcl`` (at the width of each
   picture, set by ``PICTURE_WIDTH``) and ``make congestion-map``. Both levels'
   figures are in ``signoff.csv``.
+* r19: the release run of release 1.4 from a fresh clone of ``07f2091``
+  (``r19_release.rst``): times and verdicts of every step, the manifest's
+  checksums of the final databases and DEFs, and the worst paths.

@@ -64,10 +64,10 @@ r15).
 | Design cells | about 117,000 | 112,099 at synthesis; 134,209 logic cells placed (4 x 23,578 + 39,897) and 4,712 spares | r18 |
 | Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,578 placed and 899 spares | r18 |
 | Global route before detailed routing | no overflow | slice none; top 5 gcell edges one track over the adjusted capacity, none short of tracks, open (1 in release 1.3) | r18 |
-| Whole sign-off, both levels | SIGNOFF PASS | see the release run | r19 |
+| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31), figures equal to r18's `--record` | r19 |
 | DRC, LVS | clean | clean at both levels (sampled DRC windows) | r18 |
 | Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw of release 1.2 83.3%, open | r18 |
-| View arcs against the routed levels | within 1 ps | see the release run | r19 |
+| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.89 ps | r19 |
 
 The bench rows come from the testbench's FIGURE lines in the same runs.
 
