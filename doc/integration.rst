@@ -61,14 +61,14 @@ constraints that its views were written from, and compares the setup and
 hold of every input (``tone_*`` and ``rst_n``), the maximum and minimum
 clock-to-output of every functional output (``pm_*`` and ``dec_*``) and of
 the slice's scan outputs, and the minimum period. It fails where a view
-differs by more than 1 ps (run r16):
+differs by more than 1 ps (run r19):
 
 =============== ====================================== =========================
 Level           Arcs compared at each corner           Largest difference
 =============== ====================================== =========================
-``pucch_rx``    420 port arcs and the minimum period   0.83 ps (``dec_data[45]``,
+``pucch_rx``    420 port arcs and the minimum period   0.89 ps (``dec_valid``,
                                                        SS)
-``pucch_slice`` 292 port arcs and the minimum period   0.45 ps (``scan_out[7]``,
+``pucch_slice`` 292 port arcs and the minimum period   0.46 ps (``scan_out[7]``,
                                                        SS)
 =============== ====================================== =========================
 
@@ -209,7 +209,7 @@ The block has 40 scan chains and full scan with clock gating. Shift runs at
 100 MHz with ``scan_en`` at 1, and the clock gates are transparent during
 shift. Each scan flop (SDFH) gives its data inverted, so a chain of odd length
 delivers its data inverted. ``make check-scan`` shifted a pattern through
-every chain of the routed netlists (run r16).
+every chain of the routed netlists (run r19).
 
 ============= ============ =========== ================ ===========
 Chains        Level        Length      Ports            Output
