@@ -89,8 +89,9 @@ symbol of a hopped pair whose flag was set, the stored first-hop values::
    E = sat_u(E0 + E1 + E2 + E3, 32),  C = sat_s(C0 + C1 + C2 + C3, 32)
    E = sat_u(E + E_first, 32),        C = sat_s(C + C_first, 32)
 
-The RB's saturated bit is set when any slice value is at its rail, any sum
-saturates, or the stored first hop had its saturated bit set.
+The RB's saturated bit is set when any slice value or sum is at its rail,
+whether or not it overflowed, or the stored first hop had its saturated bit
+set.
 
 The metric queue keeps a hopped pair's first-hop values for its slot: energies
 in the energy SRAM at slot x 6 + s div 2, cross terms of lag l in the cross-term

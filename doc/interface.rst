@@ -66,8 +66,9 @@ be low between any two words, and the source never stalls.
 
 An RB-symbol is complete when its 192nd tone word arrives. It is truncated when
 a word with ``tone_rb_start`` set, a configuration word or a reset arrives
-before that. A word without ``tone_rb_start`` that follows a complete
-RB-symbol, or that arrives before any RB-symbol has started, is ignored.
+before that. A word without ``tone_rb_start`` that follows a complete or
+truncated RB-symbol, or that arrives before any RB-symbol has started, is
+ignored.
 
 Configuration words
 -------------------
@@ -93,8 +94,9 @@ Opcode Name         Fields
 9      LIST         27:23 position (0 to 19), 22:18 slot
 ====== ============ =========================================================================
 
-Bits that the table does not name are ignored. An ignored word changes
-nothing. A SEQUENCE word with half 0
+Bits that the table does not name are ignored. An ignored word changes no
+table entry, header or flag, but like any configuration word it truncates an
+RB-symbol in progress. A SEQUENCE word with half 0
 writes phases 0 to 5 (phase n in bits 2n+1 to 2n) and the offset, and one with
 half 1 writes phases 6 to 11 (phase 6+n in bits 2n+1 to 2n). The FLOOR word's
 noise floor is unsigned.
@@ -126,7 +128,8 @@ RB-symbols, and resets the list position to 0. LIST words then give the slot of
 each position. The position advances by one at every RB-symbol start, and an
 RB-symbol with ``tone_sym_start`` set takes position 0. An RB-symbol at a
 position equal to or beyond the count is dropped: the spine holds the slices'
-``tone_valid`` low for all its words and sends status code 4.
+``tone_valid`` low for all its words and sends status code 4. LIST entries are
+kept until rewritten, through HEADER words and resets.
 
 An RB-symbol's role comes from its slot's entry and the header's symbol:
 
@@ -193,8 +196,9 @@ HARQ and SR bits are zero for a DTX user.
 ========= ============================================================================
 Bits      Status word field
 ========= ============================================================================
-61:57     slot, or 31 when there is none
-56:53     symbol from the current header
+61:57     slot, or 31 when there is none (code 4 always carries 31)
+56:53     symbol from the current header (a code 2 word raised by a HEADER word
+          carries the symbol before it)
 52:49     code
 48:45     stream mask (code 2 and 6): bit k set where stream or slice k differed
 44:37     status words lost since the last one sent, saturated at 255
@@ -213,12 +217,13 @@ Code Meaning
 8    RB-symbol whose symbol is in neither of its slot's symbols
 ==== ========================================================================
 
-Code 2 is checked in every cycle, valid or not, on all four control bits of
-each stream and, for configuration words, on the data. One code 2 word with
-slot 31 is raised per cycle, with the masks of all differing streams ORed. A
-dropped RB-symbol (code 4) gives no code 3. A role of none gives code 8 only,
-without the entry check. The entry check, and its code 1, apply at both
-symbols of a pair. Code 5 is raised at the second symbol's first word.
+Code 2 is checked in every port cycle with ``rst_n`` high, valid or not, on
+all four control bits of each stream and, for configuration words, on the
+data. One code 2 word with slot 31 is raised per cycle, with the masks of all
+differing streams ORed. A dropped RB-symbol (code 4) gives no code 3. A role
+of none gives code 8 without the entry check, and code 3 as well when it is
+truncated. The entry check, and its code 1, apply at both symbols of a pair.
+Code 5 is raised at the second symbol's first word.
 
 Status words wait in an eight-word queue and leave in cycles without a
 decision word. When the queue is full a new status word is lost and counted.
@@ -230,7 +235,8 @@ The spine checks a slot's entry when it copies it into an RB-symbol's
 descriptor. The entry is rejected (status code 1, user count 0 in the
 descriptor, kind and symbols kept) when the user count is over 6, the window
 width is 0 or over LAGS + 1, a user's format is 4 or more, the users' m0 are
-not strictly ascending, or two users share a candidate shift. The slices take
+not strictly ascending, or two users share a candidate shift. Only users below
+the user count are checked. The slices take
 the same RB-symbol normally, so both levels stay in step and no decision leaves
 for it.
 
@@ -244,9 +250,11 @@ the reset. Reset reaches every unit through as many registers as the unit's
 input data, so each unit leaves reset exactly when the first word that entered
 after the reset reaches it. A reset of one cycle is enough.
 
-Reset clears the allocation table (every slot becomes unused), the header (count
-0), the first-symbol flags, the descriptors, the status queue and every valid
-bit. It does not clear SRAM contents.
+Reset makes every slot unused, and its other fields are undefined until
+written again. Reset also clears the header (symbol 0, count 0), the
+first-symbol flags, the descriptors, the status queue, the lost count and every
+valid bit. Words that the reset drops are not counted as lost. Reset does not
+clear SRAM contents.
 
 ``dec_valid`` is held low from two edges after the spine's input register
 samples ``rst_n`` low until the delayed reset has passed the output register,
