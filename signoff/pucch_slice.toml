@@ -74,13 +74,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
 
-# The metric accumulator's alignment registers are an array whose first element
-# is a wire, and synthesis names the registers behind it differently, so the
-# register-by-register pairing of the RTL check misses them. The equivalence
-# check proves the synthesized slice equal to the RTL with registers free.
+# The RTL check's register pairing finds no partner in the synthesized slice
+# for these registers of the metric accumulator, which its report names: the
+# valid, first, last and reset line registers, the held first taps and the
+# lag-1 cross-term chain. Only these are listed, so the rest of both units is
+# paired. The equivalence check proves the synthesized slice equal to the RTL
+# with registers free.
 [[retimed]]
-registers = ["u_metric.*", "u_store.*"]
-reason = "synthesis renames the alignment registers of the metric accumulator and the tap store's sum registers; the equivalence check proves the synthesized slice equal to the RTL without pairing them"
+registers = [
+  "u_metric.align_last*", "u_metric.align_rst_n*", "u_metric.align_send*", "u_metric.align_valid*",
+  "u_metric.line_first*", "u_metric.line_rst_n*", "u_metric.line_valid*",
+  "u_metric.energy_first", "u_metric.energy_rst_n", "u_metric.energy_valid",
+  "u_metric.g_held*", "u_metric.g_cross[1].cross_chain*",
+]
+reason = "synthesis names these registers of the metric accumulator (line control registers, held first taps, lag-1 cross-term chain) so that the RTL check finds no partner for them; the equivalence check proves the synthesized slice equal to the RTL without pairing them"
 
 # Scan input tied low
 [[fault]]
