@@ -193,6 +193,8 @@ check-flat-timing-fault:
 	echo "check-flat-timing-fault: PASS, the check failed on the short clock"
 
 # Skew and insertion over every sink of both levels at each corner
+# The routed slice gives the common-path credit from which the metric capture
+# window is derived.
 check-clock-skew:
 	@$(flat_layouts)
 	@mkdir -p $(CHECK_DIR)/skew
@@ -200,7 +202,8 @@ check-clock-skew:
 	for corner in slow fast; do \
 	  echo "check-clock-skew: $$corner corner"; \
 	  log=$(CHECK_DIR)/skew/$$corner; \
-	  if $(call flat_env,$$corner) $(call run_layout,scripts/clock_skew.tcl,$$log) > /dev/null; then \
+	  if ( $(call slice_figures,$$log,$$corner) ) && FIGURES=$$log.slice.txt \
+	     $(call flat_env,$$corner) $(call run_layout,scripts/clock_skew.tcl,$$log) > /dev/null; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
@@ -222,12 +225,13 @@ endif
 # with the slices as their timing views, then judges every tone and metric path
 # at its own register's clock offset. Each corner runs in sessions of its own.
 BOUNDARY_BUDGET_SDC ?= constraints/$(SLICE)_views.sdc
-boundary_session = log=$(CHECK_DIR)/$(1)/$(2); \
-  $(call level_env,$(SLICE)) STAGE_CHECKS= CORNER=$(2) SDC_FILE=constraints/$(SLICE)_views.sdc \
+slice_figures = $(call level_env,$(SLICE)) STAGE_CHECKS= CORNER=$(2) SDC_FILE=constraints/$(SLICE)_views.sdc \
     CREDIT_SDC=constraints/$(SLICE)_func.sdc SLICE_DATABASE=$(call check_database,$(SLICE)) \
-    SLICE_SPEF=$(call level_spef,$(SLICE),$(2)) FIGURES_OUT=$$log.slice.txt \
-    $(call run_layout,scripts/boundary_slice.tcl,$$log.slice) > /dev/null \
-    || { tail -5 $$log.slice.log; exit 1; }; \
+    SLICE_SPEF=$(call level_spef,$(SLICE),$(2)) FIGURES_OUT=$(1).slice.txt \
+    $(call run_layout,scripts/boundary_slice.tcl,$(1).slice) > /dev/null \
+    || { tail -5 $(1).slice.log; exit 1; }
+boundary_session = log=$(CHECK_DIR)/$(1)/$(2); \
+  $(call slice_figures,$$log,$(2)); \
   $(call level_env,$(TOP)) STAGE_CHECKS= CORNER=$(2) SDC_FILE=constraints/$(TOP)_func.sdc \
     BUDGET_SDC=$(3) FIGURES=$$log.slice.txt TOP_DATABASE=$(call check_database,$(TOP)) \
     TOP_SPEF=$(call level_spef,$(TOP),$(2)) $(call run_layout,scripts/boundary_budget.tcl,$$log) > /dev/null

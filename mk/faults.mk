@@ -83,7 +83,8 @@ check-clock-skew-fault:
 	  || { echo "check-clock-skew-fault: FAIL, parasitics are not extracted, which alone fails the check"; exit 1; }
 	@echo "check-clock-skew-fault: skew at the slow corner with $(CLOCK_FAULT_BUFFERS) buffers ahead of $(CLOCK_FAULT_SLICE)/clk"
 	@log=$(SKEW_FAULT_DIR)/slow; \
-	if $(call level_env,$(TOP)) STAGE_CHECKS= CORNER=slow PARASITICS=extracted \
+	( $(call slice_figures,$$log,slow) ) || { echo "check-clock-skew-fault: FAIL, no slice figures"; exit 1; }; \
+	if FIGURES=$$log.slice.txt $(call level_env,$(TOP)) STAGE_CHECKS= CORNER=slow PARASITICS=extracted \
 	     TOP_NETLIST=$(SKEW_FAULT_DIR)/$(TOP).v SLICE_NETLIST=$(CHECK_DIR)/layout/$(SLICE).v \
 	     TOP_SPEF=$(SKEW_FAULT_DIR)/$(TOP).spef SLICE_SPEF=$(CHECK_DIR)/layout/$(SLICE).spef \
 	     $(call run_layout,scripts/clock_skew.tcl,$$log) > /dev/null; then \
@@ -98,6 +99,33 @@ check-clock-skew-fault:
 	  echo "check-clock-skew-fault: FAIL, the check failed, but within the skew and insertion limits"; exit 1; \
 	fi; \
 	echo "check-clock-skew-fault: PASS, the check failed on the slow slice clock"
+
+# The skew check with a larger slice credit must fail on the metric window
+# Adding 20 ps to the slice's common-path credit moves the window's hold edge
+# 19 ps earlier, past the metric capture registers of the layout, so only the
+# metric capture line may be missed.
+WINDOW_FAULT_CREDIT := 20
+CHECK_TARGETS += check-clock-skew-window-fault
+.PHONY: check-clock-skew-window-fault
+check-clock-skew-window-fault:
+	@$(flat_layouts)
+	@mkdir -p $(CHECK_DIR)/fault_window
+	@log=$(CHECK_DIR)/fault_window/slow; \
+	( $(call slice_figures,$$log,slow) ) || { echo "check-clock-skew-window-fault: FAIL, no slice figures"; exit 1; }; \
+	credit=$$(sed -nE 's/.*credit ([-0-9.]+).*/\1/p' $$log.slice.txt); \
+	[[ -n $$credit ]] || { echo "check-clock-skew-window-fault: FAIL, no credit in $$log.slice.txt"; exit 1; }; \
+	raised=$$(awk -v credit=$$credit -v extra=$(WINDOW_FAULT_CREDIT) 'BEGIN { printf "%.3f", credit + extra }'); \
+	sed -E "s/credit [-0-9.]+/credit $$raised/" $$log.slice.txt > $$log.raised.txt; \
+	echo "check-clock-skew-window-fault: slice credit $$credit ps raised to $$raised ps at the slow corner"; \
+	if FIGURES=$$log.raised.txt $(call flat_env,slow) $(call run_layout,scripts/clock_skew.tcl,$$log) > /dev/null; then \
+	  grep "^CLOCK SKEW" $$log.log; echo "check-clock-skew-window-fault: FAIL, the check passed the raised credit"; exit 1; \
+	fi; \
+	grep -E "^(Metric capture window|Missed at|CLOCK SKEW)" $$log.log || { tail -5 $$log.log; exit 1; }; \
+	missed=$$(grep -c "^Missed at" $$log.log); \
+	if [[ $$missed != 1 ]] || ! grep -q "^Missed at SS: Metric capture registers against the slices' mean" $$log.log; then \
+	  echo "check-clock-skew-window-fault: FAIL, the check did not fail on the metric capture line alone"; exit 1; \
+	fi; \
+	echo "check-clock-skew-window-fault: PASS, the check failed on the metric capture window"
 
 # Layout targets without the static drop
 # The drop comes from the reports of the last sign-off runs, which a whole

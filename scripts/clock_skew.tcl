@@ -27,9 +27,40 @@ set boundary_groups {
   metric {u_spine.u_sum.capture_*} {Metric capture registers}
 }
 set windows {
-  SS {tone {-34 286} metric {-233 -15}}
-  FF {tone {-4 346} metric {-347 -7}}
+  SS {tone {-34 286}}
+  FF {tone {-4 346}}
 }
+
+# Derive the metric capture window from the built slice's credit
+# The slice's check of its metric outputs takes back the common-path
+# pessimism (c) that its launch registers share with its reference register,
+# and flat timing does not, so c counts against both metric conditions:
+#   setup  0.95 off >= D_max + setup - 480 + 0.1 a + c
+#   hold   1.05 off <= D_min - hold + 10 - 0.1 a - c
+# Each corner lists the arm derate (0.1 a), the spine's part D_max and D_min,
+# and the capture flop's setup and hold, in ps.
+set metric_figures {
+  SS {arm 9.5 max 200.0 min 0.0 setup 39.5 hold 6.9}
+  FF {arm 6.0 max 120.0 min 0.0 setup 18.7 hold 6.1}
+}
+if {![info exists ::env(FIGURES)] || ![file readable $::env(FIGURES)]} {
+  puts "CLOCK SKEW FAIL: $corner_tag, no slice figures, so the metric capture window is not known"
+  exit 1
+}
+set slice_figures [read [set channel [open $::env(FIGURES)]]]
+close $channel
+if {![dict exists $slice_figures credit]} {
+  puts "CLOCK SKEW FAIL: $corner_tag, no common-path credit in $::env(FIGURES)"
+  exit 1
+}
+set credit [dict get $slice_figures credit]
+dict with metric_figures $corner_tag {
+  set metric_low [expr {ceil(($max + $setup - 480.0 + $arm + $credit) / 0.95)}]
+  set metric_high [expr {floor(($min - $hold + 10.0 - $arm - $credit) / 1.05)}]
+}
+dict set windows $corner_tag metric [list [expr {int($metric_low)}] [expr {int($metric_high)}]]
+puts [format "Metric capture window %+d to %+d ps from the slice's common-path credit of %.1f ps" \
+  {*}[dict get $windows $corner_tag metric] $credit]
 
 # Check the annotation of the clock network
 # Unloaded outputs carry no parasitics and are harmless. A clock net without
