@@ -257,7 +257,7 @@ def add_metrics(parts):
     return energy, cross
 
 
-# Candidate metrics and overlap
+# Candidate metrics
 
 def candidate_shifts(m0, form):
     return [(m0 + offset) % TONES for offset in CANDIDATES[form][0]]
@@ -278,37 +278,28 @@ def window_metric(shift, energy, cross, width):
     return total
 
 
-def overlap(a, b, energy, width):
-    penalty = 0
-    if b in window(a, width):
-        penalty += energy[b]
-    if a in window(b, width):
-        penalty += energy[a]
-    return penalty
-
-
 # Ring recursion with one chain per first-user candidate
+# The slot entry check leaves no candidate in another user's window, so each step adds the
+# candidate's window metric alone and the closure adds nothing. With first_chain_only the
+# search starts from the first user's candidate 0 alone, which the self-check must catch.
 
-def ring_search(shifts, metrics, energy, width, closure=True):
+def ring_search(shifts, metrics, first_chain_only=False):
     users = len(shifts)
     finals = []
-    for chain in range(len(shifts[0])):
+    chains = 1 if first_chain_only else len(shifts[0])
+    for chain in range(chains):
         scores = [None] * len(shifts[0])
         scores[chain] = metrics[0][chain]
         back = []
         for u in range(1, users):
             new_scores, choices = [], []
-            for position, c in enumerate(shifts[u]):
+            for position in range(len(shifts[u])):
                 best, best_index = None, None
-                for index, previous in enumerate(shifts[u - 1]):
+                for index in range(len(shifts[u - 1])):
                     if scores[index] is None:
                         continue
-                    # The search registers a candidate's metric less its overlap in metric bits
-                    step = metrics[u][position] - overlap(previous, c, energy, width)
-                    assert fits_signed(step, METRIC_BITS), "step value beyond %d bits" % METRIC_BITS
-                    value = scores[index] - overlap(previous, c, energy, width)
-                    if best is None or value > best:
-                        best, best_index = value, index
+                    if best is None or scores[index] > best:
+                        best, best_index = scores[index], index
                 new_scores.append(best)
                 choices.append(best_index)
             scores = [metrics[u][i] + value for i, value in enumerate(new_scores)]
@@ -316,10 +307,6 @@ def ring_search(shifts, metrics, energy, width, closure=True):
         for last, score in enumerate(scores):
             if score is None:
                 continue
-            if users >= 3 and closure:
-                penalty = overlap(shifts[users - 1][last], shifts[0][chain], energy, width)
-                assert fits_signed(-penalty, METRIC_BITS), "closure value beyond %d bits" % METRIC_BITS
-                score -= penalty
             assert fits_signed(score, SCORE_BITS), "chain score beyond %d bits" % SCORE_BITS
             finals.append((chain, last, score, back))
 
@@ -343,39 +330,17 @@ def ring_search(shifts, metrics, energy, width, closure=True):
     return score, choice, tie_rule_matters
 
 
-def exact_score(choice, shifts, metrics, energy, width):
-    chosen = [shifts[u][i] for u, i in enumerate(choice)]
-    score = sum(metrics[u][i] for u, i in enumerate(choice))
-    for u, v in itertools.combinations(range(len(chosen)), 2):
-        score -= overlap(chosen[u], chosen[v], energy, width)
-    return score
+def exact_score(choice, metrics):
+    return sum(metrics[u][i] for u, i in enumerate(choice))
 
 
-def full_search(shifts, metrics, energy, width):
-    users = len(shifts)
-    pair_penalty = {}
-    for u, v in itertools.combinations(range(users), 2):
-        pair_penalty[u, v] = [[overlap(a, b, energy, width) for b in shifts[v]] for a in shifts[u]]
+def full_search(shifts, metrics):
     best, best_choice = None, None
     for choice in itertools.product(*[range(len(s)) for s in shifts]):
-        score = sum(metrics[u][i] for u, i in enumerate(choice))
-        for (u, v), table in pair_penalty.items():
-            score -= table[choice[u]][choice[v]]
+        score = exact_score(choice, metrics)
         if best is None or score > best:
             best, best_choice = score, list(choice)
     return best, best_choice
-
-
-def approximate(shifts, width):
-    users = len(shifts)
-    for u, v in itertools.combinations(range(users), 2):
-        if (v - u) % users in (1, users - 1):
-            continue
-        for a in shifts[u]:
-            for b in shifts[v]:
-                if (b != a and b in window(a, width)) or (a != b and a in window(b, width)):
-                    return True
-    return False
 
 
 # Decision for one RB
@@ -386,11 +351,11 @@ def decide(users, width, floor, energy, cross):
     for row in metrics:
         for value in row:
             assert fits_signed(value, METRIC_BITS), "candidate metric beyond %d bits" % METRIC_BITS
-    score, choice, tie_rule_matters = ring_search(shifts, metrics, energy, width)
+    score, choice, tie_rule_matters = ring_search(shifts, metrics)
     assert fits_signed(score, SCORE_BITS), "search sum beyond %d bits" % SCORE_BITS
     chosen = [shifts[u][i] for u, i in enumerate(choice)]
 
-    # Judge DTX on each user's own taps against uncovered shifts or the floor
+    # Judge DTX on every tap of the chosen window against uncovered shifts or the floor
     covered = set()
     for row in shifts:
         for c in row:
@@ -399,21 +364,19 @@ def decide(users, width, floor, energy, cross):
     noise_sum = sum(energy[s] for s in uncovered)
     results = []
     for u, (m0, form, threshold) in enumerate(users):
-        others = set(chosen[:u] + chosen[u + 1:])
-        own = [t for t in window(chosen[u], width) if t not in others]
-        share = sum(energy[t] for t in own)
+        share = sum(energy[t] for t in window(chosen[u], width))
         if uncovered:
-            silent = 16 * share * len(uncovered) < threshold * len(own) * noise_sum
+            silent = 16 * share * len(uncovered) < threshold * width * noise_sum
         else:
-            silent = 16 * share < threshold * len(own) * floor
+            silent = 16 * share < threshold * width * floor
         results.append({"index": choice[u], "shift": chosen[u], "dtx": silent, "share": share})
     return {"results": results, "score": score, "tie_rule_matters": tie_rule_matters,
-            "approximate": approximate(shifts, width), "shifts": shifts, "metrics": metrics}
+            "shifts": shifts, "metrics": metrics}
 
 
 # Word packing
 
-def decision_word(slot, symbol, user, m0, form, result, approx, saturated, missing_first):
+def decision_word(slot, symbol, user, m0, form, result, saturated, missing_first):
     harq, sr = CANDIDATES[form][1][result["index"]]
     if result["dtx"]:
         harq, sr = 0, 0
@@ -428,7 +391,6 @@ def decision_word(slot, symbol, user, m0, form, result, approx, saturated, missi
     word |= int(result["dtx"]) << 36
     word |= harq << 34
     word |= sr << 33
-    word |= int(approx) << 32
     word |= int(saturated) << 31
     word |= int(missing_first) << 30
     word |= min(result["share"] >> 4, (1 << 30) - 1)
@@ -444,7 +406,7 @@ def unpack_decision(word):
         "slot": (word >> 57) & 31, "symbol": (word >> 53) & 15, "user": (word >> 50) & 7,
         "m0": (word >> 46) & 15, "format": (word >> 43) & 7, "index": (word >> 41) & 3,
         "shift": (word >> 37) & 15, "dtx": (word >> 36) & 1, "harq": (word >> 34) & 3,
-        "sr": (word >> 33) & 1, "approximate": (word >> 32) & 1, "saturated": (word >> 31) & 1,
+        "sr": (word >> 33) & 1, "reserved": (word >> 32) & 1, "saturated": (word >> 31) & 1,
         "missing_first": (word >> 30) & 1, "share": word & ((1 << 30) - 1),
     }
 
@@ -510,6 +472,17 @@ def entry_rejected(entry):
             if c in seen:
                 return True
             seen.add(c)
+
+    # Reject a candidate in the window of another user's candidate, whose delayed path a
+    # window metric cannot tell from that user's direct path
+    for u in range(count):
+        for v in range(count):
+            if u == v:
+                continue
+            for a in candidate_shifts(entry["m0"][u], entry["format"][u]):
+                for b in candidate_shifts(entry["m0"][v], entry["format"][v]):
+                    if (a - b) % TONES in range(1, entry["width"]):
+                        return True
     return False
 
 
@@ -750,8 +723,8 @@ class Receiver:
         missing_first = role == ROLE_SECOND and not current["flag"]
         for u, result in enumerate(decision["results"]):
             m0, form, _ = users[u]
-            word = decision_word(slot, current["symbol"], u, m0, form, result,
-                                 decision["approximate"], saturated, missing_first)
+            word = decision_word(slot, current["symbol"], u, m0, form, result, saturated,
+                                 missing_first)
             record = {"word": word, "edge": edge + DECISION_DELAY + u, "last": edge,
                       "lost_at": None}
             self.decisions.append(record)

@@ -90,58 +90,52 @@ def metrics_of(taps):
     return [round(e) for e in energy], cross
 
 
-def search(users, width, taps, closure=True):
-    energy, cross = metrics_of(taps)
-    shifts = [model.candidate_shifts(m0, form) for m0, form in users]
-    metrics = [[model.window_metric(c, energy, cross, width) for c in row] for row in shifts]
-    score, choice, _ = model.ring_search(shifts, metrics, energy, width, closure)
-    exact = model.exact_score(choice, shifts, metrics, energy, width)
-    best, _ = model.full_search(shifts, metrics, energy, width)
-    return choice, score, exact, best
+def rejected(users, width):
+    entry = model.empty_entry()
+    entry["users"], entry["width"] = len(users), width
+    for u, (m0, form) in enumerate(users):
+        entry["m0"][u], entry["format"][u] = m0, form
+    return model.entry_rejected(entry)
 
 
 def review_examples():
     print("review examples", flush=True)
 
-    # Keep user 1 off shift 9, whose window would claim user 3's tap 8
-    taps = [0j] * 12
-    taps[0], taps[4], taps[8] = 20, 10, 30
-    users = [(0, 2), (1, 2), (2, 2)]
-    choice, score, exact, best = search(users, 2, taps)
-    check(choice == [0, 1, 2] and score == 1400 and best == 1400, "DR-1 three two-bit users")
-    choice, score, exact, best = search(users, 2, taps, closure=False)
-    check(choice == [3, 0, 2] and score == 2200 and exact == 1300,
-          "DR-1 three two-bit users fail without closure")
+    # Reject DR-1 and DR-2 wherever a window reaches another user's candidate
+    six = [(m0, 1) for m0 in range(6)]
+    three = [(m0, 2) for m0 in range(3)]
+    pair = [(0, 1), (1, 1)]
+    for name, users in (("DR-1 six one-bit users", six), ("DR-1 three two-bit users", three),
+                        ("DR-2 neighbouring one-bit users", pair)):
+        check(not rejected(users, 1), "%s taken at width 1" % name)
+        for width in range(2, model.LAGS + 2):
+            check(rejected(users, width), "%s rejected at width %d" % (name, width))
 
-    # Keep user 1 off shift 0, whose window would claim user 6's tap 11 across the wrap
-    taps = [0j] * 12
-    taps[0], taps[11] = 10, 30
-    users = [(m0, 1) for m0 in range(6)]
-    choice, score, exact, best = search(users, 2, taps)
-    check(choice == [1, 0, 0, 0, 0, 1] and score == 1000 and best == 1000, "DR-1 six one-bit users")
-    choice, score, exact, best = search(users, 2, taps, closure=False)
-    check(choice == [0, 0, 0, 0, 0, 1] and score == 1300 and exact == 400,
-          "DR-1 six one-bit users fail without closure")
+    # Take the closest spacings that keep every candidate out of other windows
+    check(not rejected([(0, 1), (2, 1), (4, 1)], 2), "one-bit users two shifts apart at width 2")
+    check(rejected([(0, 1), (2, 1), (4, 1)], 3), "one-bit users two shifts apart at width 3")
+    check(not rejected([(0, 1), (3, 1)], 3), "one-bit users three shifts apart at width 3")
+    check(rejected([(0, 2), (2, 0)], 2) and rejected([(0, 2), (1, 0)], 2),
+          "a two-bit user at width 2 leaves no shift to another user")
+    check(not rejected([(m0, 0) for m0 in range(0, 12, 2)], 2), "six SR users at width 2")
 
-    # Silent user B beside A, whose delayed path reaches tap 5
+    # Silent user B beside A at width 1, and at width 2 with B two shifts up
     taps = [3 + 0j] * 12
     taps[0], taps[1], taps[5], taps[6], taps[7], taps[11] = 0, 0, -60, 100, 2, 0
-    for width, b_shift in ((1, 7), (2, 1)):
-        decision = decide([(0, 1, 128), (1, 1, 128)], width, 0, taps)
+    for width, users, b_shift in ((1, [(0, 1, 128), (1, 1, 128)], 7),
+                                  (2, [(0, 1, 128), (2, 1, 128)], 2)):
+        decision = decide(users, width, 0, taps)
         a, b = decision["results"]
         check(a["shift"] == 6 and not a["dtx"] and b["shift"] == b_shift and b["dtx"],
-              "DR-2 silent neighbour at width %d" % width)
+              "DR-2 silent user at width %d" % width)
 
-    # Delay user B by half a tap towards user A's candidate 6
-    taps = [cmath.exp(2j * math.pi * 0.3) * half_tap(7, k) for k in range(12)]
-    results = [decide([(0, 1, 128), (1, 1, 128)], width, 0, taps)["results"] for width in (1, 2)]
-    narrow, wide = results
-    check(wide[0]["dtx"] and wide[0]["shift"] == 0 and wide[1]["shift"] == 7 and not wide[1]["dtx"],
+    # Keep user A silent while user B's path lies half a tap below its candidate 8
+    taps = [cmath.exp(2j * math.pi * 0.3) * half_tap(8, k) for k in range(12)]
+    users = [(0, 1, 128), (2, 1, 128)]
+    narrow, wide = [decide(users, width, 0, taps)["results"] for width in (1, 2)]
+    check(wide[0]["dtx"] and wide[1]["shift"] == 8 and not wide[1]["dtx"],
           "delayed path at width 2 leaves the silent user DTX")
-
-    # Expect a false detection at width 1 because one tap cannot hold the delayed path
-    check(narrow[0]["shift"] == 6 and not narrow[0]["dtx"] and narrow[1]["shift"] == 7,
-          "delayed path at width 1 shows the silent user present")
+    check(wide[1]["share"] > narrow[1]["share"], "width 2 takes the delayed tap into the share")
 
 
 def half_tap(shift, k):
@@ -159,11 +153,11 @@ def decide(users, width, floor, taps):
 
 # Recursion against a search over every hypothesis
 
-def random_allocation(rng):
+def random_allocation(rng, width):
     kind = rng.random()
-    if kind < 0.2:
+    if kind < 0.2 and width == 1:
         return [(m0, 1) for m0 in range(6)]
-    if kind < 0.35:
+    if kind < 0.35 and width == 1:
         start = rng.randrange(3)
         return [(start + u, 2) for u in range(3)]
     while True:
@@ -173,11 +167,11 @@ def random_allocation(rng):
             continue
         m0s = sorted(rng.sample(range(12), count))
         users = list(zip(m0s, forms))
-        if make_cases.valid_users([(m0, form, 0) for m0, form in users]):
+        if not rejected(users, width):
             return users
 
 
-def random_metrics(rng, shifts):
+def random_metrics(rng, shifts, width):
     mode = rng.random()
     if mode < 0.5:
         antennas = rng.randint(1, 4)
@@ -209,42 +203,39 @@ def random_metrics(rng, shifts):
 
 
 def search_batch(arguments):
-    seed, count, closure = arguments
+    seed, count, first_chain_only = arguments
     rng = random.Random(seed)
-    outcome = {"rbs": 0, "approximate": 0, "approximate_differ": 0, "exact_differ": 0,
+    outcome = {"rbs": 0, "wide": 0, "score_differ": 0, "choice_differ": 0,
                "traceback_differ": 0, "first": None}
     for _ in range(count):
-        users = random_allocation(rng)
         width = rng.randint(1, model.LAGS + 1)
+        users = random_allocation(rng, width)
         shifts = [model.candidate_shifts(m0, form) for m0, form in users]
-        energy, cross = random_metrics(rng, shifts)
+        energy, cross = random_metrics(rng, shifts, width)
         metrics = [[model.window_metric(c, energy, cross, width) for c in row] for row in shifts]
-        score, choice, _ = model.ring_search(shifts, metrics, energy, width, closure)
-        best, best_choice = model.full_search(shifts, metrics, energy, width)
-        approximate = model.approximate(shifts, width)
+        score, choice, _ = model.ring_search(shifts, metrics, first_chain_only)
+        best, best_choice = model.full_search(shifts, metrics)
         outcome["rbs"] += 1
-        if approximate:
-            outcome["approximate"] += 1
-            outcome["approximate_differ"] += int(score != best)
-            continue
-        if score != best:
-            outcome["exact_differ"] += 1
+        outcome["wide"] += int(width > 1)
+        if score != best or choice != best_choice:
+            outcome["score_differ"] += int(score != best)
+            outcome["choice_differ"] += int(choice != best_choice)
             if outcome["first"] is None:
                 outcome["first"] = "users %s width %d: recursion %d %s, full search %d %s" % (
                     users, width, score, choice, best, best_choice)
-        if model.exact_score(choice, shifts, metrics, energy, width) != score:
+        if model.exact_score(choice, metrics) != score:
             outcome["traceback_differ"] += 1
     return outcome
 
 
-def search_check(rbs, seed, threads, closure):
+def search_check(rbs, seed, threads, first_chain_only):
     print("recursion against full search on %d random RBs%s" % (
-        rbs, "" if closure else " without ring closure"), flush=True)
+        rbs, " from the first user's candidate 0 alone" if first_chain_only else ""), flush=True)
     batches = 16
-    jobs = [(seed * 1000 + i, rbs // batches + (1 if i < rbs % batches else 0), closure)
+    jobs = [(seed * 1000 + i, rbs // batches + (1 if i < rbs % batches else 0), first_chain_only)
             for i in range(batches)]
-    total = {"rbs": 0, "approximate": 0, "approximate_differ": 0, "exact_differ": 0,
-             "traceback_differ": 0, "first": None}
+    total = {"rbs": 0, "wide": 0, "score_differ": 0, "choice_differ": 0, "traceback_differ": 0,
+             "first": None}
     with multiprocessing.Pool(threads) as pool:
         for done, outcome in enumerate(pool.imap(search_batch, jobs), 1):
             for key in total:
@@ -252,16 +243,17 @@ def search_check(rbs, seed, threads, closure):
                     total[key] = total[key] or outcome[key]
                 else:
                     total[key] += outcome[key]
-            print("  batch %2d/%d  rbs %5d  exact mismatches %d" % (
-                done, batches, total["rbs"], total["exact_differ"]), flush=True)
-    print("  approximate RBs %d, of which %d differ from the full search" % (
-        total["approximate"], total["approximate_differ"]))
-    print("  exact RBs %d, of which %d differ from the full search" % (
-        total["rbs"] - total["approximate"], total["exact_differ"]))
+            print("  batch %2d/%d  rbs %5d  score mismatches %d  choice mismatches %d" % (
+                done, batches, total["rbs"], total["score_differ"], total["choice_differ"]),
+                flush=True)
+    print("  %d RBs at width 2 or more, every allocation one that the slot entry check takes"
+          % total["wide"])
     if total["first"]:
         print("  first mismatch: " + total["first"])
-    check(total["exact_differ"] == 0, "recursion differs from the full search on %d exact RBs"
-          % total["exact_differ"])
+    check(total["score_differ"] == 0, "recursion score differs from the full search on %d RBs"
+          % total["score_differ"])
+    check(total["choice_differ"] == 0, "recursion choice differs from the full search on %d RBs"
+          % total["choice_differ"])
     check(total["traceback_differ"] == 0, "traceback score differs on %d RBs"
           % total["traceback_differ"])
 
@@ -334,8 +326,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--cases", default=make_cases.CASES)
-    parser.add_argument("--break-closure", action="store_true",
-                        help="search without the ring closure, which the comparison must catch")
+    parser.add_argument("--break-search", action="store_true",
+                        help="search from the first user's candidate 0 alone, which the "
+                             "comparison must catch")
     parser.add_argument("--skip-cases", action="store_true", help="skip the case file checks")
     args = parser.parse_args()
     threads = max(1, min(4, args.threads))
@@ -344,7 +337,7 @@ def main():
     arithmetic_examples()
     port_examples()
     review_examples()
-    search_check(args.rbs, args.seed, threads, closure=not args.break_closure)
+    search_check(args.rbs, args.seed, threads, first_chain_only=args.break_search)
     if not args.skip_cases:
         case_check(args.cases, threads, list(make_cases.BUILDERS))
 
