@@ -16,8 +16,10 @@ from pucch_model import (ANTENNAS_PER_SLICE, CANDIDATES, DECISION_DELAY, HARQ_LI
                          KIND_COHERENT, KIND_HOPPED, KIND_SINGLE, LAGS, RB_WORDS, ROLE_FIRST,
                          ROLE_SECOND, ROOT, SLICES, STRIP_FACTOR, TONES, Receiver, add_metrics,
                          antenna_taps, at_rail, candidate_shifts, decide, empty_entry,
-                         PACKAGE, STATUS_DELAY, entry_rejected, exact_score, full_search,
-                         ring_search, slice_metrics, unpack_decision, window, window_metric)
+                         PACKAGE, STATUS_DELAY, STATUS_SOURCES, entry_rejected, exact_score,
+                         full_search, ring_search, slice_metrics, unpack_decision, window,
+                         window_metric)
+from pucch_model import to_signed16
 from stimulus import (ANTENNAS, FLOOR, Builder, floor_word, header_word, list_word,
                       sequence_words, slot_word, user_word)
 
@@ -33,15 +35,39 @@ def one_bit(count, threshold=THRESHOLD):
     return [(m0, 1, threshold) for m0 in range(count)]
 
 
-def valid_users(users):
+def spaced_one_bit(width, threshold=THRESHOLD):
+
+    # Space one-bit users by the width, the closest that keeps candidates out of other windows
+    return [(m0, 1, threshold) for m0 in range(0, 6, width)]
+
+
+def valid_users(users, width=1):
     entry = empty_entry()
-    entry["users"], entry["width"] = len(users), 1
+    entry["users"], entry["width"] = len(users), width
     for u, (m0, form, threshold) in enumerate(users):
         entry["m0"][u], entry["format"][u], entry["threshold"][u] = m0, form, threshold
     return not entry_rejected(entry)
 
 
-def random_users(rng, count, threshold=THRESHOLD):
+def close_users(rng, count, width, threshold=THRESHOLD):
+
+    # Give each user the lowest m0 above the last that the slot entry check takes, and skip a
+    # format that finds none
+    forms = [rng.choice([0, 1, 1, 1, 2, 3]) for _ in range(count)]
+    m0 = rng.randrange(3)
+    users = []
+    for form in forms:
+        for trial in range(m0, TONES):
+            if valid_users(users + [(trial, form, threshold)], width):
+                users.append((trial, form, threshold))
+                m0 = trial + 1
+                break
+    return users
+
+
+def random_users(rng, count, threshold=THRESHOLD, width=1):
+    if width > 1:
+        return close_users(rng, count, width, threshold)
     while True:
         forms = [rng.choice([0, 1, 1, 2, 3]) for _ in range(count)]
         if sum(len(CANDIDATES[form][0]) for form in forms) > TONES:
@@ -50,15 +76,6 @@ def random_users(rng, count, threshold=THRESHOLD):
         users = [(m0, form, threshold) for m0, form in zip(m0s, forms)]
         if valid_users(users):
             return users
-
-
-def separated(entry):
-    shifts = [candidate_shifts(entry["m0"][u], entry["format"][u]) for u in range(entry["users"])]
-    for u, row in enumerate(shifts):
-        for v, other in enumerate(shifts):
-            if u != v and any(b in window(a, entry["width"]) for a in row for b in other):
-                return False
-    return True
 
 
 def prologue(builder):
@@ -151,8 +168,7 @@ def single_metrics(entry, tones):
 
 
 def own_taps(entry, chosen, u):
-    others = set(chosen[:u] + chosen[u + 1:])
-    return [t for t in window(chosen[u], entry["width"]) if t not in others]
+    return window(chosen[u], entry["width"])
 
 
 def optimal_count(decision, energy, width):
@@ -162,7 +178,7 @@ def optimal_count(decision, energy, width):
     best = None
     count = 0
     for choice in itertools.product(*[range(len(row)) for row in shifts]):
-        score = exact_score(list(choice), shifts, metrics, energy, width)
+        score = exact_score(list(choice), metrics)
         if best is None or score > best:
             best, count = score, 1
         elif score == best:
@@ -177,19 +193,24 @@ def build_basic():
     prologue(b)
     b.define_slot(0, KIND_SINGLE, 2, width=1, users=[(3, 1, THRESHOLD)])
     formats = [(0, 2, THRESHOLD), (1, 3, THRESHOLD), (2, 1, THRESHOLD), (5, 0, THRESHOLD)]
-    b.define_slot(1, KIND_SINGLE, 2, width=WIDE, users=formats)
+    b.define_slot(1, KIND_SINGLE, 2, width=1, users=formats)
     b.define_slot(2, KIND_COHERENT, 2, 3, width=1, users=[(0, 1, THRESHOLD), (4, 2, THRESHOLD)])
     b.define_slot(3, KIND_HOPPED, 2, 3, width=WIDE,
-                  users=[(1, 1, THRESHOLD), (2, 0, THRESHOLD), (6, 3, THRESHOLD)])
+                  users=[(1, 1, THRESHOLD), (3, 0, THRESHOLD), (5, 1, THRESHOLD)])
     b.define_slot(4, KIND_SINGLE, 2, width=1, users=[])
     b.define_slot(5, KIND_SINGLE, 2, width=1, users=one_bit(6))
     b.define_slot(6, KIND_SINGLE, 2, width=1, users=[(0, 1, THRESHOLD), (3, 4, THRESHOLD)])
-    b.define_slot(7, KIND_SINGLE, 3, width=WIDE, users=one_bit(6))
+
+    # Fill the wide window with six SR users two shifts apart, and keep a neighbouring pair
+    # whose windows reach each other's candidates, which the slot entry check rejects
+    b.define_slot(7, KIND_SINGLE, 3, width=WIDE,
+                  users=[(m0, 0, THRESHOLD) for m0 in range(0, TONES, 2)])
+    b.define_slot(8, KIND_SINGLE, 3, width=WIDE, users=one_bit(2))
 
     # Send two transmissions of both symbols
     for transmission in range(2):
         pair_sends = {2: [b.rng.randrange(2), b.rng.randrange(4)],
-                      3: [b.rng.randrange(2), 0, b.rng.randrange(4)]}
+                      3: [b.rng.randrange(2), 0, b.rng.randrange(2)]}
         b.idle(10)
         b.header(2, [0, 1, 2, 3, 4, 5, 6])
         b.rb(0, gap=0.3, sym_start=1, expect="decode", label="valid gaps")
@@ -199,13 +220,14 @@ def build_basic():
         b.rb(3, sends=pair_sends[3], expect="none", label="hop one")
         b.rb(4, expect="none", label="no users")
         b.rb(5, expect="decode", label="six users")
-        b.rb(6, expect="none", label="rejected format")
+        b.rb(6, expect="rejected", label="rejected format")
         b.idle(12)
-        b.header(3, [2, 3, 7])
+        b.header(3, [2, 3, 7, 8])
         b.rb(2, sends=pair_sends[2], sym_start=1, expect="decode", label="coherent second")
         b.rb(3, sends=pair_sends[3], expect="decode", label="hop two")
-        b.rb(7, gap=0.2, sends=[b.rng.randrange(2) if u % 2 == 0 else None for u in range(6)],
+        b.rb(7, gap=0.2, sends=[0 if u % 2 == 0 else None for u in range(6)],
              expect="decode", label="valid gaps")
+        b.rb(8, sends=[1, None], expect="rejected", label="window over a neighbour's candidate")
     return b
 
 
@@ -215,27 +237,28 @@ def build_ring():
     b = Builder("ring", 202)
     prologue(b)
     b.define_slot(0, KIND_SINGLE, 0, width=1, users=one_bit(6))
-    b.define_slot(1, KIND_SINGLE, 0, width=WIDE, users=one_bit(6))
+    b.define_slot(1, KIND_SINGLE, 0, width=WIDE, users=spaced_one_bit(WIDE))
     two_bit = [(0, 2, THRESHOLD), (1, 2, THRESHOLD), (2, 2, THRESHOLD)]
-    b.define_slot(2, KIND_SINGLE, 0, width=WIDE, users=two_bit)
+    b.define_slot(2, KIND_SINGLE, 0, width=WIDEST, users=spaced_one_bit(WIDEST))
     b.define_slot(3, KIND_SINGLE, 0, width=1, users=two_bit)
     b.idle(8)
     b.header(0, [0, 1, 2, 3, 1, 2, 2, 1])
     b.rb(0, sym_start=1, expect="decode", label="six one-bit")
-    b.rb(1, sends=[0, 1, 0, 1, 0, 1], expect="decode", label="wrap 11 next to 0")
-    b.rb(2, sends=[3, 0, 2], expect="decode", label="shifts 9 1 8")
+    b.rb(1, sends=[0, 1, 0], expect="decode", label="wrap 11 into the window of 0")
+    b.rb(2, sends=[0, 1], expect="decode", label="shifts 0 9, windows to 10 and 7")
     b.rb(3, sends=[3, 0, 2], expect="decode", label="shifts 9 1 8")
-    b.rb(1, sends=[0, 0, 0, 0, 0, 1], expect="decode", label="wrap 11 next to 0")
-    b.rb(2, sends=[0, 3, 3], expect="decode", label="shifts 0 10 11")
-    b.rb(2, sends=[2, 2, 1], expect="decode", label="shifts 6 7 5")
-    b.rb(1, sends=[1, None, 0, None, 1, None], expect="decode", label="alternate silent")
+    b.rb(1, sends=[0, 0, 1], expect="decode", label="wrap 11 into the window of 0")
+    b.rb(2, sends=[1, 0], expect="decode", label="shifts 6 3")
+    b.rb(2, sends=[None, 1], expect="decode", label="shift 9 beside a silent user")
+    b.rb(1, sends=[1, None, 0], expect="decode", label="alternate silent")
 
-    # Random allocations at every width
+    # Random allocations at every width, as close as the slot entry check takes at 2 and 3
     for symbol in (1, 2):
         slots = list(range(4, 14))
         for slot in slots:
-            b.define_slot(slot, KIND_SINGLE, symbol, width=b.rng.choice([1, WIDE, WIDEST]),
-                          users=random_users(b.rng, b.rng.randint(3, 6)))
+            width = b.rng.choice([1, WIDE, WIDEST])
+            b.define_slot(slot, KIND_SINGLE, symbol, width=width,
+                          users=random_users(b.rng, b.rng.randint(3, 6), width=width))
         b.idle(6)
         b.header(symbol, slots)
         for i, slot in enumerate(slots):
@@ -249,15 +272,18 @@ def build_ring():
 # sits in every ring, last of five users or between two one-bit users of six.
 SIX_WITH_SR = [(0, 1), (1, 1), (2, 1), (3, 1), (4, 0), (5, 1)]
 FIVE_WITH_SR = [(0, 2), (1, 1), (2, 1), (4, 1), (5, 0)]
+
+# At width 2 the SR-only user sits between two one-bit users two shifts apart
+THREE_WITH_SR = [(0, 1), (2, 0), (4, 1)]
 TIES = [
     (1, SIX_WITH_SR, {0: [0, 1], 3: [0, 1]}),
     (1, SIX_WITH_SR, {2: [0, 1], 5: [0, 1]}),
     (1, FIVE_WITH_SR, {0: [0, 1, 2, 3]}),
     (1, FIVE_WITH_SR, {0: [1, 2, 3]}),
     (1, FIVE_WITH_SR, {0: [0, 2]}),
-    (WIDE, SIX_WITH_SR, {0: [0, 1], 3: [0, 1]}),
-    (WIDE, SIX_WITH_SR, {2: [0, 1], 5: [0, 1]}),
-    (WIDE, FIVE_WITH_SR, {0: [0, 1, 2, 3]}),
+    (WIDE, THREE_WITH_SR, {0: [0, 1]}),
+    (WIDE, THREE_WITH_SR, {2: [0, 1]}),
+    (WIDE, [(0, 1), (3, 1)], {1: [0, 1]}),
 ]
 EXACT_TIE_TRIES = 10
 
@@ -325,12 +351,15 @@ def ring_ties(b):
 def build_dtx():
     b = Builder("dtx", 303)
     prologue(b)
+    # Put B on the next shift at width 1 and two shifts up at width 2, the closest that the
+    # slot entry check takes, so that B's delayed path falls between the users
     pair = [(0, 1, THRESHOLD), (1, 1, THRESHOLD)]
+    spaced = [(0, 1, THRESHOLD), (2, 1, THRESHOLD)]
     b.define_slot(0, KIND_SINGLE, 5, width=1, users=pair)
-    b.define_slot(1, KIND_SINGLE, 5, width=WIDE, users=pair)
-    b.define_slot(2, KIND_SINGLE, 5, width=1, users=pair)
-    b.define_slot(3, KIND_SINGLE, 5, width=WIDE, users=pair)
-    b.define_slot(4, KIND_SINGLE, 5, width=WIDE, users=one_bit(6))
+    b.define_slot(1, KIND_SINGLE, 5, width=WIDE, users=spaced)
+    b.define_slot(2, KIND_SINGLE, 5, width=1, users=spaced)
+    b.define_slot(3, KIND_SINGLE, 5, width=WIDE, users=spaced)
+    b.define_slot(4, KIND_SINGLE, 5, width=WIDE, users=spaced_one_bit(WIDE))
     b.define_slot(5, KIND_SINGLE, 5, width=1, users=one_bit(6))
     b.idle(8)
     b.header(5, [0, 1, 0, 1, 0, 1, 2, 3, 2, 3, 4, 4, 5])
@@ -345,14 +374,14 @@ def build_dtx():
     b.rb(1, sends=[None, None], expect="decode", label="both silent")
 
     # Half-tap delayed path beside a silent user
-    b.rb(2, sends=[None, 1], delays=[0.0, 0.5], expect="delayed", label="half tap into 6")
-    b.rb(3, sends=[None, 1], delays=[0.0, 0.5], expect="delayed", label="half tap into 6")
-    b.rb(2, sends=[None, 0], delays=[0.0, 0.5], expect="delayed", label="half tap into 0")
-    b.rb(3, sends=[None, 0], delays=[0.0, 0.5], expect="delayed", label="half tap into 0")
+    b.rb(2, sends=[None, 1], delays=[0.0, 0.5], expect="delayed", label="half tap into 7")
+    b.rb(3, sends=[None, 1], delays=[0.0, 0.5], expect="delayed", label="half tap into 7")
+    b.rb(2, sends=[None, 0], delays=[0.0, 0.5], expect="delayed", label="half tap into 1")
+    b.rb(3, sends=[None, 0], delays=[0.0, 0.5], expect="delayed", label="half tap into 1")
 
     # Every shift covered so the floor sets the noise
-    b.rb(4, sends=[0, None, 1, None, None, 0], expect="decode", label="floor")
-    b.rb(4, sends=[None] * 6, expect="decode", label="floor all silent")
+    b.rb(4, sends=[0, None, 1], expect="decode", label="floor")
+    b.rb(4, sends=[None] * 3, expect="decode", label="floor all silent")
     b.rb(5, sends=[1, None, 0, None, 1, None], expect="decode", label="uncovered noise")
 
     # Set two floors from the model's shares to put one DTX decision at its edge. User 4 of
@@ -530,15 +559,18 @@ def dtx_thresholds(b):
 def build_pairs():
     b = Builder("pairs", 404)
     prologue(b)
+    # Space the users of wide slots as closely as the slot entry check takes
     users = [(0, 1, THRESHOLD), (2, 2, THRESHOLD), (4, 1, THRESHOLD)]
-    b.define_slot(0, KIND_COHERENT, 11, 12, width=WIDE, users=users)
+    close = [(0, 1, THRESHOLD), (2, 0, THRESHOLD), (4, 1, THRESHOLD)]
+    b.define_slot(0, KIND_COHERENT, 11, 12, width=WIDE, users=close)
     b.define_slot(1, KIND_COHERENT, 12, 13, width=1, users=users)
-    b.define_slot(2, KIND_HOPPED, 11, 12, width=WIDE, users=one_bit(4))
+    b.define_slot(2, KIND_HOPPED, 11, 12, width=WIDEST, users=spaced_one_bit(WIDEST))
     b.define_slot(3, KIND_HOPPED, 11, 12, width=1, users=[(1, 3, THRESHOLD), (2, 1, THRESHOLD)])
     b.define_slot(4, KIND_COHERENT, 4, 5, width=1, users=one_bit(6))
-    b.define_slot(5, KIND_HOPPED, 4, 5, width=WIDE, users=one_bit(3))
-    b.define_slot(6, KIND_COHERENT, 4, 5, width=WIDE, users=one_bit(2))
-    sends = {0: [1, 3, 0], 1: [0, 2, 1], 2: [1, 0, None, 1], 3: [2, 1]}
+    b.define_slot(5, KIND_HOPPED, 4, 5, width=WIDE, users=spaced_one_bit(WIDE))
+    b.define_slot(6, KIND_COHERENT, 4, 5, width=WIDE, users=[(0, 1, THRESHOLD),
+                                                              (2, 1, THRESHOLD)])
+    sends = {0: [1, 0, 0], 1: [0, 2, 1], 2: [1, None], 3: [2, 1]}
 
     # Stagger P and Q and cross the hops
     b.idle(8)
@@ -573,7 +605,7 @@ def build_pairs():
     b.rb(5, sends=[1, 0, 1], sym_start=1, expect="none", label="S hop one")
     b.rb(6, sends=[1, 1], expect="none", label="T first")
     b.config(floor_word(5, FLOOR[KIND_HOPPED]))
-    b.config(user_word(6, 1, 1, 1, THRESHOLD))
+    b.config(user_word(6, 1, 2, 1, THRESHOLD))
     b.idle(6)
     b.header(5, [5, 6])
     b.rb(5, sends=[1, 0, 1], sym_start=1, expect="decode", label="S hop two after rewrite")
@@ -583,7 +615,7 @@ def build_pairs():
     # before W's second symbol put its first tap store read, from SRAM 0, in the cycle of V's
     # last write to SRAM 3, and that write must still reach V's second symbol.
     b.define_slot(7, KIND_COHERENT, 8, 9, width=1, users=one_bit(3))
-    b.define_slot(8, KIND_COHERENT, 9, 10, width=WIDE, users=users)
+    b.define_slot(8, KIND_COHERENT, 9, 10, width=WIDE, users=close)
     b.define_slot(9, KIND_COHERENT, 8, 9, width=1, users=one_bit(6))
     sends.update({7: [0, 1, 1], 8: [1, 0, 1], 9: [1, 0, 0, 1, 1, 0]})
     b.idle(6)
@@ -617,16 +649,17 @@ def build_fullscale():
     # Use phase codes 1 and 2 only because I = Q = -32768 with phi = 3 or -3 leaves 17 bits
     gentle = [[b.rng.choice([1, 2]) for _ in range(TONES)] for _ in range(2)]
     users = [(0, 1, THRESHOLD), (4, 2, THRESHOLD)]
-    b.define_slot(0, KIND_SINGLE, 7, width=WIDE, users=users, scale=0, phases=gentle)
-    b.define_slot(1, KIND_SINGLE, 7, width=WIDE, users=users, scale=3, phases=gentle)
+    close = [(0, 1, THRESHOLD), (2, 1, THRESHOLD)]
+    b.define_slot(0, KIND_SINGLE, 7, width=WIDE, users=close, scale=0, phases=gentle)
+    b.define_slot(1, KIND_SINGLE, 7, width=WIDE, users=close, scale=3, phases=gentle)
     b.define_slot(2, KIND_COHERENT, 7, 8, width=1, users=users, scale=0, phases=gentle)
     b.define_slot(3, KIND_COHERENT, 7, 8, width=1, users=users, scale=5, phases=gentle)
     b.idle(8)
     b.header(7, [0, 1, 0, 1, 2, 3])
     b.rb(0, tones=b.rail_tones(0, "high"), sym_start=1, expect="saturated", label="I = Q = 32767")
     b.rb(1, tones=b.rail_tones(1, "high"), expect="unsaturated", label="I = Q = 32767")
-    b.rb(0, tones=b.rail_tones(0, 1, 3), expect="saturated", label="user 1 at the rails")
-    b.rb(1, tones=b.rail_tones(1, 1, 3), expect="unsaturated", label="user 1 at the rails")
+    b.rb(0, tones=b.rail_tones(0, 1, 1), expect="saturated", label="user 1 at the rails")
+    b.rb(1, tones=b.rail_tones(1, 1, 1), expect="unsaturated", label="user 1 at the rails")
     b.rb(2, tones=b.rail_tones(2, 0, 1), expect="none", label="user 0 at the rails")
     b.rb(3, tones=b.rail_tones(3, 0, 1), expect="none", label="user 0 at the rails")
     b.idle(6)
@@ -649,8 +682,8 @@ def build_fullscale():
 
 def configure_reset_slots(b):
     b.define_slot(0, KIND_SINGLE, 3, width=1, users=one_bit(6))
-    b.define_slot(1, KIND_SINGLE, 3, width=WIDE, users=[(0, 2, THRESHOLD), (1, 3, THRESHOLD),
-                                                         (2, 1, THRESHOLD)])
+    b.define_slot(1, KIND_SINGLE, 3, width=WIDE, users=[(0, 1, THRESHOLD), (2, 0, THRESHOLD),
+                                                         (4, 1, THRESHOLD)])
     b.header(3, [0, 1, 0, 1, 0, 1])
 
 
@@ -703,7 +736,7 @@ def build_reset():
 
 def configure_pair_slots(b):
     b.define_slot(0, KIND_COHERENT, 6, 7, width=1, users=one_bit(4))
-    b.define_slot(1, KIND_HOPPED, 6, 7, width=WIDE, users=[(0, 3, THRESHOLD), (1, 1, THRESHOLD)])
+    b.define_slot(1, KIND_HOPPED, 6, 7, width=WIDE, users=[(0, 1, THRESHOLD), (2, 1, THRESHOLD)])
     b.define_slot(2, KIND_SINGLE, 6, width=1, users=one_bit(3))
 
 
@@ -711,7 +744,7 @@ def build_pairreset():
     b = Builder("pairreset", 707)
     prologue(b)
     configure_pair_slots(b)
-    sends = {0: [1, 0, 1, 1], 1: [2, 0], 2: [0, 1, 1]}
+    sends = {0: [1, 0, 1, 1], 1: [1, 0], 2: [0, 1, 1]}
 
     # Reset between the symbols of both pairs
     b.header(6, [0, 1, 2])
@@ -806,15 +839,17 @@ def build_paircuts():
     b = Builder("paircuts", 1414)
     prologue(b)
     for i in range(len(MEETING_ANTENNAS)):
-        b.define_slot(i, KIND_COHERENT, 2, 3, width=b.rng.choice([1, WIDE]),
-                      users=random_users(b.rng, b.rng.randint(2, 5)))
+        width = b.rng.choice([1, WIDE])
+        b.define_slot(i, KIND_COHERENT, 2, 3, width=width,
+                      users=random_users(b.rng, b.rng.randint(2, 5), width=width))
         b.define_slot(4 + i, KIND_COHERENT, 3, 4, width=1, users=one_bit(4))
-    b.define_slot(8, KIND_SINGLE, 5, width=WIDE, users=random_users(b.rng, 4))
+    b.define_slot(8, KIND_SINGLE, 5, width=WIDE, users=random_users(b.rng, 4, width=WIDE))
     b.define_slot(9, KIND_HOPPED, 5, 6, width=1, users=one_bit(3))
-    b.define_slot(10, KIND_COHERENT, 4, 5, width=WIDE, users=random_users(b.rng, 3))
+    b.define_slot(10, KIND_COHERENT, 4, 5, width=WIDE, users=random_users(b.rng, 3, width=WIDE))
     for j in range(len(SENT_CUTS)):
-        b.define_slot(12 + j, KIND_COHERENT, 5, 6, width=b.rng.choice([1, WIDE]),
-                      users=random_users(b.rng, b.rng.randint(2, 6)))
+        width = b.rng.choice([1, WIDE])
+        b.define_slot(12 + j, KIND_COHERENT, 5, 6, width=width,
+                      users=random_users(b.rng, b.rng.randint(2, 6), width=width))
     sends = {slot: [b.rng.randrange(len(CANDIDATES[form][0])) for _, form, _ in entry["users"]]
              for slot, entry in b.slots.items()}
     b.idle(8)
@@ -860,8 +895,9 @@ def build_framing():
     b = Builder("framing", 808)
     prologue(b)
     for slot in range(4):
-        b.define_slot(slot, KIND_SINGLE, 9, width=b.rng.choice([1, WIDE]),
-                      users=random_users(b.rng, b.rng.randint(2, 6)))
+        width = b.rng.choice([1, WIDE])
+        b.define_slot(slot, KIND_SINGLE, 9, width=width,
+                      users=random_users(b.rng, b.rng.randint(2, 6), width=width))
     b.idle(8)
 
     # Send 21 RB-symbols against a 20-entry list
@@ -917,17 +953,19 @@ def build_framing():
     # Reject a slot at the spine while the slices take it
     b.define_slot(4, KIND_SINGLE, 11, width=1, users=one_bit(2))
     b.define_slot(5, KIND_SINGLE, 11, width=1, users=one_bit(6))
-    b.define_slot(6, KIND_SINGLE, 12, width=WIDE, users=random_users(b.rng, 4))
+    b.define_slot(6, KIND_SINGLE, 12, width=WIDE, users=random_users(b.rng, 4, width=WIDE))
+    b.define_slot(7, KIND_SINGLE, 12, width=WIDE, users=one_bit(2))
     b.rewrite_slot(4, kind=KIND_COHERENT, second=12,
                    users=[(0, 1, THRESHOLD), (2, 4, THRESHOLD)])
     b.idle(4)
     b.header(11, [4, 5, 0])
-    b.rb(4, sym_start=1, sends=[1, None], expect="none", label="rejected first")
+    b.rb(4, sym_start=1, sends=[1, None], expect="rejected", label="rejected first")
     b.rb(5, expect="decode", label="after rejected")
     b.rb(0, expect="role none", label="symbol outside the slot")
     b.idle(6)
-    b.header(12, [4, 6, 6])
-    b.rb(4, sym_start=1, sends=[1, None], expect="none", label="rejected second")
+    b.header(12, [4, 7, 6, 6])
+    b.rb(4, sym_start=1, sends=[1, None], expect="rejected", label="rejected second")
+    b.rb(7, sends=[1, None], expect="rejected", label="window over a neighbour's candidate")
     b.rb(6, expect="decode", label="after rejected")
 
     # Truncate an RB-symbol with a header
@@ -950,13 +988,14 @@ def build_workload():
             kind = KIND_HOPPED
         else:
             kind = KIND_SINGLE
+        width = b.rng.choice([1, WIDE, WIDEST])
         if slot % 3 == 0:
-            users = one_bit(6)
+            users = one_bit(6) if width == 1 else spaced_one_bit(width)
         elif slot % 3 == 1:
-            users = random_users(b.rng, 6)
+            users = random_users(b.rng, 6, width=width)
         else:
-            users = random_users(b.rng, b.rng.randint(3, 5))
-        layouts.append((kind, users, b.rng.choice([1, WIDE, WIDEST])))
+            users = random_users(b.rng, b.rng.randint(3, 5), width=width)
+        layouts.append((kind, users, width))
 
     # Send six pairs of PUCCH symbols, 20 RB-symbols each, back to back
     for pair in range(6):
@@ -1080,9 +1119,10 @@ def build_slots():
 
     # Define in ascending order with scales that differ from the last slot written
     for slot in slots:
-        b.define_slot(slot, KIND_COHERENT, 2, 3, width=1 + slot % (LAGS + 1),
-                      users=random_users(b.rng, 6), scale=slot % 16,
-                      floor=FLOOR[KIND_COHERENT] >> slot % 16,
+        width = 1 + slot % (LAGS + 1)
+        b.define_slot(slot, KIND_COHERENT, 2, 3, width=width,
+                      users=random_users(b.rng, 6, width=width), scale=slot % 16,
+                      floor=FLOOR[KIND_SINGLE] >> slot % 16,
                       offsets=[b.rng.choice(range(4, 8)), b.rng.choice(range(8, 12))])
 
     # Write user 0 again after user 5, as a table write in any order must reach only its user
@@ -1166,7 +1206,8 @@ def build_slots():
     for slot in slots[::-1]:
         first = 4 if slot % 2 == 0 else 5
         b.define_slot(slot, KIND_HOPPED, first, first + 1, width=1 + slot % (LAGS + 1),
-                      users=random_users(b.rng, 6),
+                      users=random_users(b.rng, 6, width=1 + slot % (LAGS + 1)),
+                      floor=FLOOR[KIND_SINGLE],
                       offsets=[b.rng.randrange(8, 12), b.rng.randrange(4, 8)])
     b.idle(6)
     b.header(4, evens)
@@ -1222,7 +1263,8 @@ def build_slots():
 
     # Raise four or five status words in one cycle while six decision words hold the queue
     b.idle(100)
-    b.define_slot(0, KIND_SINGLE, 6, width=2, users=random_users(b.rng, 6))
+    b.define_slot(0, KIND_SINGLE, 6, width=2,
+                  users=[(m0, 0, THRESHOLD) for m0 in range(0, TONES, 2)])
     b.define_slot(1, KIND_SINGLE, 6, width=1, users=[(0, 1, THRESHOLD), (3, 4, THRESHOLD)])
     b.define_slot(2, KIND_SINGLE, 7, width=1, users=one_bit(2))
     for event in range(16):
@@ -1312,7 +1354,8 @@ def build_slots():
     b.idle(50)
     for slot in (16, 18):
         b.define_slot(slot, KIND_HOPPED, 8, 9, width=1 + slot % (LAGS + 1),
-                      users=random_users(b.rng, 6),
+                      users=random_users(b.rng, 6, width=1 + slot % (LAGS + 1)),
+                      floor=FLOOR[KIND_SINGLE],
                       offsets=[b.rng.randrange(8, 12), b.rng.randrange(4, 8)])
     b.idle(6)
     b.header(8, [16, 18])
@@ -1610,7 +1653,7 @@ def dtx_attempt(b, slot, symbol, target):
         shifts = [candidate_shifts(m0, form)[send] if send is not None else None
                   for (m0, form, _), send in zip(users, sends)]
         uncovered = uncovered_shifts({"users": users, "width": width})
-        if len(uncovered) < 3 or not valid_users(users):
+        if len(uncovered) < 3 or not valid_users(users, width):
             continue
         if kind in ("noise drop", "noise cover") and target[1] not in uncovered:
             continue
@@ -1684,7 +1727,7 @@ def tie_flips(entry, parts, kind):
                 for sign in (-1, 1):
                     nudged = [list(values) for values in metrics]
                     nudged[u][i] += sign * step
-                    if ring_search(shifts, nudged, energy, entry["width"])[1] != base:
+                    if ring_search(shifts, nudged)[1] != base:
                         flips.add(("tie", kind, shifts[u][i], sign, step))
     return flips
 
@@ -1718,12 +1761,14 @@ def tie_attempt(b, slot, symbol, target):
         return None
 
     # Keep the low kind at full width and small scales, where the low bits of a cross term count
+    # Take only the widths that the slot entry check accepts for these users
     if kind == "low":
         width, scale = LAGS + 1, rng.choice([0, 1, 2])
     elif kind.startswith("wide"):
         width, scale = LAGS + 1, rng.choice([0, 1, 2, 3, 6, 7, 8])
     else:
-        width, scale = rng.randint(1, LAGS + 1), rng.choice([0, 1, 2, 3, 6, 7, 8])
+        widths = [width for width in range(1, LAGS + 2) if valid_users(users, width)]
+        width, scale = rng.choice(widths), rng.choice([0, 1, 2, 3, 6, 7, 8])
     entry = margin_slot(b, slot, symbol, width, users, scale=scale)
     sends = [rng.randrange(len(CANDIDATES[form][0])) for _, form, _ in users]
     gains, samples = b.draw(slot, ROLE_FIRST, len(users), 150.0)
@@ -1880,7 +1925,7 @@ def build_powerup():
     b.reset(1)
 
     # Configure in the first cycle after the reset, then decode a single and a coherent pair
-    b.define_slot(0, KIND_SINGLE, 1, width=WIDE, users=one_bit(3))
+    b.define_slot(0, KIND_SINGLE, 1, width=WIDE, users=spaced_one_bit(WIDE))
     b.define_slot(1, KIND_COHERENT, 1, 2, width=1, users=[(0, 1, THRESHOLD), (4, 2, THRESHOLD)])
     b.idle(4)
     b.header(1, [0, 1])
@@ -1890,6 +1935,134 @@ def build_powerup():
     b.header(2, [1])
     b.rb(1, sym_start=1, expect="decode", label="coherent second")
     b.idle(20)
+    return b
+
+
+# Run: overlap
+
+# Words of a slot whose window reaches another user's candidate, one a cycle after a reset:
+# slot 0 single on symbol 5 at width 2, phase codes 1 on symbol 0, one-bit users on m0 0 and 1
+# with threshold 64, floor 1000, then a header and list for one RB-symbol
+OVERLAP_WORDS = [0x102A1200, 0x20000555, 0x20200555, 0x30002040, 0x30112040, 0x400003E8,
+                 0x85080000, 0x90000000]
+
+# Tones that strip to a pure shift-6 tone on every antenna, and the small shift-3 tone that
+# antenna 0 of stream 0 carries as the noise reference
+SHIFT_SIX_TONES = [0x0400FC00, 0xFC000400]
+SHIFT_THREE_TONES = [0x0480FB80, 0xFC800480, 0x0380FC80, 0xFB800380]
+
+# Allocations of the design review's DR-1 and DR-2 at each width: six one-bit users, three
+# two-bit users, and a one-bit pair on neighbouring m0, with the sends of each
+OVERLAP_REVIEW = [
+    ("DR-1 six one-bit users", lambda m: one_bit(6), lambda rng: [rng.randrange(2)
+                                                                 for _ in range(6)]),
+    ("DR-1 three two-bit users", lambda m: [(u, 2, THRESHOLD) for u in range(3)],
+     lambda rng: [rng.randrange(4) for _ in range(3)]),
+    ("neighbours both on candidate 0", lambda m: [(m, 1, THRESHOLD), (m + 1, 1, THRESHOLD)],
+     lambda rng: [0, 0]),
+    ("DR-2 sender beside a silent user", lambda m: [(m, 1, THRESHOLD), (m + 1, 1, THRESHOLD)],
+     lambda rng: [1, None]),
+]
+
+# Accepted allocations as close as the slot entry check allows at each width, from m0 m
+OVERLAP_CLOSE = {
+    2: [lambda m: [(m, 1, THRESHOLD), (m + 2, 1, THRESHOLD), (m + 4, 1, THRESHOLD)],
+        lambda m: [(m, 1, THRESHOLD), (m + 2, 0, THRESHOLD), (m + 4, 1, THRESHOLD)],
+        lambda m: [(m % 2 + k, 0, THRESHOLD) for k in range(0, TONES, 2)]],
+    3: [lambda m: [(m, 1, THRESHOLD), (m + 3, 1, THRESHOLD)],
+        lambda m: [(m % 3 + k, 0, THRESHOLD) for k in range(0, TONES, 3)],
+        lambda m: [(m % 3, 1, THRESHOLD), (m % 3 + 3, 0, THRESHOLD), (m % 3 + 9, 0, THRESHOLD)]],
+}
+OVERLAP_KINDS = [(KIND_SINGLE, "single"), (KIND_COHERENT, "coherent"), (KIND_HOPPED, "hopped")]
+
+
+def signed_tone(word):
+    return to_signed16(word >> 16), to_signed16(word)
+
+
+def overlap_words(b):
+    b.reset(4)
+    b.note("slot 0 width 2, users on m0 0 and 1, header and list, one word a cycle")
+    for word in OVERLAP_WORDS:
+        b.config(word)
+    b.slots[0] = {"kind": KIND_SINGLE, "first": 5, "second": 0, "width": 2,
+                  "users": [(0, 1, 64), (1, 1, 64)], "scale": 0, "floor": 1000,
+                  "phases": [[1] * TONES, [0] * TONES], "offsets": [0, 0]}
+    b.symbol, b.listed, b.count, b.position = 5, [0], 1, 0
+    tones = [[signed_tone(SHIFT_SIX_TONES[n % 2]) for n in range(TONES)] for _ in range(ANTENNAS)]
+    tones[0] = [signed_tone(SHIFT_THREE_TONES[n % 4]) for n in range(TONES)]
+    b.rb(0, sends=[1, None], tones=tones, expect="rejected",
+         label="user 0 on shift 6, user 1 silent, window of shift 7 over shift 6")
+
+
+def delayed_signals(b, slot, sends, amplitude):
+
+    # Give each sender a direct path and weaker paths one and two taps later, inside its window
+    width = b.slots[slot]["width"]
+    signals = []
+    for u, (m0, form, _) in enumerate(b.slots[slot]["users"]):
+        if sends[u] is None:
+            continue
+        delay = b.rng.uniform(0.0, 0.2)
+        paths = [(delay, 1.0)]
+        for tap in range(1, width):
+            size = b.rng.uniform(0.3, 0.6) / tap
+            paths.append((delay + tap, size * cmath.exp(2j * math.pi * b.rng.random())))
+        signals.append((u, m0 + CANDIDATES[form][0][sends[u]], amplitude, paths))
+    return signals
+
+
+def overlap_symbols(b, slot, kind, sends, expect, label, amplitude=None):
+
+    # Send one RB-symbol for a single, or both symbols of a pair, each under its own header
+    symbols = [b.slots[slot]["first"]]
+    if kind != KIND_SINGLE:
+        symbols.append(b.slots[slot]["second"])
+    for i, symbol in enumerate(symbols):
+        b.header(symbol, [slot])
+        role = b.role(slot)
+        tones = None
+        if amplitude is not None:
+            gains, samples = b.draw(slot, role, len(sends), 150.0)
+            tones = b.mix(slot, role, gains, samples, delayed_signals(b, slot, sends, amplitude))
+        last = i == len(symbols) - 1
+        b.rb(slot, sends=sends, tones=tones, sym_start=1,
+             expect=expect if last or expect == "rejected" else "none",
+             label=label if kind == KIND_SINGLE else "%s %s" % (label, ("first", "second")[i]))
+        b.idle(8)
+
+
+def build_overlap():
+    b = Builder("overlap", 1515)
+    overlap_words(b)
+    b.idle(DECISION_DELAY + 40)
+
+    # Reject the review's allocations at widths 2 and 3, in singles and both kinds of pair
+    slot = 1
+    for width in (WIDE, WIDEST):
+        for kind, kind_name in OVERLAP_KINDS:
+            for name, users, sends in OVERLAP_REVIEW:
+                m = b.rng.randrange(TONES - 1)
+                b.define_slot(slot, kind, 6, 7 if kind != KIND_SINGLE else 0, width=width,
+                              users=users(m))
+                overlap_symbols(b, slot, kind, sends(b.rng), "rejected",
+                                "%s at width %d, %s" % (name, width, kind_name), 3000.0)
+                slot = slot % 19 + 1
+
+    # Hold the closest accepted allocations to the bits sent, with delayed paths in the window
+    for width in (WIDE, WIDEST):
+        for kind, kind_name in OVERLAP_KINDS:
+            for allocation in OVERLAP_CLOSE[width]:
+                for _ in range(2):
+                    users = allocation(b.rng.randrange(3))
+                    sends = [None if b.rng.random() < 0.3 else b.rng.randrange(
+                        len(CANDIDATES[form][0])) for _, form, _ in users]
+                    b.define_slot(slot, kind, 8, 9 if kind != KIND_SINGLE else 0, width=width,
+                                  users=users)
+                    overlap_symbols(b, slot, kind, sends, "decode",
+                                    "closest users at width %d, %s" % (width, kind_name), 3000.0)
+                    slot = slot % 19 + 1
+    b.idle(40)
     return b
 
 
@@ -1910,7 +2083,7 @@ MISMATCH_SLICE = 1
 def build_mismatch():
     b = Builder("mismatch", 6060)
     prologue(b)
-    b.define_slot(0, KIND_SINGLE, 1, width=WIDE, users=random_users(b.rng, 6))
+    b.define_slot(0, KIND_SINGLE, 1, width=WIDE, users=random_users(b.rng, 6, width=WIDE))
     b.define_slot(1, KIND_SINGLE, 1, width=1, users=[(0, 1, THRESHOLD), (3, 4, THRESHOLD)])
     b.define_slot(2, KIND_SINGLE, 9, width=1, users=one_bit(2))
     b.idle(20)
@@ -1965,30 +2138,33 @@ BUILDERS = collections.OrderedDict([
     ("fullscale", build_fullscale), ("reset", build_reset), ("pairreset", build_pairreset),
     ("framing", build_framing), ("workload", build_workload), ("slots", build_slots),
     ("margins", build_margins), ("powerup", build_powerup), ("mismatch", build_mismatch),
-    ("paircuts", build_paircuts),
+    ("paircuts", build_paircuts), ("overlap", build_overlap),
 ])
 
 # Minimum counts that show each run exercises its cases
 CLAIMS = {
-    "basic": {"decisions": 40, "approximate": 1, "missing_first": 0, "code1": 2, "dtx": 1},
+    "basic": {"decisions": 40, "missing_first": 0, "code1": 4, "dtx": 1},
     "ring": {"decisions": 80},
     "dtx": {"dtx": 10},
     "pairs": {"missing_first": 3, "code5": 3},
     "fullscale": {"saturated": 4},
     "reset": {"lost": 6, "code4": 6},
     "pairreset": {"missing_first": 4, "code5": 4, "code3": 2, "code4": 4, "lost": 7},
-    "framing": {"code1": 6, "code2": 4, "code3": 1, "code4": 2, "code8": 1},
-    "workload": {"decisions": 600},
+    "framing": {"code1": 7, "code2": 4, "code3": 1, "code4": 2, "code8": 1},
+    "workload": {"decisions": 450},
     "slots": {"decisions": 400, "missing_first": 20, "hop_saturated": 18, "code1": 120,
               "code2": 20, "code3": 130, "code5": 20, "code8": 36, "fill_at_5": 1},
     "margins": {"sensitive": 350},
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
     "paircuts": {"missing_first": 4, "code3": 9, "code5": 4},
+    "overlap": {"code1": 41, "decisions": 60},
 }
 
 
 # Checks of one run
+
+REJECT_SOURCE = STATUS_SOURCES.index("reject")
 
 def intent_failures(builder, result):
     records = {record["start"]: record for record in result["records"]}
@@ -2000,16 +2176,17 @@ def intent_failures(builder, result):
         if record is None:
             failures.append(where + ": no record")
             continue
+
+        # Let only entries meant to be rejected, or cut before their last tone, meet the check
+        if record["rejected"] and expect not in ("rejected", "cut", "truncated"):
+            failures.append(where + ": entry rejected")
+            continue
         decided = record.get("decision")
         if expect == "decode":
             if decided is None:
                 failures.append(where + ": no decision")
                 continue
 
-            # Hold users to the sent candidates only where no window reaches another user's
-            # candidate, because a wide window cannot tell a neighbour from a delayed path
-            if not separated(record["entry"]):
-                continue
             for u, send in enumerate(intent["sends"]):
                 outcome = decided["results"][u]
                 if send is None and not outcome["dtx"]:
@@ -2030,6 +2207,16 @@ def intent_failures(builder, result):
                             (send is not None and outcome["index"] != send):
                         failures.append(where + ": user %d sent %s, decided %d dtx %d"
                                         % (u, send, outcome["index"], outcome["dtx"]))
+        elif expect == "rejected":
+            if not record["rejected"] or record["decisions"]:
+                outcomes = decided["results"] if decided else []
+                failures.append(where + ": not rejected, decided %s" % ", ".join(
+                    "user %d sent %s, candidate %d dtx %d" % (u, send, outcome["index"],
+                                                              outcome["dtx"])
+                    for u, (send, outcome) in enumerate(zip(intent["sends"], outcomes))))
+            elif not any(status["edge"] == record["start"] and status["code"] == 1
+                         and status["source"] == REJECT_SOURCE for status in result["statuses"]):
+                failures.append(where + ": no code 1 for the rejected entry")
         elif expect == "decided" and decided is None:
             failures.append(where + ": no decision")
         elif expect == "none" and record["decisions"]:
@@ -2067,13 +2254,14 @@ def search_failures(name, result):
     failures = []
     for record in result["records"]:
         decision = record.get("decision")
-        if decision is None or decision["approximate"]:
+        if decision is None:
             continue
-        best, _ = full_search(decision["shifts"], decision["metrics"], record["energy"],
-                              record["entry"]["width"])
-        if best != decision["score"]:
-            failures.append("%s rb at line %d: recursion %d, full search %d"
-                            % (name, record["start"], decision["score"], best))
+        best, best_choice = full_search(decision["shifts"], decision["metrics"])
+        choice = [result["index"] for result in decision["results"]]
+        if (best, best_choice) != (decision["score"], choice):
+            failures.append("%s rb at line %d: recursion %d %s, full search %d %s"
+                            % (name, record["start"], decision["score"], choice, best,
+                               best_choice))
     return failures
 
 
@@ -2094,7 +2282,7 @@ def statistics(builder, result):
         "statuses": len(result["statuses"]),
         "dtx": sum(1 for d in decisions if unpack_decision(d["word"])["dtx"]),
         "saturated": sum(1 for r in decided if r["saturated"]),
-        "approximate": sum(1 for r in decided if r["decision"]["approximate"]),
+        "rejected": sum(1 for r in result["records"] if r["rejected"]),
         "missing_first": sum(1 for r in decided if r["role"] == 2 and not r["flag"]),
         "hop_saturated": sum(1 for r in decided if r["role"] == ROLE_SECOND
                              and r["kind"] == KIND_HOPPED and r["saturated"]
@@ -2151,10 +2339,10 @@ def file_texts(builder, result):
 
 def report(name, stats):
     print("%-10s cycles %6d  rbs %3d  decisions %4d  lost %2d  statuses %2d  dtx %3d  "
-          "saturated %2d  approximate %2d  missing-first %2d  latency %2d  as sent %d/%d  codes %s"
+          "saturated %2d  rejected %3d  missing-first %2d  latency %2d  as sent %d/%d  codes %s"
           "%s"
           % (name, stats["cycles"], stats["rbs"], stats["decisions"], stats["lost"],
-             stats["statuses"], stats["dtx"], stats["saturated"], stats["approximate"],
+             stats["statuses"], stats["dtx"], stats["saturated"], stats["rejected"],
              stats["missing_first"], stats["latency"], stats["right"], stats["users"],
              " ".join("%d:%d" % (c, stats["code%d" % c]) for c in (1, 2, 3, 4, 5, 8)
                       if stats["code%d" % c]),
