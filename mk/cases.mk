@@ -1,15 +1,18 @@
 # Bench cases against a release
 
 # This file is read before the Makefile sets BUILD, so only recipes name it.
-CASES_RELEASE ?= ed291d7
+CASES_RELEASE ?= 07f2091
 CASES_BASELINE = $(BUILD)/cases_baseline
 CASES_FAULT = $(BUILD)/cases_fault
 CASE_CHANGES := tests/case_changes.txt
 compare_cases = python3 scripts/compare_cases.py --baseline $(CASES_BASELINE) \
   --baseline-package $(CASES_BASELINE)/pucch_pkg.sv --changes $(CASE_CHANGES) --cases $(1)
 
-# The fault check alters the first decision of this case, which must have no
-# listed changes, so that the word and its edge are checked on their own.
+# The fault check alters the first decision of this case. A case with no listed
+# change is held to the release, and one whose words changed on purpose to a
+# fresh generation of its run, and either must catch the altered word and edge.
+# Every case of release 1.4 changed with the slot entry check's window rule, so
+# this one is held to the generator.
 CASES_FAULT_CASE ?= basic
 
 .PHONY: cases-baseline check-cases check-cases-fault
@@ -55,10 +58,10 @@ check-cases-fault: cases-baseline
 	tail -1 $(CASES_FAULT)/clean.log; \
 	for copy in word edge; do \
 	  echo "check-cases-fault: $$copy fault"; \
-	  expected=$$([[ $$copy == word ]] && echo "decision words differ" || echo "edges not moved by"); \
+	  expected=$$([[ $$copy == word ]] && echo "decision words differ" || echo "edges (not moved by|differ from)"); \
 	  $(call compare_cases,$(CASES_FAULT)/$$copy) > $(CASES_FAULT)/$$copy.log && result=0 || result=$$?; \
 	  grep -E "^(case \S+ +FAIL|  \S+: |compare-cases: FAIL)" $(CASES_FAULT)/$$copy.log || true; \
-	  if [[ $$result != 0 ]] && grep -q "^  $(CASES_FAULT_CASE): .*$$expected" $(CASES_FAULT)/$$copy.log; then \
+	  if [[ $$result != 0 ]] && grep -qE "^  $(CASES_FAULT_CASE): .*$$expected" $(CASES_FAULT)/$$copy.log; then \
 	    caught=$$((caught + 1)); \
 	  else \
 	    missed=$$((missed + 1)); echo "check-cases-fault: $$copy fault not caught as $$expected"; \

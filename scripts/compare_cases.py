@@ -4,6 +4,7 @@
 import argparse
 import collections
 import difflib
+import multiprocessing
 import os
 import re
 import sys
@@ -14,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 from pucch_model import read_package  # noqa: E402
 
 SUFFIXES = ("stim", "dec", "sts")
-KINDS = ("stim", "last", "status-order", "added", "dropped")
+KINDS = ("stim", "last", "status-order", "words", "statuses", "added", "dropped")
 PATTERNS = {
     "stim": re.compile(r"^[0-9a-f]+$"),
     "dec": re.compile(r"^([0-9a-f]{16}) (\d+) (\d+)$"),
@@ -112,27 +113,78 @@ def compare_stimulus(old, new):
     return edge_map, "%d to %d lines, %s" % (len(old), len(new), ", ".join(parts))
 
 
-def compare_case(old, new, delay_change):
+def first_difference(old, new):
+    return next((i for i, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+
+
+def generated_case(name):
+    """Return the generator's stimulus, decisions and status words of one run."""
+    import make_cases
+    builder, result, _, _ = make_cases.evaluate(name)
+    texts = make_cases.file_texts(builder, result)
+    values = {}
+    for suffix in SUFFIXES:
+        values[suffix] = []
+        for line in texts[suffix]:
+            if line.startswith("#"):
+                continue
+            match = PATTERNS[suffix].match(line)
+            if suffix == "dec":
+                values[suffix].append((match.group(1), int(match.group(2)), int(match.group(3))))
+            else:
+                values[suffix].append(line)
+    return name, values
+
+
+def compare_generated(new, fresh):
+    """Hold a case whose words changed on purpose to a fresh generation of its run."""
+    failures = []
+    if new["stim"] != fresh["stim"]:
+        failures.append("stimulus differs from the generator's from line %d"
+                        % first_difference(new["stim"], fresh["stim"]))
+    new_words, fresh_words = [d[0] for d in new["dec"]], [d[0] for d in fresh["dec"]]
+    if new_words != fresh_words:
+        failures.append("decision words differ from the generator's from word %d (%d words "
+                        "generated, %d in the case)" % (first_difference(new_words, fresh_words),
+                                                         len(fresh_words), len(new_words)))
+    elif new["dec"] != fresh["dec"]:
+        failures.append("decision edges differ from the generator's from word %d"
+                        % first_difference(new["dec"], fresh["dec"]))
+    if new["sts"] != fresh["sts"]:
+        failures.append("status words differ from the generator's (%d generated, %d in the case)"
+                        % (len(fresh["sts"]), len(new["sts"])))
+    return failures
+
+
+def compare_case(old, new, delay_change, words_listed=False, fresh=None):
     """Return (counts text, hard failures, {kind: detail}) for a case in both sets."""
     failures = []
     found = {}
 
-    # Hold every decision word and its order
+    # Hold every decision word and its order, unless a listed cause changed them, when the
+    # case must match a fresh generation of its run instead
     old_words = [d[0] for d in old["dec"]]
     new_words = [d[0] for d in new["dec"]]
-    if old_words != new_words:
-        index = next((i for i, (a, b) in enumerate(zip(old_words, new_words)) if a != b),
-                     min(len(old_words), len(new_words)))
-        failures.append("decision words differ from word %d (%d words at the release, %d now)"
-                        % (index, len(old_words), len(new_words)))
+    words_changed = old_words != new_words
+    if words_changed:
+        detail = "decision words differ from word %d (%d words at the release, %d now)" % (
+            first_difference(old_words, new_words), len(old_words), len(new_words))
+        if words_listed:
+            found["words"] = detail
+            if fresh is None:
+                failures.append("no generator run for a listed change of words")
+            else:
+                failures += compare_generated(new, fresh)
+        else:
+            failures.append(detail)
 
     # Hold every status word, and find a change of order
     if old["sts"] != new["sts"]:
         if sorted(old["sts"]) == sorted(new["sts"]):
             found["status-order"] = "%d status words reordered" % len(new["sts"])
         else:
-            failures.append("status words differ (%d at the release, %d now)"
-                            % (len(old["sts"]), len(new["sts"])))
+            found["statuses"] = "status words differ (%d at the release, %d now)" % (
+                len(old["sts"]), len(new["sts"]))
 
     # Compare the stimulus, keeping the map of its unchanged edges
     edge_map = None
@@ -140,7 +192,11 @@ def compare_case(old, new, delay_change):
         edge_map, detail = compare_stimulus(old["stim"], new["stim"])
         found["stim"] = detail
 
-    # Check each decision's delay from its last tone, then where that tone went
+    # Check each decision's delay from its last tone, then where that tone went. Where the
+    # words changed on purpose, the generator's run holds the edges in place of the release.
+    if words_changed and words_listed:
+        return "%d decision words and %d status words held to the generator" % (
+            len(new_words), len(new["sts"])), failures, found
     moved = 0
     shifts = collections.Counter()
     bad_delay = []
@@ -193,6 +249,16 @@ def main():
         print("compare-cases: FAIL, %s" % error)
         return 1
     delay_change = new_delay - old_delay
+
+    # Generate the runs whose words changed on purpose, to hold their cases to the generator
+    regenerate = sorted(name for name, kind in listed if kind == "words"
+                        and name in old_names and name in new_names)
+    fresh = {}
+    if regenerate:
+        print("compare-cases: generating %d runs whose decision words changed on purpose"
+              % len(regenerate), flush=True)
+        with multiprocessing.Pool(4) as pool:
+            fresh = dict(pool.map(generated_case, regenerate))
     print("compare-cases: DECISION_DELAY %d at the release, %d now, so every decision moves by %d"
           % (old_delay, new_delay, delay_change))
     print("compare-cases: %s against %s, changes listed in %s"
@@ -224,7 +290,8 @@ def main():
             except (OSError, Unparsed) as error:
                 failures.append("unparsed %s" % error)
             else:
-                counts, hard, found = compare_case(old, new, delay_change)
+                counts, hard, found = compare_case(old, new, delay_change,
+                                                   (name, "words") in listed, fresh.get(name))
                 failures += hard
 
         # Match the differences found with the listed ones
