@@ -228,7 +228,7 @@ bench_json = python3 -c 'import json; bench = json.load(open("design.json"))["be
 # Own runs after the design description's
 # The sign-off bench takes twelve runs at most and the design description
 # holds twelve, so later cases run only here and in the own checks.
-BENCH_OWN_RUNS := +test=paircuts
+BENCH_OWN_RUNS := +test=paircuts +test=overlap
 
 bench:
 	@mkdir -p $(BENCH_DIR)
