@@ -356,7 +356,6 @@ module alloc_table
     rb_desc.width <= entry.width;
     rb_desc.users <= entry.users;
     rb_desc.noise_floor <= entry_floor;
-    rb_desc.approximate <= 1'b0;
     rb_desc.missing_first <= role_second & ~flag_read;
     for (int u = 0; u < USERS_MAX; u++) begin
       rb_desc.m0[u] <= entry_users[u].m0;
@@ -381,7 +380,6 @@ module alloc_table
   // Check the entry over the next cycles
   logic desc_loaded;
   logic check_reject;
-  logic check_approximate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,7 +400,6 @@ module alloc_table
     .m0           (rb_desc.m0),
     .format       (rb_desc.format),
     .reject       (check_reject),
-    .approximate  (check_approximate),
     .status_valid (reject_valid),
     .status       (reject_status)
   );
@@ -477,7 +474,6 @@ module alloc_table
   always_comb begin
     metric_desc = rb_desc;
     metric_desc.users = check_reject ? 3'd0 : rb_desc.users;
-    metric_desc.approximate = check_approximate;
   end
 
 endmodule

@@ -14,7 +14,6 @@ module entry_check
   input  logic [5:0][2:0]       format,
 
   output logic                  reject,
-  output logic                  approximate,
   output logic                  status_valid,
   output status_t               status
 );
@@ -134,18 +133,20 @@ module entry_check
     end
   end
 
-  // Look for windows that meet between users that are not ring neighbours
+  // Look for a candidate in the window of another user's candidate
+  // A window cannot tell that user's direct path from the covering user's
+  // delayed path, so such an entry is rejected. A user's own candidates are at
+  // least three shifts apart, so its window never holds one of them.
   always_comb begin
-    overlap = 1'b0;
+    logic [11:0] windows;
+    logic [11:0] candidates_all;
+    windows = 12'b0;
+    candidates_all = 12'b0;
     for (int u = 0; u < USERS_MAX; u++) begin
-      for (int v = u + 2; v < USERS_MAX; v++) begin
-        if (!(u == 0 && v == 32'(stage_users) - 1)) begin
-          if (|((window[u] & stage_candidates[v]) | (window[v] & stage_candidates[u]))) begin
-            overlap = 1'b1;
-          end
-        end
-      end
+      windows = windows | window[u];
+      candidates_all = candidates_all | stage_candidates[u];
     end
+    overlap = |(windows & candidates_all);
   end
 
   // Second stage
@@ -153,11 +154,10 @@ module entry_check
     if (!rst_n) begin
       status_valid <= 1'b0;
     end else begin
-      status_valid <= stage_valid & (stage_reject | shared);
+      status_valid <= stage_valid & (stage_reject | shared | overlap);
     end
     if (stage_valid) begin
-      reject <= stage_reject | shared;
-      approximate <= overlap & ~(stage_reject | shared);
+      reject <= stage_reject | shared | overlap;
     end
     status.slot <= stage_slot;
     status.symbol <= stage_symbol;

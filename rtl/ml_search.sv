@@ -274,11 +274,9 @@ module ml_search
     .start           (last_word),
     .count           (count),
     .user_count      (desc.users),
-    .width           (desc.width),
     .candidate_shift (candidate_shift),
     .candidate_count (candidate_count),
     .metric_store    (metric_store),
-    .energy_store    (energy_store),
     .choice          (choice),
     .chosen_shift    (chosen_shift)
   );

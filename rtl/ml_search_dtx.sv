@@ -61,21 +61,11 @@ module ml_search_dtx
   // Tap readers
   // Reader 0 walks the uncovered shifts for the noise sum before the share
   // stage uses the readers for the chosen windows.
-  logic [11:0]             claimed;
   logic [3:0]              share_shift;
   logic [11:0]             share_hot;
   logic [LAGS:0][11:0]     tap_select;
   logic [LAGS:0][31:0]     tap_energy;
   logic [LAGS:0]           tap_own;
-
-  always_comb begin
-    claimed = '0;
-    for (int u = 0; u < 6; u++) begin
-      if (3'(u) < desc.users) begin
-        claimed = claimed | one_hot(chosen_shift[u]);
-      end
-    end
-  end
 
   // Read the stage users' entries
   logic [7:0]  threshold;
@@ -106,12 +96,12 @@ module ml_search_dtx
 
   assign share_hot = one_hot(share_shift);
 
-  // Take the window taps that no other user's shift owns
-  // The user's own shift is never a lower tap of its window, so a claimed
-  // lower tap always belongs to another user.
+  // Take the taps of the chosen window
+  // The slot check leaves no other user's candidate in a window, so every tap
+  // of the window is the user's own.
   always_comb begin
     for (int d = 0; d <= LAGS; d++) begin
-      tap_own[d] = d == 0 || (d < int'(desc.width) && (claimed & rotate_down(share_hot, d)) == '0);
+      tap_own[d] = d == 0 || d < int'(desc.width);
       if (noise_phase) begin
         tap_select[d] = d == 0 ? (one_hot(noise_tap) & uncovered) : '0;
       end else begin
@@ -259,9 +249,10 @@ module ml_search_dtx
     .gated_clk   (word_clock)
   );
 
+  // Pack the decision word, bit 32 reserved as zero
   always_ff @(posedge word_clock) begin
     word_data <= {2'b01, desc.slot, desc.symbol, word_user, word_m0, word_format,
-                  scale_choice, scale_shift, dtx, harq, sr, desc.approximate, saturated,
+                  scale_choice, scale_shift, dtx, harq, sr, 1'b0, saturated,
                   desc.missing_first, share_field};
   end
 

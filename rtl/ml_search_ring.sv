@@ -8,11 +8,9 @@ module ml_search_ring
   input  logic                 start,
   input  logic [5:0]           count,
   input  logic [2:0]           user_count,
-  input  logic [1:0]           width,
   input  logic [5:0][3:0][3:0] candidate_shift,
   input  logic [5:0][2:0]      candidate_count,
   input  logic [11:0][ML_METRIC_WIDTH-1:0] metric_store,
-  input  logic [11:0][31:0]    energy_store,
   output logic [5:0][1:0]      choice,
   output logic [5:0][3:0]      chosen_shift
 );
@@ -31,15 +29,6 @@ module ml_search_ring
   localparam int SECOND_DONE = SECOND_FIRST_ADD + PASS_COUNTS;
   localparam int DECIDE_COUNT = SECOND_DONE + 1;
 
-  function automatic logic in_window(input logic [3:0] center, input logic [3:0] tap, input logic [1:0] width_taps);
-    logic [4:0] distance;
-    distance = {1'b0, center} - {1'b0, tap};
-    if (distance[4]) begin
-      distance = distance + 5'd12;
-    end
-    return distance < {3'b0, width_taps};
-  endfunction
-
   // Step plan
   // The plan counts 1 to PLAN_LAST in each pass. Step n joins user n+1 for n
   // below LAST_STEP, and steps past the last user pass every chain state
@@ -56,7 +45,6 @@ module ml_search_ring
   logic [2:0]      step_count;
   logic            step_real;
   logic            step_close;
-  logic            step_penalty;
 
   assign plan_second = count >= 6'(INIT_COUNT + PASS_COUNTS);
   assign plan_active = count >= 6'(INIT_COUNT) && count < 6'(INIT_COUNT + 2 * PASS_COUNTS);
@@ -87,23 +75,18 @@ module ml_search_ring
       step_count <= user_candidates;
       step_real <= !start && step_number != 3'(LAST_STEP) && step_user < user_count;
       step_close <= !start && step_number == 3'(LAST_STEP);
-      // Close with a penalty only from three users, as two share one pair
-      step_penalty <= user_count >= 3'd3;
     end
   end
 
   // Read the step's candidates
   logic [3:0][ML_METRIC_WIDTH-1:0] metric_current;
-  logic [3:0][31:0] energy_current;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       metric_current[c] = '0;
-      energy_current[c] = '0;
       for (int tap = 0; tap < 12; tap++) begin
         if (step_shift[c] == 4'(tap)) begin
           metric_current[c] = metric_store[tap];
-          energy_current[c] = energy_store[tap];
         end
       end
     end
@@ -114,8 +97,6 @@ module ml_search_ring
   logic             step_store;
   logic             previous_clock;
   logic             previous_load;
-  logic [3:0][3:0]  previous_shift;
-  logic [3:0][31:0] previous_energy;
   logic [2:0]       previous_count;
 
   assign step_store = plan_active && !plan[0] && plan <= 4'(PLAN_LAST);
@@ -129,58 +110,16 @@ module ml_search_ring
   );
 
   always_ff @(posedge previous_clock) begin
-    previous_shift <= step_shift;
-    previous_energy <= energy_current;
     previous_count <= step_count;
   end
 
   // Step values
-  // A user's candidates lie at least three shifts apart and a window spans at
-  // most three taps, so for each candidate of the step at most one earlier
-  // candidate lies in its window. Two subtractions per candidate then cover
-  // every pair: the candidate's own energy when it lies in the earlier window,
-  // and the earlier candidate's energy when that lies in its window. Both apply
-  // only to equal shifts, which the slot check rejects, so the first is taken.
-  // A step value is a window metric less at most one energy, so it fits the
-  // metric width, and the adders sign-extend it to the score width.
-  logic [3:0][3:0]                  covers_current;
-  logic [3:0][3:0]                  covers_previous;
-  logic [3:0][ML_METRIC_WIDTH-1:0]  base_value;
-  logic [3:0][ML_METRIC_WIDTH-1:0]  own_value;
-  logic [3:0][ML_METRIC_WIDTH-1:0]  earlier_value;
+  // The slot check rejects every entry in which a candidate of one user lies
+  // in the window of another user's candidate, so no pair of users shares a
+  // tap and each step adds the candidate's window metric alone. The closure
+  // adds nothing.
   logic [3:0][3:0][ML_METRIC_WIDTH-1:0] step_value;
-  logic [3:0][3:0]                  step_allowed;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      logic [31:0] own_energy;
-      logic [31:0] earlier_energy;
-      for (int prior = 0; prior < 4; prior++) begin
-        covers_current[prior][c] = in_window(previous_shift[prior], step_shift[c], width);
-        covers_previous[prior][c] = in_window(step_shift[c], previous_shift[prior], width);
-      end
-
-      // Pick the operands, with no metric at the closure
-      earlier_energy = '0;
-      for (int prior = 0; prior < 4; prior++) begin
-        if (covers_previous[prior][c] && 3'(prior) < previous_count) begin
-          earlier_energy = earlier_energy | previous_energy[prior];
-        end
-      end
-      own_energy = energy_current[c];
-      base_value[c] = metric_current[c];
-      if (step_close) begin
-        base_value[c] = '0;
-        if (!step_penalty) begin
-          own_energy = '0;
-          earlier_energy = '0;
-        end
-      end
-
-      own_value[c] = base_value[c] - ML_METRIC_WIDTH'(own_energy);
-      earlier_value[c] = base_value[c] - ML_METRIC_WIDTH'(earlier_energy);
-    end
-  end
+  logic [3:0][3:0]                      step_allowed;
 
   always_comb begin
     for (int prior = 0; prior < 4; prior++) begin
@@ -189,18 +128,15 @@ module ml_search_ring
         logic current_in_range;
         prior_in_range = 3'(prior) < previous_count;
         current_in_range = 3'(c) < step_count;
-        if (!step_real && !step_close) begin
+        if (step_real) begin
+          step_value[prior][c] = metric_current[c];
+          step_allowed[prior][c] = prior_in_range && current_in_range;
+        end else if (step_close) begin
+          step_value[prior][c] = '0;
+          step_allowed[prior][c] = prior_in_range && current_in_range;
+        end else begin
           step_value[prior][c] = '0;
           step_allowed[prior][c] = prior == c && prior_in_range;
-        end else begin
-          if (covers_current[prior][c]) begin
-            step_value[prior][c] = own_value[c];
-          end else if (covers_previous[prior][c]) begin
-            step_value[prior][c] = earlier_value[c];
-          end else begin
-            step_value[prior][c] = base_value[c];
-          end
-          step_allowed[prior][c] = prior_in_range && current_in_range;
         end
       end
     end

@@ -34,7 +34,6 @@ package pucch_pkg;
     // DTX threshold with four fraction bits
     logic [5:0][7:0]  threshold;
     logic [22:0]      noise_floor;
-    logic             approximate;
     logic             missing_first;
   } rb_desc_t;
 
