@@ -2012,13 +2012,16 @@ def delayed_signals(b, slot, sends, amplitude):
     return signals
 
 
-def overlap_symbols(b, slot, kind, sends, expect, label, amplitude=None):
+def overlap_symbols(b, slot, kind, sends, expect, label, amplitude=None, parts=(0, 1)):
 
-    # Send one RB-symbol for a single, or both symbols of a pair, each under its own header
+    # Send one RB-symbol for a single, or the given symbols of a pair, each under its own header
     symbols = [b.slots[slot]["first"]]
     if kind != KIND_SINGLE:
         symbols.append(b.slots[slot]["second"])
+    symbols = [symbols[i] if i in parts else None for i in range(len(symbols))]
     for i, symbol in enumerate(symbols):
+        if symbol is None:
+            continue
         b.header(symbol, [slot])
         role = b.role(slot)
         tones = None
@@ -2181,6 +2184,8 @@ def intent_failures(builder, result):
         if record["rejected"] and expect not in ("rejected", "cut", "truncated"):
             failures.append(where + ": entry rejected")
             continue
+        if "flag" in intent and record["flag"] != intent["flag"]:
+            failures.append(where + ": first-symbol flag %s" % record["flag"])
         decided = record.get("decision")
         if expect == "decode":
             if decided is None:
