@@ -1975,6 +1975,23 @@ OVERLAP_CLOSE = {
 }
 OVERLAP_KINDS = [(KIND_SINGLE, "single"), (KIND_COHERENT, "coherent"), (KIND_HOPPED, "hopped")]
 
+# Edges of the window rule in singles: the label, width, users as (m0, format) and the sends,
+# None for a rejected entry's random sends
+OVERLAP_EDGES = [
+    ("SR users on m0 0 and 11, shift 11 in the window of 0", 2, [(0, 0), (11, 0)], None),
+    ("SR users on m0 0 and 10 across the wrap", 2, [(0, 0), (10, 0)], [0, None]),
+    ("SR users on m0 0 and 10 across the wrap", 2, [(0, 0), (10, 0)], [None, 0]),
+    ("SR users on m0 0 and 10 across the wrap", 2, [(0, 0), (10, 0)], [0, 0]),
+    ("SR user on m0 0, one-bit user on m0 5 with candidate 11", 2, [(0, 0), (5, 1)], None),
+    ("SR users two shifts apart", 3, [(4, 0), (6, 0)], None),
+    ("one-bit users two shifts apart", 3, [(1, 1), (3, 1)], None),
+    ("SR users on m0 0 and 10, two shifts apart across the wrap", 3, [(0, 0), (10, 0)], None),
+    ("SR users three shifts apart", 3, [(4, 0), (7, 0)], [0, None]),
+    ("SR users three shifts apart", 3, [(4, 0), (7, 0)], [None, 0]),
+    ("SR users on m0 0 and 9, three shifts apart across the wrap", 3, [(0, 0), (9, 0)], [0, 0]),
+    ("one-bit users three shifts apart", 3, [(2, 1), (5, 1)], [1, None]),
+]
+
 
 def signed_tone(word):
     return to_signed16(word >> 16), to_signed16(word)
@@ -2035,6 +2052,33 @@ def overlap_symbols(b, slot, kind, sends, expect, label, amplitude=None, parts=(
         b.idle(8)
 
 
+def random_sends(b, users):
+    return [b.rng.randrange(len(CANDIDATES[form][0])) for _, form, _ in users]
+
+
+def window_only(b, users, width):
+
+    # Check that an entry meant for rejection passes at width 1, so that only its windows meet
+    if not valid_users(users) or valid_users(users, width):
+        b.problems.append("overlap: users %s at width %d are not rejected by their windows alone"
+                          % (users, width))
+
+
+def overlap_edges(b, slot):
+
+    # Send each edge of the window rule once, held to code 1 or to the bits sent
+    for label, width, pairs, sends in OVERLAP_EDGES:
+        users = [(m0, form, THRESHOLD) for m0, form in pairs]
+        expect = "rejected" if sends is None else "decode"
+        if sends is None:
+            window_only(b, users, width)
+        b.define_slot(slot, KIND_SINGLE, 6, width=width, users=users)
+        overlap_symbols(b, slot, KIND_SINGLE, sends or random_sends(b, users), expect,
+                        "%s at width %d" % (label, width), 3000.0)
+        slot = slot % 19 + 1
+    return slot
+
+
 def build_overlap():
     b = Builder("overlap", 1515)
     overlap_words(b)
@@ -2065,6 +2109,10 @@ def build_overlap():
                     overlap_symbols(b, slot, kind, sends, "decode",
                                     "closest users at width %d, %s" % (width, kind_name), 3000.0)
                     slot = slot % 19 + 1
+
+    # Add the window rule's edges
+    b.problems = []
+    slot = overlap_edges(b, slot)
     b.idle(40)
     return b
 
@@ -2161,7 +2209,7 @@ CLAIMS = {
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
     "paircuts": {"missing_first": 4, "code3": 9, "code5": 4},
-    "overlap": {"code1": 41, "decisions": 60},
+    "overlap": {"code1": 46, "decisions": 74},
 }
 
 
