@@ -2079,6 +2079,32 @@ def overlap_edges(b, slot):
     return slot
 
 
+def four_candidate_users(b, slot):
+    for width in (WIDE, WIDEST):
+        for form in (2, 3):
+
+            # Reject a four-candidate user beside an SR or one-bit user on no shared candidate
+            for other in (0, 1):
+                m0 = b.rng.randrange(TONES)
+                step = b.rng.choice([k for k in range(1, TONES) if k % 3])
+                users = sorted([(m0, form, THRESHOLD), ((m0 + step) % TONES, other, THRESHOLD)])
+                window_only(b, users, width)
+                b.define_slot(slot, KIND_SINGLE, 6, width=width, users=users)
+                overlap_symbols(b, slot, KIND_SINGLE, random_sends(b, users), "rejected",
+                                "format %d user with a format %d user at width %d"
+                                % (form, other, width), 3000.0)
+                slot = slot % 19 + 1
+
+            # Decide the user alone on each of its candidates
+            users = [(b.rng.randrange(TONES), form, THRESHOLD)]
+            for send in range(4):
+                b.define_slot(slot, KIND_SINGLE, 8, width=width, users=users)
+                overlap_symbols(b, slot, KIND_SINGLE, [send], "decode",
+                                "format %d user alone at width %d" % (form, width), 3000.0)
+                slot = slot % 19 + 1
+    return slot
+
+
 def build_overlap():
     b = Builder("overlap", 1515)
     overlap_words(b)
@@ -2110,9 +2136,10 @@ def build_overlap():
                                     "closest users at width %d, %s" % (width, kind_name), 3000.0)
                     slot = slot % 19 + 1
 
-    # Add the window rule's edges
+    # Add the window rule's edges and four-candidate users
     b.problems = []
     slot = overlap_edges(b, slot)
+    slot = four_candidate_users(b, slot)
     b.idle(40)
     return b
 
@@ -2209,7 +2236,7 @@ CLAIMS = {
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
     "paircuts": {"missing_first": 4, "code3": 9, "code5": 4},
-    "overlap": {"code1": 46, "decisions": 74},
+    "overlap": {"code1": 54, "decisions": 90},
 }
 
 
