@@ -2105,6 +2105,40 @@ def four_candidate_users(b, slot):
     return slot
 
 
+def rewritten_pairs(b, slot):
+    for width in (WIDE, WIDEST):
+        for kind, kind_name in OVERLAP_KINDS[1:]:
+            m0 = b.rng.randrange(TONES - width)
+            near = [(m0, 1, THRESHOLD), (m0 + width - 1, 0, THRESHOLD)]
+            spaced = [(m0, 1, THRESHOLD), (m0 + width, 0, THRESHOLD)]
+            label = "%s pair at width %d" % (kind_name, width)
+            window_only(b, near, width)
+
+            # Reject both symbols, then rewrite the slot to spaced users and decode a pair
+            b.define_slot(slot, kind, 10, 11, width=width, users=near)
+            overlap_symbols(b, slot, kind, random_sends(b, near), "rejected",
+                            "SR user beside a one-bit user, " + label, 3000.0)
+            b.rewrite_slot(slot, users=spaced)
+            overlap_symbols(b, slot, kind, random_sends(b, spaced), "decode",
+                            "rewritten to spaced users, " + label, 3000.0)
+            b.intents[-1]["flag"] = True
+
+            # Send a rejected first symbol alone, whose flag the rewrite must clear
+            b.rewrite_slot(slot, users=near)
+            overlap_symbols(b, slot, kind, random_sends(b, near), "rejected",
+                            "SR user beside a one-bit user, first alone, " + label, 3000.0,
+                            parts=(0,))
+            b.rewrite_slot(slot, users=spaced)
+            overlap_symbols(b, slot, kind, random_sends(b, spaced), "decode",
+                            "rewritten, second alone, " + label, 3000.0, parts=(1,))
+            b.intents[-1]["flag"] = False
+            overlap_symbols(b, slot, kind, random_sends(b, spaced), "decode",
+                            "rewritten, whole pair, " + label, 3000.0)
+            b.intents[-1]["flag"] = True
+            slot = slot % 19 + 1
+    return slot
+
+
 def build_overlap():
     b = Builder("overlap", 1515)
     overlap_words(b)
@@ -2136,10 +2170,11 @@ def build_overlap():
                                     "closest users at width %d, %s" % (width, kind_name), 3000.0)
                     slot = slot % 19 + 1
 
-    # Add the window rule's edges and four-candidate users
+    # Add the window rule's edges, four-candidate users and rewritten pairs
     b.problems = []
     slot = overlap_edges(b, slot)
     slot = four_candidate_users(b, slot)
+    slot = rewritten_pairs(b, slot)
     b.idle(40)
     return b
 
@@ -2236,7 +2271,7 @@ CLAIMS = {
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
     "paircuts": {"missing_first": 4, "code3": 9, "code5": 4},
-    "overlap": {"code1": 54, "decisions": 90},
+    "overlap": {"code1": 66, "decisions": 114, "missing_first": 4, "code5": 4},
 }
 
 
