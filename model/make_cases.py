@@ -1992,6 +1992,19 @@ OVERLAP_EDGES = [
     ("one-bit users three shifts apart", 3, [(2, 1), (5, 1)], [1, None]),
 ]
 
+# DTX at the fewest uncovered shifts and with none, where the floor decides: the width, users as
+# (m0, format), the number of uncovered shifts and the sends. The sender's candidate sits next to
+# an uncovered shift where one is left, so that its sidelobes raise the noise reference at least
+# as much as any silent user's taps.
+OVERLAP_DTX = [
+    (1, [(0, 2), (1, 2), (2, 1), (5, 0)], 1, [0, None, None, None]),
+    (1, [(0, 2), (1, 2), (2, 2)], 0, [0, None, None]),
+    (2, [(0, 1), (2, 1), (4, 0)], 2, [None, 1, None]),
+    (2, [(0, 1), (2, 1), (4, 1)], 0, [0, None, None]),
+    (3, [(0, 1), (3, 0)], 3, [1, None]),
+    (3, [(0, 1), (3, 1)], 0, [0, None]),
+]
+
 
 def signed_tone(word):
     return to_signed16(word >> 16), to_signed16(word)
@@ -2139,6 +2152,23 @@ def rewritten_pairs(b, slot):
     return slot
 
 
+def fewest_uncovered(b, slot):
+    for width, pairs, count, sends in OVERLAP_DTX:
+        users = [(m0, form, THRESHOLD) for m0, form in pairs]
+        entry = {"users": users, "width": width}
+        if len(uncovered_shifts(entry)) != count or not valid_users(users, width):
+            b.problems.append("overlap: users %s at width %d do not leave %d uncovered shifts"
+                              % (pairs, width, count))
+
+        # Decide the sender and the silent users in every kind
+        for kind, kind_name in OVERLAP_KINDS:
+            b.define_slot(slot, kind, 12, 13 if kind != KIND_SINGLE else 0, width=width,
+                          users=users)
+            overlap_symbols(b, slot, kind, sends, "decode", "%d uncovered shift%s at width %d, %s"
+                            % (count, "" if count == 1 else "s", width, kind_name), 3000.0)
+            slot = slot % 19 + 1
+
+
 def build_overlap():
     b = Builder("overlap", 1515)
     overlap_words(b)
@@ -2170,11 +2200,13 @@ def build_overlap():
                                     "closest users at width %d, %s" % (width, kind_name), 3000.0)
                     slot = slot % 19 + 1
 
-    # Add the window rule's edges, four-candidate users and rewritten pairs
+    # Add the window rule's edges, four-candidate users, rewritten pairs and DTX at the
+    # fewest uncovered shifts
     b.problems = []
     slot = overlap_edges(b, slot)
     slot = four_candidate_users(b, slot)
     slot = rewritten_pairs(b, slot)
+    fewest_uncovered(b, slot)
     b.idle(40)
     return b
 
@@ -2271,7 +2303,7 @@ CLAIMS = {
     "mismatch": {"code1": 1, "code2": 1, "code3": 1, "code4": 1, "code8": 1},
     "powerup": {"decisions": 5},
     "paircuts": {"missing_first": 4, "code3": 9, "code5": 4},
-    "overlap": {"code1": 66, "decisions": 114, "missing_first": 4, "code5": 4},
+    "overlap": {"code1": 66, "decisions": 165, "missing_first": 4, "code5": 4},
 }
 
 
