@@ -128,48 +128,44 @@ For W = 2 this is E[c] + E[c-1] - 2 C_1[c-1]. M is not clamped. With
 ``LAGS`` = 2 it lies within -3 x 2^32 to 6 x 2^32, so it fits ``ML_METRIC_WIDTH``
 (34 + ``LAGS``) signed bits.
 
-Ownership and the score
------------------------
+Separated windows and the score
+-------------------------------
 
-A hypothesis chooses one candidate for each user. A chosen shift owns its own
-tap. For two chosen shifts a and b::
-
-   P(a, b) = E[b] if b is in the window of a, plus E[a] if a is in the window of b
-
-The exact score of a hypothesis is the sum of its users' M less P over every
-pair of users. The search uses only pairs of ring neighbours: users are taken in
-list order (ascending m0) and the last is next to the first.
+The slot entry check (Interface, Slot entry checks) rejects every entry in
+which a candidate of one user lies in the window of a candidate of another
+user, because a window cannot tell that user's direct path on a tap below its
+candidate from the covering user's own delayed path. For example, one-bit
+users at m0 0 and 1 at width 2, with energy on tap 6 alone, give the
+hypotheses (0, 7), (6, 1) and (6, 7) the same information, so no score can
+tell which user sent. In every accepted entry each tap lies in the window of
+at most one user's candidates, and the score of a hypothesis is the sum of its
+users' window metrics M.
 
 Recursion
 ---------
 
-The search runs one chain for each candidate c1 of user 1 (up to four)::
+The search takes users in list order (ascending m0) as a ring, the last next
+to the first, and runs one chain for each candidate c1 of user 1 (up to
+four)::
 
    J_1(c)  = M_1(c1) for c = c1, invalid otherwise
-   J_u(c)  = M_u(c) + max over valid c' of (J_(u-1)(c') - P(c', c))
+   J_u(c)  = M_u(c) + max over valid c' of J_(u-1)(c')
 
-With U users the final score of a chain is J_U(cU) - P(cU, c1) for U of 3 or
-more, and J_U(cU) for U of 1 or 2, since with two users their pair is already
-counted once. The hypothesis with the highest final score wins. Every compare
-keeps the lower index on a tie: c' in candidate order, then chains in order
-of c1, then cU in candidate order. Traceback gives each user's candidate.
-A step's M_u(c) - P(c', c), and the closure's -P(cU, c1), is a metric less at
-most one energy, because two distinct shifts never lie in each other's
-windows, so it fits ``ML_METRIC_WIDTH`` signed bits too. Sums fit
-``ML_SCORE_WIDTH`` (37 + ``LAGS``) signed bits. The model asserts all three
-widths.
-
-The approximate bit is set when some pair of users that are not ring
-neighbours (possible only with four or more users) has candidates a and b with
-b in the window of a, other than a itself, or the reverse.
+The closure back to user 1 adds nothing, so the final score of a chain is the
+largest J_U(cU). The hypothesis with the highest
+final score wins. Every compare keeps the lower index on a tie: c' in
+candidate order, then chains in order of c1, then cU in candidate order.
+Traceback gives each user's candidate. Step values are window metrics, which
+fit ``ML_METRIC_WIDTH`` signed bits, and sums fit ``ML_SCORE_WIDTH``
+(37 + ``LAGS``) signed bits. The model asserts both widths.
 
 DTX
 ---
 
 A shift is covered when it lies in the window of any candidate of any user.
-With U_n uncovered shifts and their energy sum S_n, and for user u its own taps
-(the taps of its chosen window that no other user's chosen shift equals), their
-number n_u and energy sum S_u, user u is DTX when::
+With U_n uncovered shifts and their energy sum S_n, and for user u the taps of
+its chosen window, their number n_u (the window width) and energy sum S_u,
+user u is DTX when::
 
    16 S_u U_n < T_u n_u S_n        (U_n > 0)
    16 S_u < T_u n_u F              (U_n = 0, F the slot's noise floor)

@@ -24,20 +24,27 @@ unless the entry names a script or a sign-off check.
        won. Six one-bit users at m0 = 0 to 5 failed the same way across the
        wrap from user 6 to user 1.
      - high
-     - Users form a ring, closed exactly by one recursion chain for each
-       candidate of the first user. Overlap is counted by tap ownership. RBs
-       where users that are not ring neighbours could meet carry the
-       approximate bit. The window width is set for each slot.
+     - The window width is set for each slot, and the slot entry check rejects
+       (code 1) every entry in which a candidate of one user lies in the
+       window of another user's candidate, as both cases do at width 2,
+       because a window cannot tell another user's direct path from the
+       covering user's delayed path. An accepted entry has no shared taps, so
+       the score is the sum of the users' window metrics. Users form a ring,
+       closed by one recursion chain for each candidate of the first user.
      - Model recursion against a search over every hypothesis on random RBs,
-       and run ``ring``
+       runs ``ring`` and ``overlap`` (both cases at widths 2 and 3 rejected,
+       closest accepted users held to the bits sent)
    * - DR-2
      - One-bit users A (shifts 0 and 6) and B (1 and 7). A sends on shift 6
        and B is silent. B's window at 7 includes tap 6, so B's metric passed
        its DTX threshold on A's energy and B reported a HARQ bit.
      - high
-     - DTX is judged on the user's own taps, those of its chosen window that
-       no other chosen shift owns, against T x N x (number of own taps).
-     - Run ``dtx``, at both window widths
+     - The slot entry check rejects the entry (code 1), since B's candidate 7
+       holds A's candidate 6 in its window at width 2 or more. Ownership of
+       taps cannot mend it: with energy on tap 6 alone, A at 6 and B at 7
+       explain the taps equally well. DTX is judged on the energy of the
+       user's chosen window against T x N x (window width).
+     - Runs ``dtx`` and ``overlap``, at widths 1, 2 and 3
    * - DR-3
      - Pair P on symbols 11 and 12 and pair Q on 12 and 13. With slots taken
        from the position in the stream, Q's second symbol combined with P's
@@ -708,3 +715,75 @@ from the SRAM halos and hold strips (none inside), the leakage of the spares
 (45 nW a cluster at TT with the inputs low, 1.3 uW a slice and 1.6 uW at the
 top, against 0.59 mW of slice leakage), both outlines within their goals with
 the spares in, and the chain stitch before the spares are inserted.
+
+Separated windows
+-----------------
+
+The slot entry check's window rule of release 1.5, with the search's
+ownership terms and the approximate bit removed (specification, Spine
+pipeline), was reviewed in the same way, apart from its writing and against
+the requirements and the changed specification, interface and arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-56
+     - The decision word still named bit 32 as the approximate bit, and bits
+       29:0 as the user's own share, which the arithmetic no longer defined.
+       Four SR-only users at m0 0, 2, 4 and 6 at width 2 left the bit's value
+       open.
+     - medium
+     - Bit 32 is reserved as zero, and bits 29:0 hold the energy S_u of the
+       chosen window divided by 16. At most three taps of 2^32 - 1, it never
+       reaches the field's limit.
+     - Every bench run, which compares each decision word bit for bit with
+       the model
+   * - DR-57
+     - With the ownership term gone, the choice of the prior state no longer
+       depends on the step's candidate, so the four compare-selects of a step
+       pick the same state, the closure adds nothing and one chain with all of
+       the first user's states valid would give the same decisions, ties
+       included. The ring keeps logic that serves no decision.
+     - medium
+     - None in release 1.5. A single chain would save about 2,000 cells and
+       12 cycles, but changes the search's schedule, ``ML_LATENCY`` and every
+       case's timing. The level is within its cell target without it. Mutants
+       in the redundant lanes may survive.
+     - Listed in the README (What is open); the sign-off mutant draws
+   * - DR-58
+     - The specification still gave release 1.3's counts, the old entry check
+       size and release 1.4's layout figures as current, and did not say which
+       release lifts the freeze for the spine's changed units.
+     - medium
+     - The spine's sizes are measured again (``make sizes``, run r20), and the
+       RTL freeze section names release 1.5's changed units.
+     - Run r20
+   * - DR-59
+     - The runs ``ring`` and ``dtx`` still held six one-bit users and delayed
+       paths beside a silent user at widths 2 and 3, which the check now
+       rejects, and no run held the rule's edges (the mod-12 wrap, users two
+       and three shifts apart at width 3, a four-candidate user beside
+       another, rejected pairs at both symbols, the fewest uncovered shifts).
+     - medium
+     - The runs are respaced to the closest entries that the check takes, and
+       the ``overlap`` run holds the rule's edges, rejected or decided as
+       sent.
+     - Runs ``ring``, ``dtx`` and ``overlap``
+
+The review found these parts sound: two windows of equal width share a tap
+exactly when one user's candidate lies 1 to W - 1 below the other's, so no
+accepted entry has a shared tap, and a user's own candidates, three or more
+apart, never fall in its own window. The examples of the interface (three
+one-bit or six SR-only users at width 2, two one-bit users at width 3, a
+four-candidate user alone) hold. A rejected entry gives the same result at
+both symbols of a pair and keeps the slices, flags and first-hop record in
+step. For every accepted entry the recursion gives the exact joint maximum
+with the stated tie rules, the metric and score widths hold, and the HARQ
+latency of 67 cycles, the 192-cycle interval and the two-cycle step are
+unchanged.

@@ -185,10 +185,11 @@ Bits      Decision word field
 36        DTX
 35:34     HARQ bits (one-bit HARQ in bit 34)
 33        SR
-32        approximate: users that are not ring neighbours could overlap
+32        reserved, zero
 31        saturated: some energy or cross term of the RB saturated
 30        missing first: a pair whose first symbol was not received
-29:0      the user's own share, divided by 16 (rounded down) and saturated
+29:0      the energy S_u of the user's chosen window (Arithmetic, DTX), divided by 16
+          and rounded down
 ========= ============================================================================
 
 HARQ and SR bits are zero for a DTX user.
@@ -233,12 +234,28 @@ Slot entry checks
 
 The spine checks a slot's entry when it copies it into an RB-symbol's
 descriptor. The entry is rejected (status code 1, user count 0 in the
-descriptor, kind and symbols kept) when the user count is over 6, the window
-width is 0 or over LAGS + 1, a user's format is 4 or more, the users' m0 are
-not strictly ascending, or two users share a candidate shift. Only users below
-the user count are checked. The slices take
-the same RB-symbol normally, so both levels stay in step and no decision leaves
-for it.
+descriptor, kind and symbols kept) when:
+
+* the user count is over 6,
+* the window width is 0 or over LAGS + 1,
+* a user's format is 4 or more,
+* the users' m0 are not strictly ascending,
+* two users share a candidate shift, or
+* a candidate of one user lies in the window of a candidate of another user,
+  that is, 1 to W - 1 shifts below it (mod 12) at window width W.
+
+Only users below the user count are checked. The last rule applies to window
+widths 2 and 3 only. It is needed because a window cannot tell another user's
+direct path on a tap below its candidate from the covering user's own delayed
+path. At width 2, for example, an RB takes at most three one-bit users (m0 0, 2
+and 4) or six SR-only users (m0 0, 2, 4, 6, 8 and 10), and at width 3 at most
+two one-bit users (m0 0 and 3). A user with four candidates (two-bit HARQ, or
+one-bit HARQ with SR) needs an RB of its own at either width.
+
+The slices take a rejected RB-symbol normally, so both levels stay in step and
+no decision leaves for it. A rejected first symbol of a pair still sets its
+slot's first-symbol flag when it completes, so the rejected second symbol
+gives code 1 alone, without code 5.
 
 Reset
 -----
@@ -306,12 +323,10 @@ Sixth decision word (j=5)  t + 67        t + 53
 HARQ latency, six users    67 cycles     53 cycles
 ========================== ============= =============
 
-The project's case comparison (``make check-cases``) finds every decision
-and status word of the 13 cases unchanged against release 1.1 and every
-decision edge 14 cycles later; where a case waits for its last decision before
-its next stimulus, the later stimulus and decisions move by further steps of
-14 cycles, and each such difference is listed in ``tests/case_changes.txt``
-(specification, Latency). The bench
+The project's case comparison (``make check-cases``) compares the cases
+with release 1.4's. Each difference is listed with its cause in
+``tests/case_changes.txt``, and a case whose words changed with the slot entry
+check's window rule must equal a fresh run of the case generator. The bench
 measures the HARQ latency (``bench_harq_latency``, 67) and an RB-symbol every
 192 cycles.
 

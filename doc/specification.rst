@@ -18,15 +18,20 @@ RTL freeze
 
 The RTL was frozen at commit ``364c8af`` for release 1.1. For release 1.2
 the freeze was lifted for the spine units that the area recovery changes
-(Study of the spine); the slice's RTL stays as at ``364c8af``. From here a
-change to it is made as an ECO on the frozen design's database. The outlines
-of the two levels are:
+(Study of the spine), and for release 1.3 for the slice's held taps and tap
+store sum behind clock gates (Sizes). From here a change to it is made as an
+ECO on the frozen design's database. Release 1.5
+lifts the freeze again for the spine's entry check, search ring and DTX
+(``entry_check``, ``alloc_table``, ``ml_search``, ``ml_search_ring``,
+``ml_search_dtx`` and the descriptor in ``pucch_pkg``), to mend decisions
+where users' windows met (Spine pipeline), and both levels are laid out anew.
+The outlines of the two levels in release 1.5 (run r20) are:
 
 ============= ====================== ============== =================================
 Level         Die                    Area           Utilization
 ============= ====================== ============== =================================
-pucch_slice   96.024 x 192.240 um    18,459.7 um2   55.4% of the core after routing
-pucch_rx      197.208 x 458.460 um   90,412 um2     band 73.98 um high, channels 5.16 um
+pucch_slice   95.832 x 191.700 um    18,371 um2     55.6% of the core after routing
+pucch_rx      196.776 x 452.520 um   89,045 um2     band 69.12 um high, channels 5.11 um
 pucch_rx 1.1  197.208 x 469.800 um   92,648.3 um2   band 85.3 um high, channels 5.16 um
 ============= ====================== ============== =================================
 
@@ -73,11 +78,11 @@ with every unit kept and optimised across its borders (``make sizes``). The
 unit counts add up to within 0.02% of each level's own synthesis. Nested
 units are indented, and their cells are part of the unit above them. The
 slice is as in release 1.1 (run r07). The spine's columns give release 1.1
-(run r10) and this release (run r11).
+(run r10) and release 1.5 (run r20).
 
 =========================== ======= ======= ========== ==============================================
 Unit                        Cells   Cells   Registers  What the cells serve
-                            1.1     1.2     1.2
+                            1.1     1.5     1.5
 =========================== ======= ======= ========== ==============================================
 ``pucch_slice``             20,322          5,376      Four per design
   ``metric_acc``            8,016           2,038      12 x (1 + ``LAGS``) = 36 full-width
@@ -89,27 +94,28 @@ Unit                        Cells   Cells   Registers  What the cells serve
   ``tap_store``             1,283           353        SRAM wrappers, read-ahead register, adders
   ``slice_egress``          621             101        Scale, saturation and output registers
   ``seq_strip``             308             64         Rotation by multiples of 45 degrees
-``pucch_spine``             40,228  32,427  8,806      One per design
-  ``ml_search``             26,563  18,757  3,381      Metric and energy stores, the stream window
+``pucch_spine``             40,228  28,488  8,656      One per design
+  ``ml_search``             26,563  15,062  3,236      Metric and energy stores, the stream window
                                                        and the two units below
-    ``ml_search_ring``      17,712  11,683  1,819      Four chains through one lane of 16 adders
+    ``ml_search_ring``      17,712  8,266   1,674      Four chains through one lane of 16 adders
                                                        and four four-way compare-selects
-    ``ml_search_dtx``       3,410   3,424   467        DTX test on each user's own taps, three
+    ``ml_search_dtx``       3,410   3,231   467        DTX test on each user's window, three
                                                        energy readers, the decision words
-  ``alloc_table``           6,597   6,608   3,171      The 2,560-bit spine part of the table in
+  ``alloc_table``           6,597   6,351   3,167      The 2,560-bit spine part of the table in
                                                        flops, its read multiplexers and the entry
-                                                       check (862 cells)
-  ``metric_queue``          2,552   2,560   873        Two SRAM wrappers with their clock gates,
+                                                       check (622 cells)
+  ``metric_queue``          2,552   2,572   872        Two SRAM wrappers with their clock gates,
                                                        the first-hop read-ahead and its adders
-  ``dec_egress``            1,714   1,697   345        Eight-word status queue, output registers
+  ``dec_egress``            1,714   1,698   345        Eight-word status queue, output registers
   ``metric_sum``            1,615   1,616   531        Capture registers for four slices and the
                                                        saturating four-slice sum
-  ``tone_fanout``           573     575     296        Two register stages for each slice
+  ``tone_fanout``           573     574     296        Two register stages for each slice
   ``spine_ingress``         314     316     182        Input registers and the lockstep check
 =========================== ======= ======= ========== ==============================================
 
-The level's own synthesis gives 40,448 cells for release 1.1 and 32,647 for
-this release, against a target of 32,000 and a plan of 17,000.
+The level's own synthesis gives 40,448 cells for release 1.1, 32,647 for
+releases 1.2 to 1.4 and 28,708 for release 1.5, against a target of 32,000 and
+a plan of 17,000.
 
 The slice was synthesized again for release 1.3 (``make sizes``, run r15).
 Its units' counts against release 1.1's, which release 1.2 kept:
@@ -194,7 +200,7 @@ would also change it. A table in the SRAM would therefore change what the
 block reports, so the table stays in flops.
 
 The DTX unit (3,410 cells) reads one energy a cycle for its noise sum while
-the ring reads the stores, and three for each user's own taps after the ring
+the ring reads the stores, and three for each user's window taps after the ring
 has finished. Taking the last three through the ring's readers would save two
 readers, about 400 cells, for a cycle of latency and a schedule shared by the
 two units, and was not made. The metric queue (2,552 cells)
@@ -210,9 +216,14 @@ not made, because each would put about twice the logic into one cycle at SS
 would have saved about 900 cells, and computing the transition values in the
 cycle of the addition, which would have saved the 576-bit transition register.
 
-The level's own synthesis therefore ends at 32,647 cells, 647 over the target
-of 32,000. What remains is mostly registers that hold state the interfaces
-require (8,806 in the spine, 2,560 of them the table) and the ring's one lane.
+The study's changes ended at 32,647 cells, 647 over the target of 32,000,
+mostly registers that hold state the interfaces require (8,806 in the spine,
+2,560 of them the table) and the ring's one lane. Release 1.5 took the
+ownership terms out of the ring and the DTX, because the slot entry check now
+rejects every entry in which they could be other than zero (Spine pipeline).
+That removed the previous-user energies, the step's energy readers and the
+subtractors before the transition register, and the level now synthesizes to
+28,708 cells, within the target (run r20).
 
 The spine's SRAMs were also clocked on every cycle, and their Liberty view
 charges each clock edge, access or not. A clock gate in each SRAM wrapper,
@@ -314,19 +325,20 @@ The search chooses one candidate shift for each user of the RB. A candidate
 at shift c with window width W covers taps c, c-1 down to c-W+1 and adds them
 with alternating signs. The window extends downward because a delayed path
 moves energy to lower shifts, and the signs alternate because the transform's
-linear phase turns neighbouring taps of one path by about 165 degrees. A chosen
-shift owns its tap, and the overlap between the windows of two chosen shifts is
-subtracted once. Users are taken in ascending m0 as a ring, the last next to
-the first. The recursion runs one chain for each candidate of the first user
+linear phase turns neighbouring taps of one path by about 165 degrees. The
+slot entry check rejects every entry in which a candidate of one user lies in
+the window of another user's candidate, because a window cannot tell that
+user's direct path from the covering user's delayed path. In an accepted
+entry no two users' windows share a tap, so the score of a hypothesis is the
+sum of its users' window metrics. Users are taken in ascending m0 as a ring,
+the last next to the first. The recursion runs one chain for each candidate of the first user
 (up to four) and closes the ring before the final compare. Each user step takes
 two cycles (the additions, then the four-way compare-select), with registers
 between them, so no multicycle path is needed. One set of 16 adders and four
 compare-selects serves all four chains, as the next section describes.
 
-The score is exact when only ring neighbours can have windows that meet. The
-spine finds RBs where other users could meet and sets the approximate bit in
-their decision words. DTX is judged on each user's share of its window, the
-taps that no other chosen shift owns, against the noise estimate.
+DTX is judged on the energy of each user's chosen window against the noise
+estimate.
 
 Search schedule
 ~~~~~~~~~~~~~~~
@@ -349,19 +361,17 @@ Release 1.1 had two more windows for these shifts and completed both at the
 last word. The ring therefore starts at count 3.
 
 The ring has one lane: a step register that holds one user's candidate
-shifts and count, a previous-user register that holds the user before it with
-its candidates' energies, a transition register that holds the step's 16
-transition values (the candidate's metric less the energy that its window
-shares with the prior state's), 16 adders that add them to the four state
+shifts and count, a previous-user register that holds the candidate count of
+the user before it, a transition register that holds the step's 16
+transition values (the candidate's metric for each prior state), 16 adders that add them to the four state
 scores of one chain, 16 sum registers, four four-way compare-selects and a
 bank of four state scores with their paths. Two chains take turns in the
 lane, one count apart, so the adders and the compare-selects work on every
 count. Chains 0 and 1 run first (pass A) and chains 2 and 3 follow (pass B),
 12 counts later. A transition value is a window metric (within -3 x 2^32 to
-6 x 2^32) less at most one energy (below 2^32), or zero less one energy at the
-closure, so it fits ``ML_METRIC_WIDTH`` (36) bits. The transition register and
-the subtractions before it are that wide, and the adders extend each value to
-the score width. Each event below happens at the end of the count given.
+6 x 2^32), or zero at the closure, so it fits ``ML_METRIC_WIDTH`` (36) bits.
+The transition register is that wide, and the adders extend each value to the
+score width. Each event below happens at the end of the count given.
 
 ======================================== ================ ================
 Event                                    Pass A           Pass B
@@ -381,8 +391,8 @@ The add stage at count a belongs to step (a - 5) / 2 in pass A and (a - 17) / 2
 in pass B, rounded down, and the compare-select one count later writes path
 entry n + 1 for step n below 5 and entry 0 at the closure. Steps past the
 last user pass every state through unchanged, so the schedule does not depend
-on the user count. Pass B reads the users' candidates, metrics and energies
-again from the same stores. The previous-user register takes the step
+on the user count. Pass B reads the users' candidates and metrics again from
+the same stores. The previous-user register takes the step
 register's user when a real step's transition is stored, and user 0 at the
 end of counts 3 and 15. So at the closure it still holds the last real user,
 and pass B's reload comes after pass A's closure transition is stored at
@@ -426,9 +436,9 @@ cycles later. The search needs it from the RB-symbol's
 first metric word, about 16 cycles after the last tone, to count 38, about 66
 cycles after it.
 
-In the DTX, the threshold side for a window of three own taps (three times
+In the DTX, the threshold side for a window of three taps (three times
 the threshold times the noise base) is formed in the stage that selects the
-side by the own-tap count, from the same registered product, in place of a
+side by the window's tap count, from the same registered product, in place of a
 register of its own a stage earlier. The side is the same value at the same
 count.
 
@@ -652,8 +662,9 @@ scan flops and its SRAMs come to 7,288.8 um2, so the rule gives a band of
 (90,412 um2, against 92,648.3 um2). The band is 49.96% full from the rule's
 figures and 50.4% with the well taps that are inserted after it. The target
 of 90,000 um2 would need a band of 71.82 um (133 rows against 137), which
-the rule allows only with about 207 um2 less spine area (specification, Sizes; the open item is in the
-README).
+the rule allows only with about 207 um2 less spine area. The smaller spine of
+release 1.5 gives a band of 69.12 um and a die of 196.776 x 452.520 um
+(89,045 um2), within the target (run r20).
 
 What moved in the band, and why:
 
@@ -1518,15 +1529,16 @@ Run         Contents
 =========== ======================================================================
 basic       Single, coherent and hopped allocations, all formats, the rejected
             format, zero and six users, gaps in ``tone_valid``
-ring        Six one-bit users, three interleaved two-bit users, random RBs at
-            window widths 1, 2 and 3, and exact metric ties between candidates
-            of one user, with and without candidate 0, in rings of five and six
-            users whose user 4 is SR-only
-dtx         Silent users beside strong neighbours at both widths, a delayed
-            path beside a silent user whose candidate lies on the tap below, and
-            shares exactly at the DTX threshold and one step to either side in
-            share, noise and threshold, with the noise from one uncovered shift
-            (0, 10 or 11) or from the floor
+ring        Six one-bit users and three interleaved two-bit users at width 1,
+            one-bit users as close as the slot entry check takes at widths 2
+            and 3, random RBs at widths 1, 2 and 3, and exact metric ties
+            between candidates of one user, with and without candidate 0, in
+            rings of five and six users whose user 4 is SR-only
+dtx         Silent users beside strong neighbours, a delayed path that falls
+            between two users as close as the check takes, and shares exactly
+            at the DTX threshold and one step to either side in share, noise
+            and threshold, with the noise from the uncovered shifts or from the
+            floor
 pairs       Staggered coherent pairs, crossed hops, a second symbol whose first
             was not sent again, and a slot rewritten between its pair's symbols
 fullscale   Full-scale tones on all 64 antennas, single and coherent, at two
@@ -1557,13 +1569,21 @@ paircuts    Coherent first symbols cut two tones into antennas 1 to 4, each
             meets the cut symbol's last write, and a single, a first hop and a
             coherent second symbol cut after 1 to 191 words, each followed at
             once by a coherent first symbol whose second symbol comes later
+overlap     Entries in which a candidate of one user lies in the window of
+            another's (design review DR-1 and DR-2 at widths 2 and 3, in
+            singles and both kinds of pair, the mod-12 wrap, four-candidate
+            users beside another user), each rejected with code 1 and no
+            decision, and the closest accepted entries, with delayed paths,
+            decided as sent
 =========== ======================================================================
 
-The ``paircuts`` run was added after release 1.3's commit and runs on the
-same RTL. It holds the two boundaries that design review DR-38 and DR-39
-worked through by hand. The sign-off bench takes twelve runs at most, which
-the design description already holds, so ``paircuts`` runs in ``make bench``
-(``BENCH_OWN_RUNS``) and in the own checks only.
+The ``paircuts`` run holds the two boundaries that design review DR-38 and
+DR-39 worked through by hand, and ``overlap`` the slot entry check's window
+rule. The sign-off bench takes twelve runs at most, which the design
+description already holds, so these two run in ``make bench``
+(``BENCH_OWN_RUNS``) and in the own checks only. The case generator holds
+every user of each RB that a run means to decode to the bits sent, and each
+rejected entry to code 1 and no decision words.
 
 The workload run prints ``FIGURE rb_cycles`` and ``FIGURE harq_latency``,
 which must not exceed 192 and 75. The project's own scripts cover what the
