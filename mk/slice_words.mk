@@ -19,6 +19,12 @@ SLICE_WORDS_SHOW ?= 10
 # case may count zero.
 SLICE_WORDS_JOINS := --joins paircuts
 
+# Cases whose decisions the release's spine gives otherwise
+# The slot entry check rejects entries whose users' windows meet since
+# release 1.5, and these cases hold such entries, so the release's bench fails
+# on them. Their slice words must still match.
+SLICE_WORDS_SPINE_CHANGED := --spine-changed basic --spine-changed framing --spine-changed overlap
+
 # Two build threads and the one that simulates
 SLICE_WORDS_BUILD_THREADS := 2
 SLICE_WORDS_TIMEOUT := 300
@@ -79,7 +85,7 @@ slice_words_pass = [[ -s $(3)/rtl.f ]] || { echo "$(1): $(3)/rtl.f is missing or
 # ahead of a first symbol.
 slice_words_compare = python3 scripts/slice_words.py compare --label "$(1)" --slices $(SLICE_WORDS_SLICES) \
   --reference $(2) --reference-name $(WORDS_RELEASE) --design $(3) --show $(SLICE_WORDS_SHOW) \
-  $(SLICE_WORDS_JOINS) $$cases \
+  $(SLICE_WORDS_JOINS) $(SLICE_WORDS_SPINE_CHANGED) $$cases \
   && result=0 || result=$$?
 
 .PHONY: check-slice-words check-slice-words-fault

@@ -175,7 +175,14 @@ def compare(args):
         if reference.edges != design.edges:
             runs_differ.append("%d edges, %s %d" % (design.edges, args.reference_name, reference.edges))
         if reference.verdict != design.verdict:
-            runs_differ.append("bench %s, %s %s" % (design.verdict, args.reference_name, reference.verdict))
+            text = "bench %s, %s %s" % (design.verdict, args.reference_name, reference.verdict)
+
+            # Let a listed case keep its words when only the release's spine decides it otherwise
+            if case in args.spine_changed and design.verdict == "PASS":
+                print("  %s: %s, the release's spine decides this case otherwise, so only its words count"
+                      % (case, text))
+            else:
+                runs_differ.append(text)
         if reference.joins != design.joins:
             runs_differ.append("%d sent RB-symbols cut ahead of a first symbol, %s %d"
                                % (design.joins, args.reference_name, reference.joins))
@@ -227,6 +234,8 @@ def main():
     both.add_argument("--show", type=int, default=10, help="differences shown of each case")
     both.add_argument("--joins", action="append", default=[],
                       help="case that must cut a sent RB-symbol ahead of a first symbol")
+    both.add_argument("--spine-changed", action="append", default=[],
+                      help="a case whose decisions the release's spine gives otherwise")
     both.add_argument("cases", nargs="+")
     for command in (one, both):
         command.add_argument("--label", required=True)
