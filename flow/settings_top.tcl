@@ -103,9 +103,11 @@ set trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_
 # corner, in ps. The tree takes the slices' registers at the view's longest
 # clock tree path, which comes 10.9 ps after their mean at SS and 6.6 ps at
 # FF, and routing made the spine's mean 5.0 and 3.2 ps later than its
-# estimate. The spine's early tail is the longer, so its mean is aimed 3 ps
-# after the slices' mean at SS and 1 ps at FF (release 1.3).
-set spine_lead {slow 13 fast 8.5}
+# estimate in release 1.4. With release 1.4's aims of 13 and 8.5 ps the smaller
+# spine of release 1.5 lay at -14.9 to +3.6 ps (SS) and -15.1 to +3.3 ps (FF)
+# from the slices' mean, and aims of 7.5 and 2.5 ps put it at -4.8 to +14.3
+# and -9.1 to +10.2 ps. These aims lie between, by the slope of those two runs.
+set spine_lead {slow 10 fast 3}
 # the metric capture registers are clocked this much ahead of the slices, in ps,
 # inside the window that the slice's port budgets leave at both corners. The
 # slice of release 1.4 gives its metric outputs 27.7 ps of common-path credit
