@@ -1,18 +1,18 @@
 name,figure,value
 pucch_rx,bench_harq_latency,67
 pucch_rx,bench_rb_cycles,192
-pucch_rx,cell_area_um2,6200.74
+pucch_rx,cell_area_um2,6220.97
 pucch_rx,core_area_um2,13147.2
 pucch_rx,die_area_um2,89045.1
 pucch_rx,excepted_endpoints,0
 pucch_rx,exceptions,1
-pucch_rx,hold_slack_ns,0.007457
+pucch_rx,hold_slack_ns,0.009418
 pucch_rx,period_ns,0.941
-pucch_rx,power_mw,124.247
-pucch_rx,setup_slack_ns,0.036631
+pucch_rx,power_mw,124.276
+pucch_rx,setup_slack_ns,0.044242
 pucch_rx,synth_cells,28708
 pucch_rx,timed_endpoints,44620
-pucch_rx,wire_length_um,256704
+pucch_rx,wire_length_um,256844
 pucch_slice,bench_harq_latency,67
 pucch_slice,bench_rb_cycles,192
 pucch_slice,cell_area_um2,4170.81
