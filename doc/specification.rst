@@ -1137,9 +1137,12 @@ to the metric paths. The four conditions are:
    metric hold     1.05 off  <=  D_min - hold + 10 - 0.1 a - c
 
 The windows take the figures of the routed levels of run r07 and an
-allowance for the spine's part D that covers the longest part measured since.
-The arm a runs to the latest slice clock pin (``u_slice2``), and setup and
-hold are the largest that the timer applies at the 404 capture registers:
+allowance for the spine's part D that covers the longest part measured since,
+except the slice's credit c, which ``make check-clock-skew`` reads from the
+built slice at each corner (as ``make check-boundary`` does) and from which it
+works out the metric window each time. The arm a runs to the latest slice
+clock pin (``u_slice2``), and setup and hold are the largest that the timer
+applies at the 404 capture registers:
 
 =================================================== ========== ==========
 Figure                                              SS         FF
@@ -1148,7 +1151,7 @@ Slices' mean register clock (m)                     355.4 ps   224.5 ps
 End of the trunk                                    73.7 ps    42.3 ps
 Latest slice clock pin                              168.6 ps   102.4 ps
 Arm derate (0.1 a)                                  9.5 ps     6.0 ps
-Slice's common-path credit on ``pm_*`` (c)          8.4 ps     5.2 ps
+Slice's common-path credit on ``pm_*`` (c), r20     27.7 ps    5.6 ps
 Tone D_max, allowance                               150 ps     90 ps
 Tone D_min, the shortest tone path                  68.4 ps    36.6 ps
 Metric D_max, allowance                             200 ps     120 ps
@@ -1158,13 +1161,13 @@ Capture hold of the ``SDFHx1`` scan flop            6.9 ps     6.1 ps
 =================================================== ========== ==========
 
 D includes the 5% data derate. Each window is rounded inwards to whole
-picoseconds:
+picoseconds, the metric window with the slice of run r20:
 
 =============== ================ =================
 Group           SS               FF
 =============== ================ =================
 Tone launch     -34 to +286 ps   -4 to +346 ps
-Metric capture  -233 to -15 ps   -347 to -7 ps
+Metric capture  -214 to -33 ps   -347 to -8 ps
 =============== ================ =================
 
 Hold sets the near edge of each window and setup the far edge. For the
