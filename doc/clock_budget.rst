@@ -6,9 +6,9 @@ trunk takes it to the die centre, and four arms of equal length reach the
 clock pins of the four slices, each at the centre of its slice's spine edge.
 Inside a slice the tree starts at that pin, and the slice's SRAM clock pins
 hang on the register tree. The spine's sinks are fed from the die centre by a
-tree of SLVT buffers whose root delay aims the spine's registers 13 ps ahead
-of the slices' registers at SS and 8.5 ps at FF (14 ps at both corners in
-release 1.3, 10 ps in release 1.1). Each SRAM's clock, in the
+tree of SLVT buffers whose root delay aims the spine's registers 10 ps ahead
+of the slices' registers at SS and 3 ps at FF (13 and 8.5 ps in release 1.4,
+14 ps at both corners in release 1.3). Each SRAM's clock, in the
 spine since release 1.2 and in the slices since release 1.3, passes a clock
 gate of its own, which opens only in cycles with an access. Two groups of spine registers at the slice boundary
 are clocked apart on purpose: the tone launch registers
@@ -21,84 +21,82 @@ specification's Clocking section. You can reproduce the insertion and budget
 figures with ``make check-clock-skew``, which reads both levels' final
 netlists with their sign-off extraction, propagates the clock through both
 levels and reports arrival times without derate. The figures below come from
-that check on the layouts of release 1.4 in run r18, which its whole
-recorded sign-off and its release run judge (release 1.3's figures, from run
-r15, are given where they moved). Every clock net of
-both levels has an extracted record, and the 60 drivers without one are
-unloaded outputs.
+that check on the layouts of release 1.5 in run r20, which its whole
+recorded sign-off judges (release 1.4's figures, from run r18, are given
+where they moved). Every clock net of both levels has an extracted record.
 
 Insertion by group
 ------------------
 
 The top tree's share of a slice sink is the arrival at the slice's clock pin.
 The level's share is the rest. The spare flops and clock gates have their
-clock pins tied and are no sinks. At SS (0.63 V, 100 C), run r18:
+clock pins tied and are no sinks. At SS (0.63 V, 100 C), run r20:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            167 to 169 ps  172 to 191 ps 339 to 360 ps 21,504
-Slice SRAM clock pins      167 to 169 ps  172 to 177 ps 340 to 346 ps 16
-Slice clock gates          167 to 169 ps  82 to 140 ps  249 to 309 ps 544
-Spine ordinary registers   none                         341 to 357 ps 8,254
-Tone launch registers      none                         370 to 376 ps 148
-Metric capture registers   none                         305 to 307 ps 404
-Spine SRAM clock pins      none                         346 to 349 ps 2
-Spine clock gates          none                         200 to 299 ps 198
+Slice registers            168 to 171 ps  172 to 191 ps 339 to 361 ps 21,504
+Slice SRAM clock pins      168 to 171 ps  172 to 177 ps 340 to 347 ps 16
+Slice clock gates          168 to 171 ps  82 to 140 ps  249 to 311 ps 544
+Spine ordinary registers   none                         346 to 364 ps 8,104
+Tone launch registers      none                         377 to 388 ps 148
+Metric capture registers   none                         301 to 306 ps 404
+Spine SRAM clock pins      none                         356 ps        2
+Spine clock gates          none                         214 to 311 ps 198
 ========================== ============== ============= ============= ======
 
-At FF, run r18:
+At FF, run r20:
 
 ========================== ============== ============= ============= ======
 Sinks                      Top tree adds  Level adds    Insertion     Count
 ========================== ============== ============= ============= ======
-Slice registers            107 to 109 ps  110 to 124 ps 217 to 233 ps 21,504
-Slice SRAM clock pins      107 to 109 ps  107 to 110 ps 214 to 218 ps 16
-Slice clock gates          107 to 109 ps  57 to 93 ps   164 to 201 ps 544
-Spine ordinary registers   none                         218 to 235 ps 8,254
-Tone launch registers      none                         241 to 247 ps 148
-Metric capture registers   none                         186 to 188 ps 404
-Spine SRAM clock pins      none                         214 to 215 ps 2
-Spine clock gates          none                         131 to 199 ps 198
+Slice registers            108 to 110 ps  110 to 124 ps 218 to 234 ps 21,504
+Slice SRAM clock pins      108 to 110 ps  107 to 110 ps 214 to 220 ps 16
+Slice clock gates          108 to 110 ps  57 to 93 ps   165 to 203 ps 544
+Spine ordinary registers   none                         216 to 234 ps 8,104
+Tone launch registers      none                         239 to 250 ps 148
+Metric capture registers   none                         185 to 190 ps 404
+Spine SRAM clock pins      none                         218 to 219 ps 2
+Spine clock gates          none                         137 to 201 ps 198
 ========================== ============== ============= ============= ======
 
-The four arms differ by up to 2 ps at both corners (2 and 1 ps in run r15).
-Run r18:
+The four arms differ by up to 3 ps at SS and 2 ps at FF (2 ps at both
+corners in run r18). Run r20:
 
 =========== ======== ========
 Slice       SS       FF
 =========== ======== ========
-u_slice0    168 ps   107 ps
-u_slice1    169 ps   109 ps
-u_slice2    167 ps   107 ps
+u_slice0    169 ps   109 ps
+u_slice1    171 ps   110 ps
+u_slice2    168 ps   108 ps
 u_slice3    168 ps   108 ps
 =========== ======== ========
 
-The slices' mean register clock is 349.1 ps at SS and 225.9 ps at FF (run
-r18; 358.7 and 233.0 ps in run r15). Offsets below are taken against it. Clock gates sit inside the trees
+The slices' mean register clock is 350.0 ps at SS and 226.9 ps at FF (run
+r20; 349.1 and 225.9 ps in run r18). Offsets below are taken against it. Clock gates sit inside the trees
 ahead of their registers, so they count for insertion but not for skew.
 
 Against the budget
 ------------------
 
 Below each slice's pin the four slices give the same figures, so each slice
-line stands for all four. Run r18:
+line stands for all four. Run r20:
 
 =================================================== ============== ================= ============== =================
 Item                                                Budget at SS   SS                Budget at FF   FF
 =================================================== ============== ================= ============== =================
-Clock port to each slice's clock pin                300 ps         167 to 169 ps     300 ps         107 to 109 ps
+Clock port to each slice's clock pin                300 ps         168 to 171 ps     300 ps         108 to 110 ps
 Slice clock pin to its registers and SRAMs          230 ps         172 to 191 ps     230 ps         107 to 124 ps
 Spread of the registers within a slice              25 ps          19 ps             25 ps          14 ps
-Spread between the four slices' means               10 ps          2 ps              10 ps          1 ps
+Spread between the four slices' means               10 ps          3 ps              10 ps          3 ps
 Slice SRAM clock pins early against their registers 20 ps          9 ps              20 ps          11 ps
-Spine ordinary registers against the slices' mean   -20 to +20 ps  -7.7 to +7.8 ps   -20 to +20 ps  -8.3 to +9.5 ps
-Tone launch registers against the slices' mean      -34 to +286 ps +20.7 to +27.1 ps -4 to +346 ps  +15.2 to +21.6 ps
-Metric capture registers against the slices' mean   -233 to -15 ps -44.3 to -41.8 ps -347 to -7 ps  -39.8 to -37.5 ps
-Spine SRAM clock pins early against the spine's     20 ps          4 ps              20 ps          13 ps
+Spine ordinary registers against the slices' mean   -20 to +20 ps  -4.3 to +13.8 ps  -20 to +20 ps  -10.5 to +7.6 ps
+Tone launch registers against the slices' mean      -34 to +286 ps +27.0 to +38.4 ps -4 to +346 ps  +11.7 to +22.6 ps
+Metric capture registers against the slices' mean   -214 to -33 ps -49.0 to -44.0 ps -347 to -8 ps  -41.4 to -36.8 ps
+Spine SRAM clock pins early against the spine's     20 ps          1 ps              20 ps          8 ps
 mean register
-Skew over every register and SRAM clock pin         100 ps         71 ps             100 ps         61 ps
-Insertion with the late derate                      595 ps         395 ps            595 ps         260 ps
+Skew over every register and SRAM clock pin         100 ps         87 ps             100 ps         64 ps
+Insertion with the late derate                      595 ps         408 ps            595 ps         262 ps
 =================================================== ============== ================= ============== =================
 
 The spread within a slice counts its registers, because its SRAM clock pins
@@ -106,29 +104,54 @@ have their own line and the skew budget adds the two. Counted with its SRAM
 pins, each slice spreads 18.8 ps at SS and 17.3 ps at FF (27.7 and 20.7 ps in
 run r15), which the check prints for information, within the 25 ps of the
 line since the slice's clock ECO (Changes for release 1.4). The spine's
-line holds with 12.2 ps to spare at SS and 10.5 ps at FF (6.8 and 3.8 ps in
-run r15). The skew over every sink grew by 11 and 16 ps, because the metric
-capture registers are clocked 12 ps earlier.
+line holds with 6.2 ps to spare at SS and 9.5 ps at FF (12.2 and 10.5 ps in
+run r18). The skew over every sink grew by 16 ps at SS and 3 ps at FF,
+because the spine and its tone launch registers are clocked later (Changes
+for release 1.5).
 
 Every line holds at both corners, so ``make check-clock-skew`` passes in run
-r18. Its verdict lines are:
+r20. Its verdict lines are:
 
 .. code-block:: text
 
-   CLOCK SKEW PASS: SS, skew 71 ps over 30328 registers and SRAMs (limit 100 ps), insertion 376 ps, 395 ps with late derate (limit 595 ps)
-   CLOCK SKEW PASS: FF, skew 61 ps over 30328 registers and SRAMs (limit 100 ps), insertion 247 ps, 260 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: SS, skew 87 ps over 30178 registers and SRAMs (limit 100 ps), insertion 388 ps, 408 ps with late derate (limit 595 ps)
+   CLOCK SKEW PASS: FF, skew 64 ps over 30178 registers and SRAMs (limit 100 ps), insertion 250 ps, 262 ps with late derate (limit 595 ps)
 
-The boundary windows are those of the specification's Slice boundary, worked
-out from the slice budgets of release 1.1. Of the boundary groups, the tone
-launch group comes nearest an edge, 19.2 ps inside its near edge at FF. The
-metric capture group's latest register lies 26.8 ps inside the hold edge at
-SS and 30.5 ps inside it at FF (13.3 and 22.8 ps in run r15).
+The tone launch window is the specification's Slice boundary, worked out from
+the slice budgets of release 1.1. The metric capture window is worked out by
+the check from the same conditions with the common-path credit of the built
+slice on its metric outputs, 27.7 ps at SS and 5.6 ps at FF, read at each
+corner. Of the boundary groups, the tone launch group comes nearest an edge,
+15.7 ps inside its near edge at FF. The metric capture group's latest
+register lies 11.0 ps inside the hold edge at SS and 28.8 ps inside it at FF.
 
-The spine's SRAM clock pins lead the spine's mean register by 4 ps at SS and
-13 ps at FF, within the 0 to 20 ps of their line (3 and 11 ps in run r15). In
+The spine's SRAM clock pins lead the spine's mean register by 1 ps at SS and
+8 ps at FF, within the 0 to 20 ps of their line (4 and 13 ps in run r18). In
 release 1.2 each SRAM clock pin sits behind its clock gate and a ``BUFx8``
 beside the SRAM, which take some of the 6 ps lead that the tree aims for. In
 run r07 they came 3 ps after it at SS.
+
+Changes for release 1.5
+-----------------------
+
+The search's ownership terms are gone (specification, Spine pipeline), and
+the spine has 3,939 fewer cells at synthesis and 150 fewer clock sinks. With release 1.4's
+aims the spine's registers lay -14.9 to +3.6 ps from the slices' mean at SS
+and -15.1 to +3.3 ps at FF, 4.9 ps inside the line's edge at FF against the 5
+ps that the targets keep, because the smaller spine's routed tree came
+nearer its estimate. The aims were brought to 7.5 and 2.5 ps, which put the
+spine at -4.8 to +14.3 and -9.1 to +10.2 ps, and then to 10 and 3 ps by the
+slope of those two layouts. The chain took three ``BUFx24`` and a ``BUFx4``
+SLVT root and ended 3.7 ps late at SS and 5.7 ps early at FF against these
+aims, so the spine lies at -4.3 to +13.8 ps and -10.5 to +7.6 ps (run r20).
+
+The metric capture window is now worked out by ``make check-clock-skew``
+from the built slice's credit (27.7 ps at SS and 5.6 ps at FF), -214 to -33
+ps and -347 to -8 ps, where the check kept -233 to -15 ps and -347 to -7 ps
+from run r07's slice. With the window of run r07 the check passed capture
+registers at -40 ps whose metric hold the boundary check found missed by up
+to 6.1 ps at SS in release 1.4. ``make check-clock-skew-window-fault``
+raises the credit by 20 ps and sees the check fail on that line alone.
 
 Changes for release 1.4
 -----------------------

@@ -119,14 +119,14 @@ not from the clock port. The chip must balance the registers that talk to the
 block's ports to that mean arrival, within 25 ps, at every corner. The
 neighbours are the fronthaul extraction block, which launches the tones and
 ``rst_n``, and the L1 control processor, which captures the decisions. The
-sign-off command's timing runs of the top in run r18 give the mean arrival
-(release 1.3, run r15: 353, 268 and 222 ps):
+sign-off command's timing runs of the top in run r20 give the mean arrival
+(release 1.4, run r18: 339, 262 and 220 ps):
 
 ========= ======================================= ===========
 Corner    Mean clock arrival at the registers     Tolerance
 ========= ======================================= ===========
-SS        339 ps                                  25 ps
-TT        262 ps                                  25 ps
+SS        347 ps                                  25 ps
+TT        265 ps                                  25 ps
 FF        220 ps                                  25 ps
 ========= ======================================= ===========
 
@@ -239,17 +239,17 @@ the top level's grid and 0.8% inside each slice.
 ================================= ============= ============= ===========
 Share of the drop                 Budget        Measured      Run
 ================================= ============= ============= ===========
-Top-level grid, from the M9 pins  1.2%          0.84% (VDD),  r18
-                                                0.58% (VSS)
-Inside each slice                 0.8%          0.29% (VDD),  r18
+Top-level grid, from the M9 pins  1.2%          0.85% (VDD),  r20
+                                                0.61% (VSS)
+Inside each slice                 0.8%          0.29% (VDD),  r20
                                                 0.27% (VSS)
-Whole block, each rail            2%            1.13% (VDD),  r18
-                                                0.85% (VSS)
+Whole block, each rail            2%            1.14% (VDD),  r20
+                                                0.88% (VSS)
 ================================= ============= ============= ===========
 
-The block draws 125.1 mW in the workload run at TT (run r18; 124.2 mW in
-release 1.3): 28.1 mW in each slice, SRAMs included (27.8 mW in release 1.3),
-and 12.9 mW in the spine and its two SRAMs. Each slice's SRAMs are clocked
+The block draws 124.3 mW in the workload run at TT (run r20; 125.1 mW in
+release 1.4): 27.9 mW in each slice, SRAMs included (28.1 mW in release 1.4),
+and 12.7 mW in the spine and its two SRAMs. Each slice's SRAMs are clocked
 only in cycles with an access. The spare cells draw only leakage, 1.3 uW in
 each slice and 1.6 uW at the top. The specification's Power section
 splits the spine's share by group. The SRAM
@@ -259,8 +259,8 @@ chip's grid above M9 comes on top and is the chip's to budget.
 Outline and keep-outs
 ---------------------
 
-The block is a rectangle of 196.776 x 457.920 um (90,107.7 um2; release 1.2:
-197.208 x 458.460 um, 90,412 um2). Its LEF
+The block is a rectangle of 196.776 x 452.520 um (89,045 um2; release 1.4:
+196.776 x 457.920 um, 90,107.7 um2). Its LEF
 blocks M1 to M8 over the whole outline and M9 outside the power straps, so no
 chip wire may cross it. VDD and VSS have pin shapes on the M9 straps only. The pins lie on the die edge, so the
 chip must leave room beside the west and east edges of the band for its
@@ -308,19 +308,19 @@ SDC, and the top reads exactly these views.
 The top must bring the slice's clock pin to the same arrival for all four
 placements, and place the spine registers that talk to the slice so that the
 slice's budgets hold. Assume these latencies at the slice's clock pin and
-inside the slice (run r18, extracted, without derate):
+inside the slice (run r20, extracted, without derate):
 
 ========= ============================ =====================================
 Corner    Clock port to the slice pin  Slice pin to the mean slice register
 ========= ============================ =====================================
-SS        167 to 169 ps                193 ps
+SS        168 to 171 ps                193 ps
 TT        see below                    148 ps
-FF        107 to 109 ps                124 ps
+FF        108 to 110 ps                124 ps
 ========= ============================ =====================================
 
 The figures inside the slice are the slice's mean register clock of its own
 sign-off run (release 1.3: 202, 155 and 130 ps). The skew check's script was
-not run at TT on the release 1.4 top; on release 1.1 it gave 132 to 133 ps from the clock port to the slice
+not run at TT on the release 1.5 top; on release 1.1 it gave 132 to 133 ps from the clock port to the slice
 pin. The clock budget gives the offset windows of the spine's boundary
 registers, which are defined at SS and FF.
 

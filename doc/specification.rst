@@ -138,21 +138,21 @@ The units that were not changed move by a few per cent between syntheses.
 The clock gate wrappers (245 cells), the SRAM wrappers (59 cells) and the
 slice's own glue (168 cells) make up the rest.
 
-Release 1.4 keeps the RTL and the synthesized netlists of release 1.3, so the
-counts above hold. The spare cells are added in the layout and count toward
-no estimate. Placed and routed (run r18), the levels hold:
+The slice keeps the RTL and the synthesized netlist of release 1.3. The spare
+cells are added in the layout and count toward no estimate. Placed and routed
+(run r20), the levels hold:
 
 =============== ============== ============ ============= ============
 Level           Synthesis      Logic cells, Spare cells,  Cells in all
                                 routed       routed
 =============== ============== ============ ============= ============
 ``pucch_slice`` 19,863         23,578       899           24,477
-``pucch_rx``    32,647         39,897       1,116         41,013
-Design          112,099        134,209      4,712         138,921
+``pucch_rx``    28,708         35,224       1,116         36,340
+Design          108,160        129,536      4,712         134,248
 =============== ============== ============ ============= ============
 
-The design counts four slices. Its logic cells compare with release 1.3's
-134,309 (4 x 23,576 + 40,005).
+The design counts four slices. Its logic cells compare with release 1.4's
+134,209 (4 x 23,578 + 39,897).
 
 Study of the spine
 ~~~~~~~~~~~~~~~~~~
@@ -821,11 +821,11 @@ Level           Rows         Logic cells  Tile            Clusters Spare cells S
 =============== ============ ============ =============== ======== =========== ========== ==========
 
 The logic area is that of each level's final layout in release 1.3, and the
-counts include the tie-offs. In the final layouts of release 1.4 (run r18)
+counts include the tie-offs. In the final layouts of release 1.5 (run r20)
 ``make check-spares`` finds the same 29 and 36 clusters, 2.49% of the slice's
-4,069 um2 of logic and 1.88% of the top's 6,697 um2, and the greatest
+4,069 um2 of logic and 2.07% of the top's 6,095 um2, and the greatest
 distance to a spare of each kind is 21.9 um in the slice (an ``aoi22``) and
-22.3 um at the top (an ``nand2_slvt``). The share is near 2%, which is customary for a
+21.4 um at the top (an ``nand2_slvt``). The share is near 2%, which is customary for a
 block that goes to a tape-out, and here it follows from the reach: a coarser
 grid leaves the slice's 58 um centre column, between the SRAM columns, out of
 reach. The slice's share is the higher because its rows form a long narrow
@@ -930,9 +930,10 @@ four slices are built from one layout and have equal internal trees. The
 spine's sinks are fed from the die centre by a tree of SLVT buffers, like the
 slices' trees, so that both scale alike from FF to SS. A chain of delay
 buffers at its root aims the spine's registers ahead of the slices' by corner,
-13 ps at SS and 8.5 ps at FF against the slice view's longest clock path,
+10 ps at SS and 3 ps at FF against the slice view's longest clock path,
 because the spine's path slows more from FF to SS than the slices' and the
-routed tree comes 3 to 5 ps later than its estimate. Each buffer of the chain
+routed tree comes later than its estimate (clock budget, Changes for release
+1.5). Each buffer of the chain
 takes the SLVT size (``BUFx2``, ``BUFx6f``, ``BUFx12f`` or ``BUFx24``) that
 brings the spine nearest its aim at the worse corner. The spine's SRAM clock
 pins are aimed 6 ps ahead of its registers.
@@ -1182,29 +1183,29 @@ own D, setup and hold. It times the routed top with the slices as their
 timing views, as the top's own sign-off run does, on the sign-off
 extraction, and takes m and c from the routed slice (the reference register
 of the slice's budgets, and the largest common-path credit on ``pm_*``).
-Release 1.2 (run r12) gives, with release 1.1 (run r09) below it:
+Release 1.5 (run r20) gives, with release 1.2 (run r12) below it:
 
 ============ =============== =============== =============== ===============
 Corner       Tone setup      Tone hold       Metric setup    Metric hold
 ============ =============== =============== =============== ===============
-SS           323.1 ps        60.0 ps         288.7 ps        3.3 ps
-FF           393.5 ps        12.9 ps         369.0 ps        20.6 ps
-SS, r09      307.9 ps        62.1 ps         271.3 ps        2.6 ps
-FF, r09      383.2 ps        14.0 ps         360.8 ps        20.2 ps
+SS           306.3 ps        63.4 ps         277.7 ps        12.5 ps
+FF           381.1 ps        18.3 ps         369.6 ps        30.6 ps
+SS, r12      323.1 ps        60.0 ps         288.7 ps        3.3 ps
+FF, r12      393.5 ps        12.9 ps         369.0 ps        20.6 ps
 ============ =============== =============== =============== ===============
 
 Each figure is the least margin over the 148 tone or 404 metric paths, that
 is, how far the tightest path lies inside its condition. The spine's part
-with the late derate is 82.1 to 100.3 ps on the tone paths and up to
-102.5 ps on the metric paths at SS (run r12; 82.0 to 109.9 and 118.5 ps in
-run r09). The metric hold at SS is the tightest,
-because the arm's derate and the slice's credit (8.5 ps) both count against
-it, while at FF, where hold binds in every timing run, it has 20.6 ps.
+with the late derate is 83.5 to 109.4 ps on the tone paths and up to
+92.6 ps on the metric paths at SS (run r20). The metric hold at SS is the
+tightest, because the arm's derate and the slice's credit (27.7 ps) both
+count against it, while at FF, where hold binds in every timing run, it has
+30.6 ps.
 
 No boundary path relies on flat timing to fit its budget. The check fails on
-the budgets of release 1.0 (``make check-boundary-fault``), under which 77
-metric paths of the release 1.2 layout miss the setup condition at SS (114 of
-release 1.1's), and the check counts 274 paths outside their budget.
+the budgets of release 1.0 (``make check-boundary-fault``), under which 70
+metric paths of the release 1.5 layout miss the setup condition at SS, and
+the check counts 73 paths outside their budget.
 
 The window also leaves out the timer's own spread between early and late
 clock arrival, up to 20 ps at the slice registers and 21 ps at the tone launch
@@ -1432,34 +1433,34 @@ group 2.758 mW clock, 4.050 mW sequential, 1.835 mW combinational and
 run r15). The spine is not changed, so these stay within 0.04 mW of release
 1.2's.
 
-Measured power of release 1.4
+Measured power of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the spares in and the clock trees evened out, the slice draws
-28.055 mW in the workload run at TT (run r18, the whole recorded sign-off of
-release 1.4), against the 29.0 mW target and 27.814 mW in release 1.3. By
-group (``make slice-power``), in mW:
+The slice's layout is release 1.4's, and the cases of release 1.5 give it
+27.903 mW in the workload run at TT (run r20, the whole recorded sign-off of
+release 1.5), against the 29.0 mW target and 28.055 mW in release 1.4 (run
+r18), whose workload had more users in each slot. By group (``make
+slice-power``), in mW:
 
 ================= ======= ========= ========== ========= ======== ==========
-Slice group       Cells   Internal  Switching  Leakage   Total    r15
+Slice group       Cells   Internal  Switching  Leakage   Total    r18
 ================= ======= ========= ========== ========= ======== ==========
-Clock             531     1.071     1.356      0.022     2.448    2.279
-Sequential        5,434   5.695     0.670      0.015     6.380    6.370
-Combinational     18,512  2.778     3.661      0.049     6.488    6.426
+Clock             531     1.071     1.357      0.022     2.449    2.448
+Sequential        5,434   5.651     0.652      0.015     6.317    6.380
+Combinational     18,512  2.735     3.613      0.049     6.397    6.488
 Macro (4 SRAMs)   4       0.214     0.009      0.516     0.739    0.739
-Instances         24,481  9.758     5.696      0.601     16.055   15.814
+Instances         24,481  9.672     5.630      0.601     15.903   16.055
 SRAM allowance                                           12.000   12.000
-Slice                                                    28.055   27.814
+Slice                                                    27.903   28.055
 ================= ======= ========= ========== ========= ======== ==========
 
 The groups are the sign-off's, which count the 58 spare flops as sequential
 and the other spares as combinational. The 899 spares draw 0.0013 mW, all of
-it leakage. The clock rose by 0.17 mW, because the evened tree has 531 clock
-cells against 462. The block draws 125.137 mW, so the top level's own power
-is 125.137 - 4 x 28.055 = 12.917 mW against its 17.0 mW target, by group
-2.721 mW clock, 4.050 mW sequential, 1.833 mW combinational, 0.311 mW in its
+it leakage. The block draws 124.276 mW, so the top level's own power is
+124.276 - 4 x 27.903 = 12.665 mW against its 17.0 mW target, by group
+2.695 mW clock, 4.001 mW sequential, 1.656 mW combinational, 0.311 mW in its
 two SRAMs and 0.002 mW in its 1,116 spares, plus the SRAMs' 4 mW allowance
-(``make power-groups``, run r18).
+(``make power-groups``, run r20).
 
 Scan
 ----

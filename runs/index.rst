@@ -27,6 +27,8 @@ r08  pucch_slice    release     2     +49.8     0       +8.2   0        0     23
 r08  pucch_rx       release     2     +45.2     0       +9.2   0        0     52,239    die 197.2 x 469.8
 r09  pucch_slice    release     2     +42.0     0       +8.5   0        0     24,418    die 96.0 x 192.2
 r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50,988    die 197.2 x 469.8
+r20  pucch_slice    sign-off    2     +52.8     0       +8.3   0        0     24,477    die 95.8 x 191.7
+r20  pucch_rx       sign-off    2     +44.2     0       +9.4   1        0     36,340    die 196.8 x 452.5
 ==== ============== =========== ===== ========= ======= ====== ======== ===== ========= ==========================
 
 * r01: first synthesis, and the choice of LAGS (`r01_synthesis.rst`).
@@ -105,3 +107,13 @@ r09  pucch_rx       release     2     +34.0     0       +8.9   0        0     50
 * r19: the release run of release 1.4 from a fresh clone of ``07f2091``
   (``r19_release.rst``): times and verdicts of every step, the manifest's
   checksums of the final databases and DEFs, and the worst paths.
+* r20: release 1.5's window rule, metric capture window and retimed
+  registers (``r20_window_rule.rst``): the mend of decisions where users'
+  windows met and the ``overlap`` run that failed before it, the skew
+  check's window from the built slice's credit and its fault, the slice's
+  narrowed retimed registers, three builds of the top for the spine's clock
+  aims, and the whole recorded sign-off of both levels with the own checks.
+  The top's pictures ``pucch_rx_final.png``, ``pucch_rx_small.png`` and
+  ``pucch_rx_place.png`` are drawn from its third build with
+  ``flow/picture.tcl``. Runs r10 to r19 give their figures in their
+  records.

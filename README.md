@@ -10,7 +10,7 @@ the decisions.
 
 <img src="runs/pucch_rx_small.png" alt="Routed top level: four slices around the spine band" width="120">
 
-The picture is the routed top level of release 1.4 (run r18): the four
+The picture is the routed top level of release 1.5 (run r20): the four
 slices as two mirrored pairs and the spine band with its two SRAMs between
 them.
 
@@ -24,67 +24,75 @@ figures, and how to build it again.
 
 ## Targets
 
-Every target of the requirements and of releases 1.2 to 1.4, with the figure
-measured in run r18, the whole recorded sign-off of release 1.4, unless the
-run column says otherwise. Figures in parentheses are release 1.3's (run
-r15).
+Every target of the requirements and of releases 1.2 to 1.5, with the figure
+measured in run r20, the whole recorded sign-off of release 1.5, unless the
+run column says otherwise. Figures in parentheses are release 1.4's (run
+r18).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r18 |
-| Scan shift | 100 MHz | met at both levels and flat | r18 |
-| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r18 |
-| Slice setup / hold slack, routed | 0 | +52.8 ps (SS) / +8.3 ps (FF) (+47.0 / +7.8) | r18 |
-| Top setup / hold slack, routed | 0 | +51.4 ps (SS) / +8.1 ps (FF) (+49.5 / +9.3) | r18 |
-| Flat timing across both levels, extracted | no violation at SS and FF | setup +51.0 ps (SS), hold +8.1 ps (FF), both modes | r18 |
-| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 10.4 ps (metric hold, SS) (5.2) | r18 |
-| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r18 |
-| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 71 ps (SS), 61 ps (FF) (60 / 45) | r18 |
-| Insertion from the west clock port | 595 ps | 395 ps (SS), 260 ps (FF), late derate included | r18 |
-| Clock budget by sink group | every line met | met at SS and FF | r18 |
-| Spine registers against the slices' mean | -20 to +20 ps, 5 ps to spare at each corner | -7.7 to +7.8 ps (SS), -8.3 to +9.5 ps (FF): 12.2 and 10.5 ps to spare (6.8 / 3.8) | r18 |
-| A slice's spread with its SRAM clock pins | within its 25 ps line | 18.8 ps (SS), 17.3 ps (FF) (27.7 / 20.7, missed) | r18 |
-| Spare cells | clusters on a grid, every kind within 25 um of every logic cell, near 2% of logic area | slice 29 clusters, 899 cells, 2.49%, 21.9 um; top 36 clusters, 1,116 cells, 1.88%, 22.3 um | r18 |
-| Hold buffers | under 10% of cell area | slice 4.46%, top 3.87% | r18 |
-| SLVT share | at most 25% of cells | 15.2% of the design's logic cells (slice 14.3%, top 17.2%) | r18 |
-| Slice outline | 2:1 at 53% | 95.832 x 191.700 um, 55.6% after routing (56.1% with the spares) | r18 |
-| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r18 |
-| Channels between slices | at most 10 um | 5.11 um | r18 |
-| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r18 |
-| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.13% VDD, 0.85% VSS (slice 0.29/0.27%, top 0.84/0.58%) | r18 |
+| Clock, functional mode | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, 5% OCV | met at both levels and flat | r20 |
+| Scan shift | 100 MHz | met at both levels and flat | r20 |
+| Setup / hold uncertainty | 30 ps / 8 ps | applied in every timing run | r20 |
+| Slice setup / hold slack, routed | 0 | +52.8 ps (SS) / +8.3 ps (FF), the layout of release 1.4 | r20 |
+| Top setup / hold slack, routed | 0 | +44.2 ps (SS) / +9.4 ps (FF) (+51.4 / +8.1) | r20 |
+| Flat timing across both levels, extracted | no violation at SS and FF | setup +44.2 ps (SS), hold +8.3 ps (FF), both modes | r20 |
+| Slice boundary paths against the slice budgets | every path within its budget | 148 tone and 404 metric paths, least margin 12.5 ps (metric hold, SS) (10.4) | r20 |
+| Input delay on tones / output delay on decisions | 380 ps / 420 ps | met | r20 |
+| Skew over every sink of both levels, SRAM clock pins included | 100 ps | 87 ps (SS), 64 ps (FF) (71 / 61) | r20 |
+| Insertion from the west clock port | 595 ps | 408 ps (SS), 262 ps (FF), late derate included | r20 |
+| Clock budget by sink group | every line met | met at SS and FF, the metric capture window worked out from the built slice's credit | r20 |
+| Spine registers against the slices' mean | -20 to +20 ps, 5 ps to spare at each corner | -4.3 to +13.8 ps (SS), -10.5 to +7.6 ps (FF): 6.2 and 9.5 ps to spare (12.2 / 10.5) | r20 |
+| A slice's spread with its SRAM clock pins | within its 25 ps line | 18.8 ps (SS), 17.3 ps (FF) | r20 |
+| Spare cells | clusters on a grid, every kind within 25 um of every logic cell, near 2% of logic area | slice 29 clusters, 899 cells, 2.49%, 21.9 um; top 36 clusters, 1,116 cells, 2.07%, 21.4 um | r20 |
+| Hold buffers | under 10% of cell area | slice 4.46%, top 4.34% | r20 |
+| SLVT share | at most 25% of cells | 14.0% of the design's logic cells (slice 14.3%, top 13.2%) | r20 |
+| Slice outline | 2:1 at 53% | 95.832 x 191.700 um, 55.6% after routing (56.1% with the spares) | r20 |
+| Slice pins | all on the spine edge, two mirrored pairs | 0 of 156 off the edge; R0, MX, MY, R180 | r20 |
+| Channels between slices | at most 10 um | 5.11 um | r20 |
+| Layers | slice M1 to M5, top M1 to M7, M8 and M9 for power | as required | r20 |
+| Static IR per rail | 2% in all (0.8% slice, 1.2% top) | 1.14% VDD, 0.88% VSS (slice 0.29/0.27%, top 0.85/0.61%) | r20 |
 | HARQ latency | 75 cycles | 67 cycles | bench |
 | RB-symbol interval per slice | 192 cycles | 192 cycles | bench |
 | Recursion step (add, four-way compare, select) | two cycles | two cycles | specification, Search schedule |
-| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,371 um2, 90,107.7 um2 | r18 |
-| Slice power, workload at TT (`power_mw`, SRAM allowance included) | 29.0 mW | 28.06 mW (27.81) | r18 |
-| Block power, workload at TT | 130.0 mW | 125.14 mW (124.21) | r18 |
-| Top level's own power, workload at TT | 17.0 mW | 12.92 mW (12.95) | r18 |
-| Top level's own cells at synthesis | 32,000 | 32,647, missed (40,448 in release 1.1) | r18 |
-| Top outline | 90,000 um2 | 90,107.7 um2, missed (90,412 in release 1.2) | r18 |
-| Design cells | about 117,000 | 112,099 at synthesis; 134,209 logic cells placed (4 x 23,578 + 39,897) and 4,712 spares | r18 |
-| Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,578 placed and 899 spares | r18 |
-| Global route before detailed routing | no overflow | slice none; top 5 gcell edges one track over the adjusted capacity, none short of tracks, open (1 in release 1.3) | r18 |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31), figures equal to r18's `--record` | r19 |
-| DRC, LVS | clean | clean at both levels (sampled DRC windows) | r18 |
-| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw of release 1.2 83.3%, open | r18 |
-| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.89 ps | r19 |
+| Decisions where users' windows meet | bits sent, or code 1 and no decisions | every such entry rejected with code 1; closest accepted entries decided as sent (`overlap`, 231 of 231) | bench |
+| Outline goals | slice 18,460 um2, top 92,650 um2 (locked) and 90,420 um2 (own goal) | 18,371 um2, 89,045 um2 | r20 |
+| Slice power, workload at TT (`power_mw`, SRAM allowance included) | 29.0 mW | 27.90 mW (28.06) | r20 |
+| Block power, workload at TT | 130.0 mW | 124.28 mW (125.14) | r20 |
+| Top level's own power, workload at TT | 17.0 mW | 12.67 mW (12.92) | r20 |
+| Top level's own cells at synthesis | 32,000 | 28,708 (32,647, missed) | r20 |
+| Top outline | 90,000 um2 | 89,045 um2 (90,107.7, missed) | r20 |
+| Design cells | about 117,000 | 108,160 at synthesis; 129,536 logic cells placed (4 x 23,578 + 35,224) and 4,712 spares | r20 |
+| Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,578 placed and 899 spares | r20 |
+| Global route before detailed routing | no overflow | slice none; top one M7 gcell edge one track over the adjusted capacity, none short of tracks, open (five M6 edges) | r20 |
+| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 29 checks, top 30, record figures written with `--record`) | r20 |
+| DRC, LVS | clean | clean at both levels (sampled DRC windows) | r20 |
+| Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw of release 1.2 83.3%, open | r20 |
+| View arcs against the routed levels | within 1 ps | see release run r21 | r21 |
 
 The bench rows come from the testbench's FIGURE lines in the same runs.
 
 ## What is open
 
-- Targets missed after three attempts, with their best figures
-  (`signoff/pending`, `targets:`): the top level's own cells at synthesis,
-  32,647 against 32,000, held by 8,806 state registers, 2,560 of them the
-  allocation table; the top outline, 90,107.7 against 90,000 um2, because
-  the band rule at 50% needs a spine of at most 7,082 um2 and synthesis gives
-  7,289 um2.
-- The top's global route ends with five M6 gcell edges one track over the
-  capacity that the layer adjustment leaves (12 to 19 of 21 to 27 tracks
-  used on each, none short of tracks), near the band SRAMs, and detailed
-  routing is clean (`signoff/pending`, `targets:top_global_route`). Release
-  1.3 had one such edge, which its table counted as no overflow. No attempt
-  was made to clear them in this release.
+- The slot entry check rejects every entry in which a candidate of one user
+  lies in the window of another user's candidate, so at window widths 2 and
+  3 an RB takes fewer users (at width 2 three one-bit or six SR-only users,
+  at width 3 two one-bit users, and a four-candidate user alone). This is a
+  restriction of the interface, because no window metric can tell such users
+  apart (Interface, Slot entry checks).
+- The search ring keeps its four chains and its closure, although without
+  the ownership term one chain would give the same decisions (design review
+  DR-57). About 2,000 cells and 12 cycles could be saved by a new schedule,
+  which this release does not make. Mutants in the redundant lanes may
+  survive a draw.
+- `make check-cases` holds a case whose words changed with the window rule to
+  a fresh run of the case generator rather than to release 1.4's words. Every
+  case of release 1.4 changed, so every case is held that way.
+- The top's global route ends with one M7 gcell edge one track over the
+  capacity that the layer adjustment leaves, none short of tracks, and
+  detailed routing is clean (`signoff/pending`, `targets:top_global_route`).
+  The same top with release 1.4's spine aims ended with none, but kept only
+  4.9 ps to the clock line at FF. No attempt was made on the edge itself.
 - `make check-spares` numbers the clusters from the layout and does not work
   out from the grid how many a level should have, so a lost last cluster
   would show only in the reach. The reach is measured between cell centres to
@@ -107,13 +115,15 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   check-slice-fault`), which the sign-off bench may not hold, because it
   rejects a bench that reaches inside the design.
 - The `paircuts` case, which holds the boundaries of design review DR-38
-  and DR-39, was added after release 1.3's commit and runs on the same RTL.
-  The sign-off bench takes twelve runs at most and the design description
-  holds twelve, so `paircuts` runs only in `make bench` and the own checks,
-  and no gate-level, mutant or coverage run of the sign-off sees it
+  and DR-39, and the `overlap` case, which holds the slot entry check's
+  window rule, run only in `make bench` and the own checks, because the
+  sign-off bench takes twelve runs at most and the design description holds
+  twelve. No gate-level, mutant or coverage run of the sign-off sees them
   (`signoff/pending`, `verification:paircuts`).
 - `make check-sram-reads` and `make check-slice-words` see only what the
-  14 cases exercise, and never run in scan mode.
+  15 cases exercise, and never run in scan mode. `make check-slice-words`
+  lets `basic`, `framing` and `overlap` keep their words where release 1.2's
+  spine fails their bench, because it accepts entries that are now rejected.
 - DRC runs on sampled 10 um windows: 184 of the top's 920 windows and 40 of
   the slice's 200 in each sign-off run, and a further draw with seed 5 on
   each level (run r15).
@@ -123,7 +133,7 @@ The bench rows come from the testbench's FIGURE lines in the same runs.
   because the kit has no LVS deck.
 - Current density in the grid is not checked, because the kit gives no
   current limits.
-- Releases 1.0 to 1.3 were not built again for release 1.4.
+- Releases 1.0 to 1.4 were not built again for release 1.5.
 
 ## Building
 
