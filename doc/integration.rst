@@ -61,12 +61,12 @@ constraints that its views were written from, and compares the setup and
 hold of every input (``tone_*`` and ``rst_n``), the maximum and minimum
 clock-to-output of every functional output (``pm_*`` and ``dec_*``) and of
 the slice's scan outputs, and the minimum period. It fails where a view
-differs by more than 1 ps (run r19):
+differs by more than 1 ps (run r21):
 
 =============== ====================================== =========================
 Level           Arcs compared at each corner           Largest difference
 =============== ====================================== =========================
-``pucch_rx``    420 port arcs and the minimum period   0.89 ps (``dec_valid``,
+``pucch_rx``    420 port arcs and the minimum period   0.90 ps (``dec_valid``,
                                                        SS)
 ``pucch_slice`` 292 port arcs and the minimum period   0.46 ps (``scan_out[7]``,
                                                        SS)

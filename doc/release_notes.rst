@@ -1,6 +1,78 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``2109900``. Its release run r21 started from a fresh
+clone of that commit with an empty build folder and ran ``make release``
+(``make signoff``, ``make handoff``, ``make handoff-arcs`` and its fault, then
+``signoff run --release`` at each level with its own output folder), from
+22:08 to 23:18 UTC on 2026-12-23 (69 min), with the locked testbench, and
+passed every step:
+
+================================= ============================================
+Step                              Verdict
+================================= ============================================
+Whole sign-off, ``pucch_slice``   SIGNOFF PASS, 30 checks passed
+Whole sign-off, ``pucch_rx``      SIGNOFF PASS, 31 checks passed
+Own checks (``make check-all``)   24 of 24 passed
+Hand-off views (``make handoff``) 18 views and 4 base files, manifest in r21
+View arcs (``make handoff-arcs``) 2,142 arcs, none over 1 ps (largest 0.90 ps)
+Release bars, ``pucch_slice``     SIGNOFF PASS, 30 checks passed
+Release bars, ``pucch_rx``        SIGNOFF PASS, 31 checks passed
+================================= ============================================
+
+The record of run r21 gives the times, the figures and the manifest's
+checksums; run r20 is the whole recorded sign-off of the same layouts, from
+which the documents' figures come. Later commits add documents and run
+records only. Release 1.5 is the new base for metal-only changes: the slice's
+final database and DEF are release 1.4's, and the top's are new.
+
+Release 1.5 mends wrong decisions where a candidate of one user lay in the
+window of another user's candidate (window widths 2 and 3). A window metric
+cannot tell that user's direct path from the covering user's delayed path,
+so the slot entry check now rejects every such entry with status code 1 and
+no decisions (Interface, Slot entry checks). In every accepted entry the
+search's ownership terms are zero, so they are gone from the ring and the
+DTX, and decision word bit 32, the approximate bit, is reserved as zero. At
+widths 2 and 3 an RB therefore takes fewer users than before: three one-bit
+or six SR-only users at width 2, two one-bit users at width 3, and a
+four-candidate user alone. The testbench's new ``overlap`` run holds these
+entries and the closest accepted ones, and failed on release 1.4's RTL.
+
+Two checks were brought back to their derivation. ``make check-clock-skew``
+works out the metric capture window from the built slice's common-path credit
+(-214 to -33 ps at SS where it kept -233 to -15 ps), and the slice's
+``[[retimed]]`` list names only the registers that the RTL check cannot
+pair, so the rest of the metric accumulator and the whole tap store are
+paired again. The slice's layout is release 1.4's, byte for byte. The top was
+laid out anew, with the spine's clock aimed later (clock budget, Changes for
+release 1.5). Before and after:
+
+===================================================== ============================== ============================== ====================
+Figure                                                Release 1.4 (r18, r19)         Release 1.5 (r20)              Target
+===================================================== ============================== ============================== ====================
+Top cells at synthesis / placed logic                 32,647 / 39,897                28,708 / 35,224                32,000, met
+Design cells placed, logic / spare                    134,209 / 4,712                129,536 / 4,712
+Slice outline / top outline                           18,371 / 90,107.7 um2          18,371 / 89,045 um2            18,460 / 90,000 um2, met
+Slice power, workload at TT (SRAM allowance included) 28.06 mW                       27.90 mW                       29.0 mW, met
+Block power, workload at TT                           125.14 mW                      124.28 mW                      130.0 mW, met
+Top level's own power                                 12.92 mW                       12.67 mW                       17.0 mW, met
+Slice setup (SS) / hold (FF)                          +52.8 / +8.3 ps                +52.8 / +8.3 ps                0
+Top setup (SS) / hold (FF)                            +51.4 / +8.1 ps                +44.2 / +9.4 ps                0
+Skew over every sink, SS / FF                         71 / 61 ps                     87 / 64 ps                     100 ps
+Insertion with late derate, SS / FF                   395 / 260 ps                   408 / 262 ps                   595 ps
+Spine line's margin, SS / FF                          12.2 / 10.5 ps                 6.2 / 9.5 ps                   5 ps
+Metric capture window, SS                             -233 to -15 ps                 -214 to -33 ps                 from the slice's credit
+Static IR, VDD / VSS                                  1.13 / 0.85 %                  1.14 / 0.88 %                  2%
+Top's global route, gcell edges over                  five on M6                     one on M7                      none, open
+===================================================== ============================== ============================== ====================
+
+The slice's power moved with the bench's workload, whose slots hold fewer
+users at widths 2 and 3. The top's own cells and outline, missed since release
+1.2, are now met, and their rows have left ``signoff/pending``.
+
 Release 1.4
 -----------
 

@@ -1575,10 +1575,12 @@ paircuts    Coherent first symbols cut two tones into antennas 1 to 4, each
             once by a coherent first symbol whose second symbol comes later
 overlap     Entries in which a candidate of one user lies in the window of
             another's (design review DR-1 and DR-2 at widths 2 and 3, in
-            singles and both kinds of pair, the mod-12 wrap, four-candidate
-            users beside another user), each rejected with code 1 and no
-            decision, and the closest accepted entries, with delayed paths,
-            decided as sent
+            singles and both kinds of pair, the mod-12 wrap, users two shifts
+            apart at width 3, four-candidate users beside another user), each
+            rejected with code 1 and no decision, rejected pairs whose slot is
+            then rewritten to an accepted entry, the closest accepted entries
+            with delayed paths, and DTX at the fewest uncovered shifts and at
+            none, each decided as sent
 =========== ======================================================================
 
 The ``paircuts`` run holds the two boundaries that design review DR-38 and

@@ -117,3 +117,6 @@ r20  pucch_rx       sign-off    2     +44.2     0       +9.4   1        0     36
   ``pucch_rx_place.png`` are drawn from its third build with
   ``flow/picture.tcl``. Runs r10 to r19 give their figures in their
   records.
+* r21: the release run of release 1.5 from a fresh clone of ``2109900``
+  (``r21_release.rst``): times and verdicts of every step, the manifest's
+  checksums of the final databases and DEFs, and the view arcs.

@@ -27,7 +27,8 @@ figures, and how to build it again.
 Every target of the requirements and of releases 1.2 to 1.5, with the figure
 measured in run r20, the whole recorded sign-off of release 1.5, unless the
 run column says otherwise. Figures in parentheses are release 1.4's (run
-r18).
+r18). Release 1.5 is commit `2109900`, and its release run r21 from a fresh
+clone passed every step.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,10 +66,10 @@ r18).
 | Design cells | about 117,000 | 108,160 at synthesis; 129,536 logic cells placed (4 x 23,578 + 35,224) and 4,712 spares | r20 |
 | Slice cells (plan 25,000) | 50,000 at synthesis | 19,863 at synthesis, 23,578 placed and 899 spares | r20 |
 | Global route before detailed routing | no overflow | slice none; top one M7 gcell edge one track over the adjusted capacity, none short of tracks, open (five M6 edges) | r20 |
-| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 29 checks, top 30, record figures written with `--record`) | r20 |
+| Whole sign-off, both levels | SIGNOFF PASS | SIGNOFF PASS (slice 30 checks, top 31), figures equal to r20's `--record` | r21 |
 | DRC, LVS | clean | clean at both levels (sampled DRC windows) | r20 |
 | Mutants caught, top / slice | 85% | 100% / 96.7% (default draw); top seed 1 draw of release 1.2 83.3%, open | r20 |
-| View arcs against the routed levels | within 1 ps | see release run r21 | r21 |
+| View arcs against the routed levels | within 1 ps | 2,142 arcs, largest 0.90 ps | r21 |
 
 The bench rows come from the testbench's FIGURE lines in the same runs.
 
